@@ -12,10 +12,10 @@ user's layer (QPSK, 16QAM or 64QAM) into 6-bit LLRs. It is one flat block,
 The block is **not signed off**. The RTL, the testbench and the flow through
 placement are closed and run in CI. The first full pass (the `abcd` run) is
 routed and streamed: clock trees, global routing without overflow, detailed
-routing with one marker left, fill and GDS. The full `signoff run` did not
-fit in the session after the route; the sign-off groups that finished on the
-routed block are in runs/signoff-first.rst, and every check not yet judged
-stands in `signoff/pending`. The table gives every target with its latest
+routing with one marker left, fill and GDS. The full `signoff run` judged it
+SIGNOFF FAIL with five checks missing (slack, clocks, electrical, routing,
+ir), each in `signoff/pending` with its figure and cause
+(runs/signoff-full.rst). The table gives every target with its latest
 figure and the run that gave it.
 
 ## RTL freeze
@@ -57,8 +57,8 @@ the later stages have not been rebuilt from a clean checkout.
 | Global routing | no overflow | 0 overflow, 16% of M2 to M7 used | `abcd` global routing (flow of 6b7e4cc) |
 | Detailed routing | no marker | 1 router marker (M4 spacing where cb_nat is stacked on cb_int) | `abcd` detailed route (flow of 99ef61e), runs/first-full-pass.rst |
 | Placement, macros, grid, antenna, corners, parasitics on the routed block | pass | pass (`signoff --only`); the kit has no antenna rules | `abcd` routed block (flow of 99ef61e), runs/signoff-first.rst |
-| DRC, LVS | clean | LVS passes; DRC not finished in the session | `abcd` routed block (flow of 99ef61e), runs/signoff-first.rst |
-| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | not run: no verdict, and no sign-off slack at any corner or mode | |
+| DRC, LVS | clean | DRC 0 violations on 108 of 540 windows, LVS passes | `abcd` routed block (flow of 99ef61e), runs/signoff-full.rst |
+| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL: setup +4.9 ps (func SS), hold -4.1 ps (FF, both modes); clock-pin slew 133.9 ps at TT; DRC 0 on the windows run, LVS passes; IR not computed (feed points off the straps) | `abcd` routed block (flow of 99ef61e), runs/signoff-full.rst |
 | Kit-update trial (R7) | measured before the ECO | routed setup slack at SS +4.9 ps installed, -8.9 ps updated (own timing, OpenRCX); 12 to 54 ps lost per path class; 113 banned AOI221 instances | `make kit-trial` on the routed `abcd` block (flow of 99ef61e), runs/kit-trial.rst |
 
 LANES is 2, the smallest legal value, and still gives about twice the
