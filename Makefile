@@ -54,7 +54,8 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS     := flow/setup.tcl flow/scan_stitch.tcl flow/global_place.tcl \
                     flow/detail_place.tcl
-CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl $(SDC_INPUTS)
+CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl flow/clock_procs.tcl \
+                    flow/clock_slew.tcl flow/clock_balance.tcl flow/clock_macros.tcl $(SDC_INPUTS)
 GRT_INPUTS       := flow/config.mk
 DRT_INPUTS       := flow/detail_route.tcl
 FINAL_INPUTS     := flow/final_report.tcl
@@ -172,7 +173,7 @@ $(SIGNOFF_FILES)/final.gds: $(RESULTS)/6_final.gds
 
 # Layout picture for the README, from the final report's own image
 runs/routed.png: $(RESULTS)/6_final.odb
-	convert $(REPORTS)/final_all.webp.png -resize 900x -colors 128 $@
+	convert $(REPORTS)/final_routing.webp.png -resize 900x -colors 128 $@
 
 .PHONY: synth floorplan global_place place cts grt route final gds
 synth: $(RESULTS)/1_synth.odb

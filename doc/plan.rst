@@ -548,7 +548,9 @@ The seven macros stand in one row flush with the north core edge, so that no
 short row loses its taps. From west to east they are ``grid_y0`` (mirrored,
 pins east), ``grid_h0`` (pins west), a gap of about 26 um for the north pins and
 the clock entry, ``grid_y1`` (mirrored), ``grid_h1``, ``rm_buffer`` (mirrored)
-and the stacked ``cb_nat`` and ``cb_int``. Each facing pair shares a channel of
+and ``cb_nat`` with ``cb_int`` stacked four rows (about 1.06 um on the M4
+tracks) below it, clear of
+the wires to ``cb_nat``'s lowest pins. Each facing pair shares a channel of
 about 26 um, which holds the write assembly and read capture registers of its
 macros. The cancellation lanes sit south of the grid macros, and the
 re-encoder and readout south of their macros.

@@ -84,7 +84,16 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
                                 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
                                 -root_buf BUFx24_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 20
-export HOLD_SLACK_MARGIN      = 10
+# Sign-off read a fast-corner hold 14 ps below the flow's global-route figure
+# on the routed abcd block (-4 ps against +10 ps), so hold is repaired to 20.
+export HOLD_SLACK_MARGIN      = 20
+# Each SRAM hangs on the register tree at the level whose hold slack over its
+# inputs reaches the hold margin, keeping this much setup slack (ps)
+export LEDA_SRAM_SETUP_KEEP   = 100
+# Clock nets whose far registers see a slower edge are split (ps, slow corner,
+# placement parasitics); sign-off allows 60 ps at the typical corner, and the
+# routed abcd tree read up to 30 ps more than this estimate on the same nets
+export LEDA_CLOCK_SLEW_LIMIT  = 40
 export TNS_END_PERCENT        = 100
 
 # Routing and finish

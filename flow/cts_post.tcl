@@ -2,11 +2,16 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-# Hang the SRAM clock pins on the register tree
-source [file join [file dirname [info script]] clock_macros.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# Split the clock nets that leave their far registers a slow edge
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 # Bring the gated groups to the free registers' arrival
 source [file join [file dirname [info script]] clock_balance.tcl]
+
+# Hang the SRAM clock pins on the register tree, at the level their hold needs
+source [file join [file dirname [info script]] clock_macros.tcl]
 
 # Time the tree and the port budgets that follow it
 set ::clock_tree_built 1

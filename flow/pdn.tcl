@@ -23,8 +23,10 @@ set centre_y [expr {[leda::um [expr {([$die yMin] + [$die yMax]) / 2}]] - 12.5}]
 # pitch from VDD
 set mesh_pitch [expr {2 * [leda::dbu [expr {50.0 / 14}]] / double([leda::dbu 1.0])}]
 set mesh_width 1.9
-set offset_x [expr {fmod($centre_x - $mesh_width / 2 - [leda::um [$core xMin]], $mesh_pitch)}]
-set offset_y [expr {fmod($centre_y - $mesh_width / 2 - [leda::um [$core yMin]], $mesh_pitch)}]
+# pdngen puts a strap's centre line at the offset from the core edge, and
+# starts with the ground net unless told otherwise.
+set offset_x [expr {fmod($centre_x - [leda::um [$core xMin]], $mesh_pitch)}]
+set offset_y [expr {fmod($centre_y - [leda::um [$core yMin]], $mesh_pitch)}]
 
 # Core grid
 # The budget is 21 mV a rail. At TT the block draws about 135 mW (26 mW in the
@@ -45,11 +47,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$mesh_pitch / 2 - 0.544}] \
-  -pitch $mesh_pitch -offset [expr {$offset_x + ($mesh_width - 0.544) / 2}]
+  -pitch $mesh_pitch -offset $offset_x -starts_with POWER
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset $offset_y
+  -pitch $mesh_pitch -offset $offset_y -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset $offset_x
+  -pitch $mesh_pitch -offset $offset_x -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -82,7 +84,11 @@ foreach supply {VDD VSS} parity {0 1} {
       if {$y < [leda::um [$core yMin]] || $y > [leda::um [$core yMax]]} continue
       foreach dx [list -$mesh_pitch 0.0 $mesh_pitch] {
         foreach dy {-7.0 0.0 7.0} {
-          set point_x [expr {$x + $dx}]
+          # On the centre line of the rail's nearest M9 strap: the rounded
+          # pitch leaves the lattice up to 30 nm off the straps at the edges
+          set strap_base [expr {[leda::um [$core xMin]] + $offset_x + $parity * $mesh_pitch / 2}]
+          set strap [expr {round(($x + $dx - $strap_base) / $mesh_pitch)}]
+          set point_x [expr {$strap_base + $strap * $mesh_pitch}]
           set point_y [expr {$y + $dy}]
           if {$point_x < [leda::um [$core xMin]] || $point_x > [leda::um [$core xMax]]} continue
           if {$point_y < [leda::um [$core yMin]] || $point_y > [leda::um [$core yMax]]} continue

@@ -236,11 +236,54 @@ proc leda::free_output {name} {
   }
 }
 
+# Put a buffer between a scan port and the chain
+# buffer_ports ran before the chains existed, so the scan ports have none of
+# their own. The buffer stands at the port, inside the core, and detailed
+# placement puts it on a row. Returns the net on the chain's side.
+proc leda::scan_port_buffer {name master net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set tag [string map {[ _ ] ""} $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "${tag}_buffer"]
+  set inner [odb::dbNet_create $block "${tag}_buffered"]
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      set input $iterm
+    } else {
+      set output $iterm
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    $input connect $net
+    $output connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    $input connect $net
+    $output connect $inner
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inner
+}
+
 # Stitch each chain from scan_in to scan_out
 set enable [leda::port_net scan_en]
 set text ""
+set port_buffers 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set previous [leda::port_net "scan_in\[$chain\]"]
+  if {[$previous getId] == [[[$block findBTerm "scan_in\[$chain\]"] getNet] getId]} {
+    set previous [leda::scan_port_buffer "scan_in\[$chain\]" BUFx2_ASAP7_75t_L $previous]
+    incr port_buffers
+  }
   foreach inst [lindex $chains $chain] {
     [$inst findITerm SI] connect $previous
     [$inst findITerm SE] connect $enable
@@ -253,6 +296,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   leda::free_output "scan_out\[$chain\]"
   [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  leda::scan_port_buffer "scan_out\[$chain\]" BUFx4_ASAP7_75t_L $previous
+  incr port_buffers
   set clock [expr {$chain < $chain_count - 1 ? "clk" : "cfg_clk"}]
   set members [lindex $chains $chain]
   append text "chain $chain clock $clock flops [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]\n"
@@ -264,4 +309,5 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 puts [join [lrange [split $text "\n"] 0 [expr {$chain_count - 1}]] "\n"]
+puts "leda: $port_buffers buffers put between scan ports and their chains"
 leda::report scan_chains.rpt $text

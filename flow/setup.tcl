@@ -96,10 +96,14 @@ proc leda::macro_row_layout {} {
     incr x [[$inst getMaster] getWidth]
   }
 
+  # The stacked macro stands four rows below the one above it. Abutted, the
+  # wire to the upper macro's lowest pin on M4 broke the spacing rule against
+  # the lower macro's edge.
   lassign $stacked_below name master orient above
   set inst [leda::find_macro $master $name]
   lassign [dict get $layout $above] above_inst above_x above_y
-  set y [expr {$above_y - [[$inst getMaster] getHeight]}]
+  set stack_gap [expr {4 * [[leda::site] getHeight]}]
+  set y [expr {$above_y - $stack_gap - [[$inst getMaster] getHeight]}]
   dict set layout $name [list $inst $above_x $y $orient]
   return $layout
 }

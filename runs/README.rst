@@ -112,6 +112,6 @@ are not sign-off's.
 
 The picture placed.png is the ``abcd`` placement, drawn by
 ``scripts/layout_picture.py``, and routed.png the routed ``abcd`` block, from
-the flow's final report image (``make runs/routed.png``). The early sign-off run on the ``trial`` global placement, and again on the ``base`` one in the CI run of commit ba378d5 (``signoff run
+the flow's final report image of the routing (``make runs/routed.png``: macros, cells and signal wires, without the power grid). The early sign-off run on the ``trial`` global placement, and again on the ``base`` one in the CI run of commit ba378d5 (``signoff run
 --early``), passed lock, placement taps, sdc, constrained and exceptions in
 both modes.

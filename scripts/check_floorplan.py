@@ -145,12 +145,17 @@ def check_macros(check, block, settings, legal):
     if len(macros) != len(MACRO_ROW):
         return None
 
-    # The row stands against the north core edge, with cb_int under cb_nat
+    # The row stands against the north core edge, with cb_int four rows under
+    # cb_nat, within one M4 pitch, since place_macro puts its pins on tracks
+    row_height = block.getRows()[0].getSite().getHeight()
+    m4_pitch = block.getDataBase().getTech().findLayer("M4").getPitch()
     for name, inst in macros.items():
         top = inst.getBBox().yMax()
         if name == "cb_int":
-            check.verdict(top == macros["cb_nat"].getBBox().yMin(), "macro/cb_int/stacked",
-                          f"top {um(block, top):.3f} um")
+            gap = macros["cb_nat"].getBBox().yMin() - top
+            check.verdict(abs(gap - 4 * row_height) <= m4_pitch, "macro/cb_int/stacked",
+                          f"top {um(block, top):.3f} um, cb_nat's foot "
+                          f"{um(block, macros['cb_nat'].getBBox().yMin()):.3f} um")
         else:
             check.verdict(top == core.yMax(), f"macro/{name}/north",
                           f"top {um(block, top):.3f} um, core {um(block, core.yMax()):.3f} um")

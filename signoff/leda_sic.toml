@@ -67,5 +67,5 @@ reason = "each reset pin feeds only the first stage of its own two-flop sync_cel
 # bump, 50 um apart for each rail.
 [power]
 mode = "func"
-sources.VDD = [["M9", 15.304, 26.890], ["M9", 15.304, 33.890], ["M9", 15.304, 40.890], ["M9", 22.446, 26.890], ["M9", 22.446, 33.890], ["M9", 22.446, 40.890], ["M9", 29.588, 26.890], ["M9", 29.588, 33.890], ["M9", 29.588, 40.890], ["M9", 15.304, 76.890], ["M9", 15.304, 83.890], ["M9", 15.304, 90.890], ["M9", 22.446, 76.890], ["M9", 22.446, 83.890], ["M9", 22.446, 90.890], ["M9", 29.588, 76.890], ["M9", 29.588, 83.890], ["M9", 29.588, 90.890], ["M9", 15.304, 126.890], ["M9", 15.304, 133.890], ["M9", 15.304, 140.890], ["M9", 22.446, 126.890], ["M9", 22.446, 133.890], ["M9", 22.446, 140.890], ["M9", 29.588, 126.890], ["M9", 29.588, 133.890], ["M9", 29.588, 140.890], ["M9", 15.304, 176.890], ["M9", 15.304, 183.890], ["M9", 22.446, 176.890], ["M9", 22.446, 183.890], ["M9", 29.588, 176.890], ["M9", 29.588, 183.890], ["M9", 65.304, 26.890], ["M9", 65.304, 33.890], ["M9", 65.304, 40.890], ["M9", 72.446, 26.890], ["M9", 72.446, 33.890], ["M9", 72.446, 40.890], ["M9", 79.588, 26.890], ["M9", 79.588, 33.890], ["M9", 79.588, 40.890], ["M9", 65.304, 76.890], ["M9", 65.304, 83.890], ["M9", 65.304, 90.890], ["M9", 72.446, 76.890], ["M9", 72.446, 83.890], ["M9", 72.446, 90.890], ["M9", 79.588, 76.890], ["M9", 79.588, 83.890], ["M9", 79.588, 90.890], ["M9", 65.304, 126.890], ["M9", 65.304, 133.890], ["M9", 65.304, 140.890], ["M9", 72.446, 126.890], ["M9", 72.446, 133.890], ["M9", 72.446, 140.890], ["M9", 79.588, 126.890], ["M9", 79.588, 133.890], ["M9", 79.588, 140.890], ["M9", 65.304, 176.890], ["M9", 65.304, 183.890], ["M9", 72.446, 176.890], ["M9", 72.446, 183.890], ["M9", 79.588, 176.890], ["M9", 79.588, 183.890], ["M9", 115.304, 26.890], ["M9", 115.304, 33.890], ["M9", 115.304, 40.890], ["M9", 122.446, 26.890], ["M9", 122.446, 33.890], ["M9", 122.446, 40.890], ["M9", 129.588, 26.890], ["M9", 129.588, 33.890], ["M9", 129.588, 40.890], ["M9", 115.304, 76.890], ["M9", 115.304, 83.890], ["M9", 115.304, 90.890], ["M9", 122.446, 76.890], ["M9", 122.446, 83.890], ["M9", 122.446, 90.890], ["M9", 129.588, 76.890], ["M9", 129.588, 83.890], ["M9", 129.588, 90.890], ["M9", 115.304, 126.890], ["M9", 115.304, 133.890], ["M9", 115.304, 140.890], ["M9", 122.446, 126.890], ["M9", 122.446, 133.890], ["M9", 122.446, 140.890], ["M9", 129.588, 126.890], ["M9", 129.588, 133.890], ["M9", 129.588, 140.890], ["M9", 115.304, 176.890], ["M9", 115.304, 183.890], ["M9", 122.446, 176.890], ["M9", 122.446, 183.890], ["M9", 129.588, 176.890], ["M9", 129.588, 183.890], ["M9", 165.304, 26.890], ["M9", 165.304, 33.890], ["M9", 165.304, 40.890], ["M9", 172.446, 26.890], ["M9", 172.446, 33.890], ["M9", 172.446, 40.890], ["M9", 179.588, 26.890], ["M9", 179.588, 33.890], ["M9", 179.588, 40.890], ["M9", 165.304, 76.890], ["M9", 165.304, 83.890], ["M9", 165.304, 90.890], ["M9", 172.446, 76.890], ["M9", 172.446, 83.890], ["M9", 172.446, 90.890], ["M9", 179.588, 76.890], ["M9", 179.588, 83.890], ["M9", 179.588, 90.890], ["M9", 165.304, 126.890], ["M9", 165.304, 133.890], ["M9", 165.304, 140.890], ["M9", 172.446, 126.890], ["M9", 172.446, 133.890], ["M9", 172.446, 140.890], ["M9", 179.588, 126.890], ["M9", 179.588, 133.890], ["M9", 179.588, 140.890], ["M9", 165.304, 176.890], ["M9", 165.304, 183.890], ["M9", 172.446, 176.890], ["M9", 172.446, 183.890], ["M9", 179.588, 176.890], ["M9", 179.588, 183.890], ["M9", 215.304, 26.890], ["M9", 215.304, 33.890], ["M9", 215.304, 40.890], ["M9", 222.446, 26.890], ["M9", 222.446, 33.890], ["M9", 222.446, 40.890], ["M9", 229.588, 26.890], ["M9", 229.588, 33.890], ["M9", 229.588, 40.890], ["M9", 215.304, 76.890], ["M9", 215.304, 83.890], ["M9", 215.304, 90.890], ["M9", 222.446, 76.890], ["M9", 222.446, 83.890], ["M9", 222.446, 90.890], ["M9", 229.588, 76.890], ["M9", 229.588, 83.890], ["M9", 229.588, 90.890], ["M9", 215.304, 126.890], ["M9", 215.304, 133.890], ["M9", 215.304, 140.890], ["M9", 222.446, 126.890], ["M9", 222.446, 133.890], ["M9", 222.446, 140.890], ["M9", 229.588, 126.890], ["M9", 229.588, 133.890], ["M9", 229.588, 140.890], ["M9", 215.304, 176.890], ["M9", 215.304, 183.890], ["M9", 222.446, 176.890], ["M9", 222.446, 183.890], ["M9", 229.588, 176.890], ["M9", 229.588, 183.890]]
-sources.VSS = [["M9", 40.304, 1.890], ["M9", 40.304, 8.890], ["M9", 40.304, 15.890], ["M9", 47.446, 1.890], ["M9", 47.446, 8.890], ["M9", 47.446, 15.890], ["M9", 54.588, 1.890], ["M9", 54.588, 8.890], ["M9", 54.588, 15.890], ["M9", 40.304, 51.890], ["M9", 40.304, 58.890], ["M9", 40.304, 65.890], ["M9", 47.446, 51.890], ["M9", 47.446, 58.890], ["M9", 47.446, 65.890], ["M9", 54.588, 51.890], ["M9", 54.588, 58.890], ["M9", 54.588, 65.890], ["M9", 40.304, 101.890], ["M9", 40.304, 108.890], ["M9", 40.304, 115.890], ["M9", 47.446, 101.890], ["M9", 47.446, 108.890], ["M9", 47.446, 115.890], ["M9", 54.588, 101.890], ["M9", 54.588, 108.890], ["M9", 54.588, 115.890], ["M9", 40.304, 151.890], ["M9", 40.304, 158.890], ["M9", 40.304, 165.890], ["M9", 47.446, 151.890], ["M9", 47.446, 158.890], ["M9", 47.446, 165.890], ["M9", 54.588, 151.890], ["M9", 54.588, 158.890], ["M9", 54.588, 165.890], ["M9", 90.304, 1.890], ["M9", 90.304, 8.890], ["M9", 90.304, 15.890], ["M9", 97.446, 1.890], ["M9", 97.446, 8.890], ["M9", 97.446, 15.890], ["M9", 104.588, 1.890], ["M9", 104.588, 8.890], ["M9", 104.588, 15.890], ["M9", 90.304, 51.890], ["M9", 90.304, 58.890], ["M9", 90.304, 65.890], ["M9", 97.446, 51.890], ["M9", 97.446, 58.890], ["M9", 97.446, 65.890], ["M9", 104.588, 51.890], ["M9", 104.588, 58.890], ["M9", 104.588, 65.890], ["M9", 90.304, 101.890], ["M9", 90.304, 108.890], ["M9", 90.304, 115.890], ["M9", 97.446, 101.890], ["M9", 97.446, 108.890], ["M9", 97.446, 115.890], ["M9", 104.588, 101.890], ["M9", 104.588, 108.890], ["M9", 104.588, 115.890], ["M9", 90.304, 151.890], ["M9", 90.304, 158.890], ["M9", 90.304, 165.890], ["M9", 97.446, 151.890], ["M9", 97.446, 158.890], ["M9", 97.446, 165.890], ["M9", 104.588, 151.890], ["M9", 104.588, 158.890], ["M9", 104.588, 165.890], ["M9", 140.304, 1.890], ["M9", 140.304, 8.890], ["M9", 140.304, 15.890], ["M9", 147.446, 1.890], ["M9", 147.446, 8.890], ["M9", 147.446, 15.890], ["M9", 154.588, 1.890], ["M9", 154.588, 8.890], ["M9", 154.588, 15.890], ["M9", 140.304, 51.890], ["M9", 140.304, 58.890], ["M9", 140.304, 65.890], ["M9", 147.446, 51.890], ["M9", 147.446, 58.890], ["M9", 147.446, 65.890], ["M9", 154.588, 51.890], ["M9", 154.588, 58.890], ["M9", 154.588, 65.890], ["M9", 140.304, 101.890], ["M9", 140.304, 108.890], ["M9", 140.304, 115.890], ["M9", 147.446, 101.890], ["M9", 147.446, 108.890], ["M9", 147.446, 115.890], ["M9", 154.588, 101.890], ["M9", 154.588, 108.890], ["M9", 154.588, 115.890], ["M9", 140.304, 151.890], ["M9", 140.304, 158.890], ["M9", 140.304, 165.890], ["M9", 147.446, 151.890], ["M9", 147.446, 158.890], ["M9", 147.446, 165.890], ["M9", 154.588, 151.890], ["M9", 154.588, 158.890], ["M9", 154.588, 165.890], ["M9", 190.304, 1.890], ["M9", 190.304, 8.890], ["M9", 190.304, 15.890], ["M9", 197.446, 1.890], ["M9", 197.446, 8.890], ["M9", 197.446, 15.890], ["M9", 204.588, 1.890], ["M9", 204.588, 8.890], ["M9", 204.588, 15.890], ["M9", 190.304, 51.890], ["M9", 190.304, 58.890], ["M9", 190.304, 65.890], ["M9", 197.446, 51.890], ["M9", 197.446, 58.890], ["M9", 197.446, 65.890], ["M9", 204.588, 51.890], ["M9", 204.588, 58.890], ["M9", 204.588, 65.890], ["M9", 190.304, 101.890], ["M9", 190.304, 108.890], ["M9", 190.304, 115.890], ["M9", 197.446, 101.890], ["M9", 197.446, 108.890], ["M9", 197.446, 115.890], ["M9", 204.588, 101.890], ["M9", 204.588, 108.890], ["M9", 204.588, 115.890], ["M9", 190.304, 151.890], ["M9", 190.304, 158.890], ["M9", 190.304, 165.890], ["M9", 197.446, 151.890], ["M9", 197.446, 158.890], ["M9", 197.446, 165.890], ["M9", 204.588, 151.890], ["M9", 204.588, 158.890], ["M9", 204.588, 165.890], ["M9", 240.304, 1.890], ["M9", 240.304, 8.890], ["M9", 240.304, 15.890], ["M9", 247.446, 1.890], ["M9", 247.446, 8.890], ["M9", 247.446, 15.890], ["M9", 254.588, 1.890], ["M9", 254.588, 8.890], ["M9", 254.588, 15.890], ["M9", 240.304, 51.890], ["M9", 240.304, 58.890], ["M9", 240.304, 65.890], ["M9", 247.446, 51.890], ["M9", 247.446, 58.890], ["M9", 247.446, 65.890], ["M9", 254.588, 51.890], ["M9", 254.588, 58.890], ["M9", 254.588, 65.890], ["M9", 240.304, 101.890], ["M9", 240.304, 108.890], ["M9", 240.304, 115.890], ["M9", 247.446, 101.890], ["M9", 247.446, 108.890], ["M9", 247.446, 115.890], ["M9", 254.588, 101.890], ["M9", 254.588, 108.890], ["M9", 254.588, 115.890], ["M9", 240.304, 151.890], ["M9", 240.304, 158.890], ["M9", 240.304, 165.890], ["M9", 247.446, 151.890], ["M9", 247.446, 158.890], ["M9", 247.446, 165.890], ["M9", 254.588, 151.890], ["M9", 254.588, 158.890], ["M9", 254.588, 165.890]]
+sources.VDD = [["M9", 15.316, 26.890], ["M9", 15.316, 33.890], ["M9", 15.316, 40.890], ["M9", 22.458, 26.890], ["M9", 22.458, 33.890], ["M9", 22.458, 40.890], ["M9", 29.600, 26.890], ["M9", 29.600, 33.890], ["M9", 29.600, 40.890], ["M9", 15.316, 76.890], ["M9", 15.316, 83.890], ["M9", 15.316, 90.890], ["M9", 22.458, 76.890], ["M9", 22.458, 83.890], ["M9", 22.458, 90.890], ["M9", 29.600, 76.890], ["M9", 29.600, 83.890], ["M9", 29.600, 90.890], ["M9", 15.316, 126.890], ["M9", 15.316, 133.890], ["M9", 15.316, 140.890], ["M9", 22.458, 126.890], ["M9", 22.458, 133.890], ["M9", 22.458, 140.890], ["M9", 29.600, 126.890], ["M9", 29.600, 133.890], ["M9", 29.600, 140.890], ["M9", 15.316, 176.890], ["M9", 15.316, 183.890], ["M9", 22.458, 176.890], ["M9", 22.458, 183.890], ["M9", 29.600, 176.890], ["M9", 29.600, 183.890], ["M9", 65.310, 26.890], ["M9", 65.310, 33.890], ["M9", 65.310, 40.890], ["M9", 72.452, 26.890], ["M9", 72.452, 33.890], ["M9", 72.452, 40.890], ["M9", 79.594, 26.890], ["M9", 79.594, 33.890], ["M9", 79.594, 40.890], ["M9", 65.310, 76.890], ["M9", 65.310, 83.890], ["M9", 65.310, 90.890], ["M9", 72.452, 76.890], ["M9", 72.452, 83.890], ["M9", 72.452, 90.890], ["M9", 79.594, 76.890], ["M9", 79.594, 83.890], ["M9", 79.594, 90.890], ["M9", 65.310, 126.890], ["M9", 65.310, 133.890], ["M9", 65.310, 140.890], ["M9", 72.452, 126.890], ["M9", 72.452, 133.890], ["M9", 72.452, 140.890], ["M9", 79.594, 126.890], ["M9", 79.594, 133.890], ["M9", 79.594, 140.890], ["M9", 65.310, 176.890], ["M9", 65.310, 183.890], ["M9", 72.452, 176.890], ["M9", 72.452, 183.890], ["M9", 79.594, 176.890], ["M9", 79.594, 183.890], ["M9", 115.304, 26.890], ["M9", 115.304, 33.890], ["M9", 115.304, 40.890], ["M9", 122.446, 26.890], ["M9", 122.446, 33.890], ["M9", 122.446, 40.890], ["M9", 129.588, 26.890], ["M9", 129.588, 33.890], ["M9", 129.588, 40.890], ["M9", 115.304, 76.890], ["M9", 115.304, 83.890], ["M9", 115.304, 90.890], ["M9", 122.446, 76.890], ["M9", 122.446, 83.890], ["M9", 122.446, 90.890], ["M9", 129.588, 76.890], ["M9", 129.588, 83.890], ["M9", 129.588, 90.890], ["M9", 115.304, 126.890], ["M9", 115.304, 133.890], ["M9", 115.304, 140.890], ["M9", 122.446, 126.890], ["M9", 122.446, 133.890], ["M9", 122.446, 140.890], ["M9", 129.588, 126.890], ["M9", 129.588, 133.890], ["M9", 129.588, 140.890], ["M9", 115.304, 176.890], ["M9", 115.304, 183.890], ["M9", 122.446, 176.890], ["M9", 122.446, 183.890], ["M9", 129.588, 176.890], ["M9", 129.588, 183.890], ["M9", 165.298, 26.890], ["M9", 165.298, 33.890], ["M9", 165.298, 40.890], ["M9", 172.440, 26.890], ["M9", 172.440, 33.890], ["M9", 172.440, 40.890], ["M9", 179.582, 26.890], ["M9", 179.582, 33.890], ["M9", 179.582, 40.890], ["M9", 165.298, 76.890], ["M9", 165.298, 83.890], ["M9", 165.298, 90.890], ["M9", 172.440, 76.890], ["M9", 172.440, 83.890], ["M9", 172.440, 90.890], ["M9", 179.582, 76.890], ["M9", 179.582, 83.890], ["M9", 179.582, 90.890], ["M9", 165.298, 126.890], ["M9", 165.298, 133.890], ["M9", 165.298, 140.890], ["M9", 172.440, 126.890], ["M9", 172.440, 133.890], ["M9", 172.440, 140.890], ["M9", 179.582, 126.890], ["M9", 179.582, 133.890], ["M9", 179.582, 140.890], ["M9", 165.298, 176.890], ["M9", 165.298, 183.890], ["M9", 172.440, 176.890], ["M9", 172.440, 183.890], ["M9", 179.582, 176.890], ["M9", 179.582, 183.890], ["M9", 215.292, 26.890], ["M9", 215.292, 33.890], ["M9", 215.292, 40.890], ["M9", 222.434, 26.890], ["M9", 222.434, 33.890], ["M9", 222.434, 40.890], ["M9", 229.576, 26.890], ["M9", 229.576, 33.890], ["M9", 229.576, 40.890], ["M9", 215.292, 76.890], ["M9", 215.292, 83.890], ["M9", 215.292, 90.890], ["M9", 222.434, 76.890], ["M9", 222.434, 83.890], ["M9", 222.434, 90.890], ["M9", 229.576, 76.890], ["M9", 229.576, 83.890], ["M9", 229.576, 90.890], ["M9", 215.292, 126.890], ["M9", 215.292, 133.890], ["M9", 215.292, 140.890], ["M9", 222.434, 126.890], ["M9", 222.434, 133.890], ["M9", 222.434, 140.890], ["M9", 229.576, 126.890], ["M9", 229.576, 133.890], ["M9", 229.576, 140.890], ["M9", 215.292, 176.890], ["M9", 215.292, 183.890], ["M9", 222.434, 176.890], ["M9", 222.434, 183.890], ["M9", 229.576, 176.890], ["M9", 229.576, 183.890]]
+sources.VSS = [["M9", 40.313, 1.890], ["M9", 40.313, 8.890], ["M9", 40.313, 15.890], ["M9", 47.455, 1.890], ["M9", 47.455, 8.890], ["M9", 47.455, 15.890], ["M9", 54.597, 1.890], ["M9", 54.597, 8.890], ["M9", 54.597, 15.890], ["M9", 40.313, 51.890], ["M9", 40.313, 58.890], ["M9", 40.313, 65.890], ["M9", 47.455, 51.890], ["M9", 47.455, 58.890], ["M9", 47.455, 65.890], ["M9", 54.597, 51.890], ["M9", 54.597, 58.890], ["M9", 54.597, 65.890], ["M9", 40.313, 101.890], ["M9", 40.313, 108.890], ["M9", 40.313, 115.890], ["M9", 47.455, 101.890], ["M9", 47.455, 108.890], ["M9", 47.455, 115.890], ["M9", 54.597, 101.890], ["M9", 54.597, 108.890], ["M9", 54.597, 115.890], ["M9", 40.313, 151.890], ["M9", 40.313, 158.890], ["M9", 40.313, 165.890], ["M9", 47.455, 151.890], ["M9", 47.455, 158.890], ["M9", 47.455, 165.890], ["M9", 54.597, 151.890], ["M9", 54.597, 158.890], ["M9", 54.597, 165.890], ["M9", 90.307, 1.890], ["M9", 90.307, 8.890], ["M9", 90.307, 15.890], ["M9", 97.449, 1.890], ["M9", 97.449, 8.890], ["M9", 97.449, 15.890], ["M9", 104.591, 1.890], ["M9", 104.591, 8.890], ["M9", 104.591, 15.890], ["M9", 90.307, 51.890], ["M9", 90.307, 58.890], ["M9", 90.307, 65.890], ["M9", 97.449, 51.890], ["M9", 97.449, 58.890], ["M9", 97.449, 65.890], ["M9", 104.591, 51.890], ["M9", 104.591, 58.890], ["M9", 104.591, 65.890], ["M9", 90.307, 101.890], ["M9", 90.307, 108.890], ["M9", 90.307, 115.890], ["M9", 97.449, 101.890], ["M9", 97.449, 108.890], ["M9", 97.449, 115.890], ["M9", 104.591, 101.890], ["M9", 104.591, 108.890], ["M9", 104.591, 115.890], ["M9", 90.307, 151.890], ["M9", 90.307, 158.890], ["M9", 90.307, 165.890], ["M9", 97.449, 151.890], ["M9", 97.449, 158.890], ["M9", 97.449, 165.890], ["M9", 104.591, 151.890], ["M9", 104.591, 158.890], ["M9", 104.591, 165.890], ["M9", 140.301, 1.890], ["M9", 140.301, 8.890], ["M9", 140.301, 15.890], ["M9", 147.443, 1.890], ["M9", 147.443, 8.890], ["M9", 147.443, 15.890], ["M9", 154.585, 1.890], ["M9", 154.585, 8.890], ["M9", 154.585, 15.890], ["M9", 140.301, 51.890], ["M9", 140.301, 58.890], ["M9", 140.301, 65.890], ["M9", 147.443, 51.890], ["M9", 147.443, 58.890], ["M9", 147.443, 65.890], ["M9", 154.585, 51.890], ["M9", 154.585, 58.890], ["M9", 154.585, 65.890], ["M9", 140.301, 101.890], ["M9", 140.301, 108.890], ["M9", 140.301, 115.890], ["M9", 147.443, 101.890], ["M9", 147.443, 108.890], ["M9", 147.443, 115.890], ["M9", 154.585, 101.890], ["M9", 154.585, 108.890], ["M9", 154.585, 115.890], ["M9", 140.301, 151.890], ["M9", 140.301, 158.890], ["M9", 140.301, 165.890], ["M9", 147.443, 151.890], ["M9", 147.443, 158.890], ["M9", 147.443, 165.890], ["M9", 154.585, 151.890], ["M9", 154.585, 158.890], ["M9", 154.585, 165.890], ["M9", 190.295, 1.890], ["M9", 190.295, 8.890], ["M9", 190.295, 15.890], ["M9", 197.437, 1.890], ["M9", 197.437, 8.890], ["M9", 197.437, 15.890], ["M9", 204.579, 1.890], ["M9", 204.579, 8.890], ["M9", 204.579, 15.890], ["M9", 190.295, 51.890], ["M9", 190.295, 58.890], ["M9", 190.295, 65.890], ["M9", 197.437, 51.890], ["M9", 197.437, 58.890], ["M9", 197.437, 65.890], ["M9", 204.579, 51.890], ["M9", 204.579, 58.890], ["M9", 204.579, 65.890], ["M9", 190.295, 101.890], ["M9", 190.295, 108.890], ["M9", 190.295, 115.890], ["M9", 197.437, 101.890], ["M9", 197.437, 108.890], ["M9", 197.437, 115.890], ["M9", 204.579, 101.890], ["M9", 204.579, 108.890], ["M9", 204.579, 115.890], ["M9", 190.295, 151.890], ["M9", 190.295, 158.890], ["M9", 190.295, 165.890], ["M9", 197.437, 151.890], ["M9", 197.437, 158.890], ["M9", 197.437, 165.890], ["M9", 204.579, 151.890], ["M9", 204.579, 158.890], ["M9", 204.579, 165.890], ["M9", 240.289, 1.890], ["M9", 240.289, 8.890], ["M9", 240.289, 15.890], ["M9", 247.431, 1.890], ["M9", 247.431, 8.890], ["M9", 247.431, 15.890], ["M9", 254.573, 1.890], ["M9", 254.573, 8.890], ["M9", 254.573, 15.890], ["M9", 240.289, 51.890], ["M9", 240.289, 58.890], ["M9", 240.289, 65.890], ["M9", 247.431, 51.890], ["M9", 247.431, 58.890], ["M9", 247.431, 65.890], ["M9", 254.573, 51.890], ["M9", 254.573, 58.890], ["M9", 254.573, 65.890], ["M9", 240.289, 101.890], ["M9", 240.289, 108.890], ["M9", 240.289, 115.890], ["M9", 247.431, 101.890], ["M9", 247.431, 108.890], ["M9", 247.431, 115.890], ["M9", 254.573, 101.890], ["M9", 254.573, 108.890], ["M9", 254.573, 115.890], ["M9", 240.289, 151.890], ["M9", 240.289, 158.890], ["M9", 240.289, 165.890], ["M9", 247.431, 151.890], ["M9", 247.431, 158.890], ["M9", 247.431, 165.890], ["M9", 254.573, 151.890], ["M9", 254.573, 158.890], ["M9", 254.573, 165.890]]

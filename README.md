@@ -66,9 +66,10 @@ estimated cell count, because the datapath's sixteen 16-bit products per RE
 and the scale products dominate. Hold repair after the tree adds about 20,000
 buffers; in the `chain` run three quarters of them were on the SRAM inputs
 (runs/clock-tree.rst). The
-picture is the routed `abcd` block, from the flow's final report: the M8 and
-M9 mesh covers the cells, the macro row stands along the north edge and the
-stream pins along the south edge.
+picture is the routed `abcd` block, from the flow's final report image of the
+routing (the power grid left out): the macro row stands along the north edge,
+the stream pins along the south edge, and the SRAM pin channels carry the
+densest wiring.
 
 Closed: the specification, reference model, RTL (frozen), testbench (bench,
 coverage and mutants pass), and the constraints and flow through placement,
