@@ -58,6 +58,7 @@ CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl
                     flow/clock_slew.tcl flow/clock_balance.tcl flow/clock_macros.tcl $(SDC_INPUTS)
 GRT_INPUTS       := flow/config.mk
 DRT_INPUTS       := flow/detail_route.tcl
+ECO_INPUTS       := flow/eco.tcl flow/setup.tcl flow/detail_route.tcl
 FINAL_INPUTS     := flow/final_report.tcl
 
 # Floorplan and placement take the settings ahead of the clock tree's, so
@@ -65,6 +66,7 @@ FINAL_INPUTS     := flow/final_report.tcl
 LAYOUT_CONFIG = $(shell sed '/^\# Clock tree/,$$d' flow/config.mk)
 
 SYNTH_SETTINGS      = $(SYNTH_DONT_USE) | $(TOOL_VERSIONS) | $(SYNTH_CONFIG)
+ECO_SETTINGS        = $(LAYOUT_DONT_USE) | $(TOOL_VERSIONS)
 FLOORPLAN_SETTINGS := $(LAYOUT_DONT_USE) | $(TOOL_VERSIONS) | $(LAYOUT_CONFIG)
 PLACE_SETTINGS     := $(FLOORPLAN_SETTINGS)
 
@@ -100,6 +102,9 @@ $(STAMPS)/grt.inputs: FORCE
 
 $(STAMPS)/drt.inputs: FORCE
 	$(call write_stamp,$@,$(DRT_INPUTS),)
+
+$(STAMPS)/eco.inputs: FORCE
+	$(call write_stamp,$@,$(ECO_INPUTS),$(ECO_SETTINGS))
 
 $(STAMPS)/final.inputs: FORCE
 	$(call write_stamp,$@,$(FINAL_INPUTS),)
@@ -148,9 +153,17 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.inputs
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_1_grt
 
 # Detailed routing and fill
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.inputs
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.inputs
 	rm -f $@
-	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_2_route do-5_3_fillcell
+
+# ECO on the routed database: hold and setup with the routed parasitics
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.inputs
+	rm -f $@
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $@
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_route.sdc
 
 # Final report, netlist and stream
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.inputs

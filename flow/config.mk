@@ -85,8 +85,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
                                 -root_buf BUFx24_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 20
 # Sign-off read a fast-corner hold 14 ps below the flow's global-route figure
-# on the routed abcd block (-4 ps against +10 ps), so hold is repaired to 20.
-export HOLD_SLACK_MARGIN      = 20
+# on the routed abcd block (-4 ps against +10 ps). A margin of 20 ps doubled
+# the tree stage's hold buffers (15,039 against 7,078), so hold stays at 10
+# here and the ECO on the routed database (flow/eco.tcl) repairs the rest.
+export HOLD_SLACK_MARGIN      = 10
 # Each SRAM hangs on the register tree at the level whose hold slack over its
 # inputs reaches the hold margin, keeping this much setup slack (ps)
 export LEDA_SRAM_SETUP_KEEP   = 100

@@ -135,3 +135,68 @@ were taken back out, so the flow at the landing is that of the ``abcd`` run
 (commit 6b7e4cc) with the trunk widths taken back before detailed routing.
 The group-wise stitching and an early SRAM clock branch are the next changes
 to try.
+
+SRAM clock level and clock-net splitting
+----------------------------------------
+
+The full sign-off of the routed ``abcd`` block (signoff-full.rst) read the
+SRAM inputs with 58 to 146 ps of hold slack at SS but only -4 to 29 ps at FF
+after repair, and 87 to 611 ps of setup slack. With the macro model's 50 ps
+of hold at every corner, an SRAM clocked 60 to 100 ps after the registers
+that feed it needed four to six buffers an input at FF; the setup slack at SS
+left room to clock it earlier.
+
+``flow/clock_macros.tcl`` now raises each macro's tap one tree level at a
+time, all macros together, from the parent of the nearest leaf towards the
+root, and keeps the first level at which the worst hold slack over the
+macro's inputs (both corners, placement parasitics, before repair) reaches
+the flow's hold margin, as long as their setup slack stays above 100 ps. A
+second BUFx12 stands at the macro when the tap is over 40 um from its clock
+pin. On the ``abcd`` placement (run ``tap``, tree stage only, hold margin
+10 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Level kept
+     - Clock at SS
+     - Input setup
+     - Input hold
+   * - grid_h0, grid_y0
+     - 8
+     - 310 and 330 ps
+     - 437 and 564 ps
+     - +27.5 and +20.5 ps
+   * - grid_h1, grid_y1, rm_buffer
+     - 4 to 5
+     - 349 to 362 ps
+     - 268 to 567 ps
+     - +12.0 to +17.7 ps
+   * - cb_int, cb_nat
+     - 2 to 3
+     - 410 and 461 ps
+     - 420 and 459 ps
+     - +15.9 and +15.4 ps
+
+The tree stage then inserted 7,078 hold buffers instead of the ``abcd``
+run's 19,199, and ended at +24.9 ps of setup and +9.8 ps of hold.
+
+Sign-off also read 160 register clock pins over its 60 ps edge at TT, all on
+nets of the grid store's gated assembly groups, whose registers stand along
+a macro's pin edge. ``flow/clock_slew.tcl`` splits each clock net whose
+slowest register edge is over 40 ps at SS with placement parasitics: its
+registers are grouped by place (k-means), and each group gets a buffer of
+the driver's size at its centre. On the ``abcd`` tree that split 110 nets
+with 250 buffers and took the worst estimated edge from 138.8 ps to 39.9 ps.
+The limit sits 20 ps under sign-off's, because the routed ``abcd`` tree read
+up to 30 ps more than this estimate on some of those nets (132 ps routed
+against 102 ps estimated).
+
+A hold margin of 20 ps on the ``efgh`` placement (flow of 620ecc3, the
+splitting and the new macro levels) took 15,039 hold buffers in the tree
+stage and still left -22.3 ps on scan-shift paths between gated groups: the
+chains cross from one gated group to another whose clock the balancing and
+the splitting had delayed by up to 80 ps at FF. The margin went back to
+10 ps, and the ECO on the routed database (``flow/eco.tcl``) repairs hold
+with the routed parasitics.

@@ -1,0 +1,133 @@
+# ECO on the routed database: hold by threshold-voltage swaps
+#
+# Reads the routed and filled database and extracts it as the final report
+# does (OpenRCX, the platform's rules; on the abcd block this gave sign-off's
+# hold slack to the picosecond). Each path whose hold slack at either corner
+# is under the margin (LEDA_ECO_HOLD_MARGIN, 3 ps unless set) gets one cell of
+# its data path swapped from SLVT to LVT, the flavour of the rest of the
+# logic, the one nearest the endpoint whose setup slack keeps
+# LEDA_ECO_SETUP_KEEP (100 ps unless set). The flavours of a cell share one
+# layout, so the wires stay as they are and the database needs no routing.
+# RVT is not used: a trial with LVT to RVT swaps on the abcd block read -558 ps
+# of setup at SS afterwards, as the kit's RVT views at FF and SS differ in
+# their timing arcs (STA-1111 on loading).
+# Rounds repeat until no path is under the margin or no swap is left.
+# Writes 5_route.odb, which the final report and the stream read; with
+# nothing to repair, the database is written unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+namespace eval leda {}
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_cmd_units -time ps -capacitance fF
+set hold_margin [expr {[info exists ::env(LEDA_ECO_HOLD_MARGIN)] ? $::env(LEDA_ECO_HOLD_MARGIN) : 3.0}]
+set setup_keep [expr {[info exists ::env(LEDA_ECO_SETUP_KEEP)] ? $::env(LEDA_ECO_SETUP_KEEP) : 100.0}]
+
+# Routed parasitics; one set of RC rules serves both corners
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+
+# Worst slack of each kind at each corner
+proc leda::eco_slacks {} {
+  set text ""
+  foreach scene [sta::scenes] {
+    # The scenes come as objects or as names, with the OpenSTA version
+    set name [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
+    append text [format " %s setup %.1f hold %.1f;" $name \
+      [sta::worst_slack -corner $name -max] [sta::worst_slack -corner $name -min]]
+  }
+  return $text
+}
+
+# The LVT flavour of an SLVT cell, or "" for any other cell
+proc leda::slower_master {master} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L} {
+    if {[string match *$from $master]} {
+      set slower [string range $master 0 end-[string length $from]]$to
+      if {[[ord::get_db] findMaster $slower] ne "NULL"} {
+        return $slower
+      }
+      return ""
+    }
+  }
+  return ""
+}
+
+set before [leda::eco_slacks]
+puts "leda: routed slack before the ECO:$before"
+set swaps {}
+for {set round 1} {$round <= 20} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+    -group_path_count 10000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} break
+  # Take each path's driver pins first: a timing query can free the paths
+  set paths {}
+  foreach end $ends {
+    set drivers {}
+    set first 1
+    foreach pin [[$end path] pins] {
+      if {$first} {
+        set first 0
+        continue
+      }
+      if {[get_property $pin is_register_clock]} break
+      if {[get_property $pin direction] eq "output"} {
+        lappend drivers $pin
+      }
+    }
+    lappend paths $drivers
+  }
+  set path_count [llength $ends]
+  unset ends
+  set touched {}
+  set cells {}
+  set stuck 0
+  foreach drivers $paths {
+    set chosen ""
+    foreach pin $drivers {
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $touched $name]} {
+        set chosen $name
+        break
+      }
+      # Flops and clock gates keep their flavour
+      if {[regexp {^(SDF|DFF|ICG)} [get_property $cell ref_name]]} continue
+      set slower [leda::slower_master [get_property $cell ref_name]]
+      if {$slower eq ""} continue
+      set setup [get_property $pin slack_max]
+      if {![string is double -strict $setup] || $setup < $setup_keep} continue
+      set chosen $name
+      dict set touched $name $slower
+      dict set cells $name $cell
+      break
+    }
+    if {$chosen eq ""} {
+      incr stuck
+    }
+  }
+  if {[dict size $touched] == 0} {
+    puts "leda: round $round: $path_count paths under the margin, none with a cell left to swap"
+    break
+  }
+  dict for {name slower} $touched {
+    set inst [[ord::get_db_block] findInst $name]
+    lappend swaps [list $name [[$inst getMaster] getName] $slower]
+    replace_cell [dict get $cells $name] [lindex [get_lib_cells */$slower] 0]
+  }
+  puts "leda: round $round: $path_count paths under the margin, [dict size $touched] cells swapped, $stuck paths with none to swap"
+}
+
+set text ""
+foreach swap $swaps {
+  append text "[join $swap { }]\n"
+}
+set report [open $::env(REPORTS_DIR)/eco_swaps.rpt w]
+puts -nonewline $report $text
+close $report
+puts "leda: [llength $swaps] cells swapped to a slower flavour (reports/eco_swaps.rpt)"
+puts "leda: routed slack before the ECO:$before"
+puts "leda: routed slack after the ECO: [leda::eco_slacks]"
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

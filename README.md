@@ -90,7 +90,7 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make model-check` | the reference model's own checks and a regeneration of the test cases |
 | `make signoff-function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | synthesis, floorplan, scan flops, placement and chain stitching |
-| `make cts`, `make grt`, `make route`, `make final` | clock trees with repair, global routing with repair, detailed routing and fill, the final netlist and reports |
+| `make cts`, `make grt`, `make route`, `make final` | clock trees with repair, global routing with repair, detailed routing and fill followed by the ECO on the routed database (`flow/eco.tcl`: hold and setup with the extracted wires, incremental routing), the final netlist and reports |
 | `make gds` | the stream, and the copies under `build/leda_sic` that sign-off reads |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` in full and the project's own checks; fails if any part fails |
 | `make check` | constraints, macros, supplies and legality on the placed database |
