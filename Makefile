@@ -58,7 +58,7 @@ CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl
                     flow/clock_slew.tcl flow/clock_balance.tcl flow/clock_macros.tcl $(SDC_INPUTS)
 GRT_INPUTS       := flow/config.mk
 DRT_INPUTS       := flow/detail_route.tcl
-ECO_INPUTS       := flow/eco.tcl flow/setup.tcl flow/detail_route.tcl
+ECO_INPUTS       := flow/eco.tcl flow/eco_apply.tcl
 FINAL_INPUTS     := flow/final_report.tcl
 
 # Floorplan and placement take the settings ahead of the clock tree's, so
@@ -160,8 +160,12 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/drt.inputs
 # ECO on the routed database: hold and setup with the routed parasitics
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.inputs
 	rm -f $@
+	rm -f $(RESULTS)/5_4_eco_swaps.txt
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco run
+	test -f $(RESULTS)/5_4_eco_swaps.txt
+	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_apply run
 	test -f $@
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_route.sdc
 

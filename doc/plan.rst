@@ -586,7 +586,7 @@ The ``clk`` tree enters from the north gap. The plan's own targets are a skew of
 at most 40 ps and an insertion delay of at most 300 ps at SS, measured by
 ``scripts/clock_report.tcl``.
 
-The tree is built in four steps (``flow/cts.tcl``, ``flow/cts_post.tcl``):
+The tree is built in five steps (``flow/cts.tcl``, ``flow/cts_post.tcl``):
 
 #. The seven SRAM clock pins are taken off ``clk`` before the tree is built,
    so that the tree builder does not give the macros a tree of their own.
@@ -594,15 +594,29 @@ The tree is built in four steps (``flow/cts.tcl``, ``flow/cts_post.tcl``):
 #. The tree builder makes one subtree behind each of the 65 clock gates and a
    register tree for the flops on ``clk`` itself, from BUFx4 to BUFx12 with a
    BUFx24 root, in clusters of at most 20 sinks and 40 um.
-#. Each SRAM gets a BUFx12 of its own, placed beside the register tree's
-   leaf buffer nearest to the macro's clock pin and hung on that buffer's
-   input net, so that it drives the wire to the macro itself.
+#. Each clock net whose slowest register edge is over 40 ps at SS (placement
+   parasitics) has its registers grouped by place, and each group gets a
+   buffer of the driver's size at its centre (``flow/clock_slew.tcl``).
+   Sign-off allows 60 ps at TT; the gated assembly groups of the grid store,
+   which stand along a macro's pin edge, otherwise keep nets of up to 140 um.
 #. The tree builder balances the gated subtrees against the free registers
    only coarsely (their medians spread over about 100 ps). Each gated group
    whose median arrival is more than 12 ps ahead of the free registers' median
    gets BUFx2 stages in front of its gate, about 26 ps each. The clock cells
    are then held in place, so that the legalization of repair buffers does
    not pull them away.
+#. Each SRAM gets a BUFx12 of its own on the register tree
+   (``flow/clock_macros.tcl``). The macro model asks 50 ps of hold at every
+   corner, so a macro clocked with the registers around it needs several hold
+   buffers on each input. The tap is raised one tree level at a time, from
+   the parent of the leaf nearest the macro towards the root, until the hold
+   slack over the macro's inputs reaches the flow's hold margin, while their
+   setup slack stays above 100 ps. The tap stands beside the tree buffer
+   through which its net leads to that leaf, with a second BUFx12 at the
+   macro when that is over 40 um away. In the ``efgh`` tree the four grid
+   macros and ``rm_buffer`` are clocked 110 to 140 ps ahead of the registers'
+   median at SS (placement parasitics), and ``cb_int`` and ``cb_nat`` 27 and
+   50 ps ahead; their read data gain that time.
 
 The trunk (every net of the tree that drives another tree level) is then
 put under a rule of double width and double spacing. ASAP7's width tables

@@ -12,8 +12,8 @@
 # of setup at SS afterwards, as the kit's RVT views at FF and SS differ in
 # their timing arcs (STA-1111 on loading).
 # Rounds repeat until no path is under the margin or no swap is left.
-# Writes 5_route.odb, which the final report and the stream read; with
-# nothing to repair, the database is written unchanged.
+# Writes the list of swaps; flow/eco_apply.tcl applies it and writes
+# 5_route.odb, which the final report and the stream read.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 namespace eval leda {}
@@ -120,14 +120,19 @@ for {set round 1} {$round <= 20} {incr round} {
   puts "leda: round $round: $path_count paths under the margin, [dict size $touched] cells swapped, $stuck paths with none to swap"
 }
 
+# The swaps go to a list that flow/eco_apply.tcl applies to the database as
+# the detailed router left it. This session's database is not written:
+# extraction re-encodes the wires, and the efgh block written after it broke
+# 33,591 V1 enclosures and about 7,000 corner spacings at sign-off, and lost
+# ten wires in the stream, where the abcd block, written without it, passed.
 set text ""
 foreach swap $swaps {
   append text "[join $swap { }]\n"
 }
-set report [open $::env(REPORTS_DIR)/eco_swaps.rpt w]
-puts -nonewline $report $text
-close $report
-puts "leda: [llength $swaps] cells swapped to a slower flavour (reports/eco_swaps.rpt)"
+set list [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+puts -nonewline $list $text
+close $list
+file copy -force $::env(RESULTS_DIR)/5_4_eco_swaps.txt $::env(REPORTS_DIR)/eco_swaps.rpt
+puts "leda: [llength $swaps] cells to swap to a slower flavour (reports/eco_swaps.rpt)"
 puts "leda: routed slack before the ECO:$before"
 puts "leda: routed slack after the ECO: [leda::eco_slacks]"
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

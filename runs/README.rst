@@ -106,6 +106,53 @@ Area is the standard-cell area without macros.
      - 118,883 (legalizer's count)
      - not read
 
+   * - ``efgh``, stacked-macro gap, scan port buffers, straps on the bumps
+       (clock-tree.rst)
+     - ca6288d, flow of 620ecc3
+     - detailed placement
+     - +54
+     - 0
+     - not timed
+     - not read
+     - not run
+     - 102,529 placed (104,138 synthesized); the same placed slack in the
+       CI run of 620ecc3
+     - not read
+
+   * - ``efgh``, clock tree with net splitting and SRAM levels
+       (clock-tree.rst)
+     - ca6288d, flow of 0cf051c
+     - clock tree
+     - +21.1
+     - 0
+     - +9.8 after 7,097 hold buffers
+     - not read
+     - not run
+     - 110,538 (legalizer's count)
+     - not read
+
+   * - ``efgh``, global routing with repair
+     - ca6288d, flow of 0cf051c
+     - global routing
+     - +21.8
+     - 0
+     - +10.0 after 557 more hold buffers
+     - 0 (14.6% of the M2 to M7 capacity used)
+     - not run
+     - 111,111 (legalizer's count)
+     - not read
+
+   * - ``efgh``, detailed routing, fill and the ECO (eco.rst)
+     - ca6288d, flow of 0cf051c
+     - GDS
+     - +37.3 (OpenRCX)
+     - 0
+     - +16.0 at SS, -2.3 at FF (OpenRCX); no SLVT cell to swap
+     - 0 at global routing
+     - 0 router markers (49 minutes at 8 threads)
+     - not read
+     - not read
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.

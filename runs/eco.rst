@@ -33,6 +33,19 @@ the final one).
        the margin have no SLVT cell: they are scan-shift and short register
        paths through LVT hold buffers.
 
+On the ``efgh`` block the stage found 42 paths under 3 ps at FF (worst
+-2.3 ps) and no SLVT cell on any of them, so it swapped nothing. Its first
+form wrote the database from the session that had extracted it, and the
+sign-off of that database failed where the ``abcd`` block had passed: 33,591
+V1 enclosures by M2, 1,840 M3 and 246 M2 corner spacings in the DRC deck,
+about 7,000 corner spacings in the router's own check, and ten wires and
+vias that the stream lost where the DEF reader joined 3 nm path ends
+(``Joining path ... short-edged`` in the merge log, 14 times). Extraction
+re-encodes the wires in the database. The stage now works in two sessions:
+``flow/eco.tcl`` extracts, times and chooses the swaps, and
+``flow/eco_apply.tcl`` applies them to the database as the detailed router
+left it. The stream of the rebuilt ``efgh`` block has no joined path.
+
 The landed stage (``make route`` runs it after detailed routing and fill) is
 the third: it cannot make hold worse or touch the wires, and it reports the
 routed slack at both corners before and after. It does not close a hold
