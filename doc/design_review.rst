@@ -70,21 +70,24 @@ it, and says where that test has not run yet.
        15 ps for each replaced banned cell.
      - serious
      - The frozen design keeps 40 ps of setup slack at SS and at most 30% SLVT.
-     - Kit-update trial on the routed ``abcd`` block (runs/kit-trial.rst):
-       datapath stages lose 12 to 15 ps and the SRAM write data 54 ps under
-       the updated kit. Not met: the block enters the ECO with +4.9 ps, not
-       40 ps, because the landed flow repairs setup to 20 ps after the tree.
+     - Kit-update trial on the routed ``efgh`` block (runs/kit-trial.rst):
+       the path classes lose 6 to 29 ps under the updated kit, and no
+       endpoint fails before repair (worst +14.5 ps). Not met: the block
+       enters the ECO with +37.3 ps at SS, not 40 ps, as the flow repairs
+       setup to 20 ps after the tree (+21.8 ps after global routing, +37.3 ps
+       routed). SLVT is 13.8% of the final cells.
    * - R8
      - With the first macro order the clock entry lay near x = 184 um of 240,
        lengthening the trunk to the south-west sinks by about 64 um.
      - minor
      - The north gap for pins and clock entry lies between ``grid_h0`` and
        ``grid_y1``, near the middle.
-     - The project's clock-tree report at SS on the ``abcd`` tree, with
-       placement parasitics (runs/clock-tree.rst): 586 ps of insertion and
-       162 ps of skew, against 300 ps and 40 ps. Not met; the latest sinks
-       are the SRAMs and the spread inside the largest gated groups. Not yet
-       run on a routed database.
+     - The project's clock-tree report at SS on the routed ``efgh`` block
+       (OpenRCX, runs/signoff-full.rst): 460 ps of insertion and 215 ps of
+       skew, against 300 ps and 40 ps. Not met; the skew counts the SRAMs,
+       which the flow now clocks 110 to 140 ps early to spare their inputs'
+       hold buffers, and the spread inside the gated groups. Sign-off's
+       clocks check passes (clock-pin slew 38.4 ps, port skew 38.1 ps).
    * - R9
      - A 1.4:1 core with a 5 um margin gave a 1.378:1 die, outside the locked
        1.386 to 1.414.

@@ -1,5 +1,87 @@
-Full sign-off of the abcd block
-===============================
+Full sign-off
+=============
+
+The efgh block
+--------------
+
+``signoff run signoff/leda_sic.toml --out build/signoff/leda_sic -j 10
+--record`` (signoff 1.6d), in full, on the routed ``efgh`` block: RTL of
+ca6288d, placement of the flow of 620ecc3, clock tree, routing and the ECO
+stage of the flow of a575a95 (the ECO swapped no cell). The run took about
+35 minutes; runs/signoff.csv holds its figures.
+
+As run, the verdict read **SIGNOFF FAIL**, only because three rows of
+``signoff/pending`` were stale: routing, ir and clocks passed, and their
+rows were taken out afterwards. Two checks miss and stand open in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack
+     - hold at FF -2.5 ps in both modes, 6 of 22,467 endpoints
+       (``u_sequencer.cb_beat_data[50]`` to ``u_turbo_encoder.store.beat[50]``)
+     - the flow repaired hold to +10 ps with global-route parasitics, and
+       the routed wires took 12 ps of it; the ECO found no SLVT cell to swap
+       on these paths (eco.rst)
+   * - electrical
+     - slew at FF 324.8 ps against the fast Liberty's 320 ps on 11 of the 98
+       loads of ``net6381`` (BUFx10 ``place6382``), both modes
+     - the flow repairs slew at the slow corner, where this net reads 315.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - func
+     - shift
+   * - setup slack SS / TT / FF
+     - +37.3 / +205.7 / +280.6 ps
+     - +546.5 / +660.1 / +721.8 ps
+   * - hold slack SS / TT / FF
+     - +12.5 / +7.7 / -2.5 ps
+     - +12.5 / +7.7 / -2.5 ps
+
+- DRC: 0 violations on the 108 of 540 windows that the deck ran on; 113,330
+  markers in 15 rules that stock blocks also break, not judged. LVS passes.
+  The router's own check (routing) finds no violation.
+- Static IR drop at the bump feed points (165 on VDD, 180 on VSS): 1.17%,
+  8.2 mV, against 3%.
+- Power: 58.7 mW from the workload at TT, 45.8 mW of it the macros' own
+  figures; leakage 1.2 mW.
+- Clocks: worst clock-pin slew 38.4 ps (60 ps allowed at TT), latency 377 ps
+  at SS, skew 96 ps, port skew 38.1 ps; the check passes.
+- Cells: 112,931 placed; 56.0% of the core at the end; cell area 14,717 um2
+  (15,539 for ``abcd``).
+- Coverage 99.7% of lines and 98.4% of branches; mutants 86.7% (control
+  90%), 12 set aside by rule.
+
+The project's own checks on the final layout
+(``make -f scripts/checks.mk check-all CHECKS_DIR=build/checks/efgh2``, and
+``check-all-fails`` on the same block before its rebuilt ECO stage, with the
+same netlist):
+
+- four-state reset check: passes on the RTL, the synthesized and the final
+  netlist;
+- scan shift: passes, nine chains of 10,560 flops;
+- SLVT share: 13.8% of 112,931 cells;
+- clock tree (OpenRCX): func at SS, insertion 460.2 ps and skew 214.5 ps
+  against 300 ps and 40 ps, **fails**; the skew counts the SRAMs, which the
+  flow clocks 110 to 140 ps ahead of the registers on purpose; worst clock
+  tree pin slew 129.9 ps at SS (at the SRAM taps' long wires);
+- each check failed as it should on its broken input.
+
+An earlier sign-off of the ``efgh`` block, whose ECO stage wrote the
+database from its extraction session, failed DRC (33,591 V1 enclosures by
+M2 and 2,087 corner spacings in the deck) and LVS (ten wires missing from
+the stream), and the router's own check found about 7,000 corner spacings.
+The rebuilt stage leaves the router's database untouched (eco.rst).
+
+The abcd block
+--------------
 
 ``signoff run signoff/leda_sic.toml --out build/signoff/leda_sic -j 10
 --record`` (signoff 1.6d) judged the routed ``abcd`` block in full: both

@@ -10,13 +10,13 @@ user's layer (QPSK, 16QAM or 64QAM) into 6-bit LLRs. It is one flat block,
 ![Routed block](runs/routed.png)
 
 The block is **not signed off**. The RTL, the testbench and the flow through
-placement are closed and run in CI. The first full pass (the `abcd` run) is
-routed and streamed: clock trees, global routing without overflow, detailed
-routing with one marker left, fill and GDS. The full `signoff run` judged it
-SIGNOFF FAIL with five checks missing (slack, clocks, electrical, routing,
-ir), each in `signoff/pending` with its figure and cause
-(runs/signoff-full.rst). The table gives every target with its latest
-figure and the run that gave it.
+placement are closed and run in CI. The routed block (the `efgh` run) is
+streamed with no router marker, and the full `signoff run` passes every
+check but two: hold at FF misses by 2.5 ps on 6 of 22,467 endpoints, and one
+net's slew at FF is 4.8 ps over the fast Liberty's 320 ps. Both stand in
+`signoff/pending` with their cause (runs/signoff-full.rst). The plan's own
+clock-tree targets (skew 40 ps, insertion 300 ps) are not met. The table
+gives every target with its latest figure and the run that gave it.
 
 ## RTL freeze
 
@@ -33,49 +33,54 @@ frozen outline is:
 
 ## Targets and results
 
-The `abcd` run is the frozen RTL (ca6288d) with the flow commit that each row
-names. The landed flow is that of 6b7e4cc with the detailed-routing hook of
-99ef61e; CI rebuilt the placement of the landed flow exactly (+41.82 ps), and
-the later stages have not been rebuilt from a clean checkout.
+The `efgh` run is the frozen RTL (ca6288d) through the landed flow: its
+placement is that of commit 620ecc3, which CI rebuilt exactly (+54.14 ps);
+its clock tree, routing and ECO stage are those of commits 0cf051c and
+a575a95, and have not been rebuilt from a clean checkout. Sign-off figures
+are from the full `signoff run` of the `efgh` block (runs/signoff-full.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +42 ps after placement (ideal clocks, OCV), TNS 0; +20 ps after the clock tree and global routing (flow's own repair) | `abcd` placement (RTL of ca6288d, flow of 1f93478), runs/delay-mapping.rst, the same placed figure in the CI run of 1f93478; `abcd` global routing (flow of 6b7e4cc), runs/first-full-pass.rst |
-| Hold at SS and FF | >= 0 | +10 ps after the clock tree and global routing (flow's own repair, both corners loaded) | `abcd` global routing (flow of 6b7e4cc), runs/first-full-pass.rst |
-| Register port clock | 100 MHz, asynchronous | constrained; +764 ps on the 1 ns crossing bound | `trial` placement of commit e6a4e4a |
-| Port budgets | 450, 500, 400 ps and 4 ns | held by `signoff run --early` (constraints only, no slack) | `base` global placement of ca6288d, CI run at ba378d5 |
-| Throughput `alloc_cycles` | <= 7,300 | 7,180 | bench `+test=workload`, commit ca6288d |
-| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | every bench run, commit ca6288d |
-| Coverage of lines and branches | >= 90% | pass (99.5% and 98.2% at e6a4e4a) | `signoff --only coverage`, commit ca6288d; passes again in the CI run of 99ef61e |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `signoff --only mutants`, commit ca6288d; passes again in the CI run of 99ef61e |
-| SLVT share | <= 35% (plan 30%) | 15.1% of placed cells | `abcd` placement (flow of 1f93478) |
-| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `abcd` floorplan (flow of 1f93478) |
-| Utilization at the floorplan | 52% | 52.1% | `abcd` floorplan (flow of 1f93478) |
-| Placed cells | about 50,000 | 102,512 at LANES = 2 (104,138 synthesized) | `abcd` placement (flow of 1f93478) |
-| Static IR drop | <= 3% per rail | 2.27% VDD, 2.12% VSS (placed estimate, one toggle in ten cycles, before the tree) | `base` placement of ca6288d, `make ir` |
-| Clock tree at SS (plan's own) | skew <= 40 ps, insertion <= 300 ps | 162 ps and 586 ps (placement parasitics) | `abcd` tree (flow of 6b7e4cc), `scripts/clock_report.tcl`, runs/clock-tree.rst |
-| Global routing | no overflow | 0 overflow, 16% of M2 to M7 used | `abcd` global routing (flow of 6b7e4cc) |
-| Detailed routing | no marker | 1 router marker (M4 spacing where cb_nat is stacked on cb_int) | `abcd` detailed route (flow of 99ef61e), runs/first-full-pass.rst |
-| Placement, macros, grid, antenna, corners, parasitics on the routed block | pass | pass (`signoff --only`); the kit has no antenna rules | `abcd` routed block (flow of 99ef61e), runs/signoff-first.rst |
-| DRC, LVS | clean | DRC 0 violations on 108 of 540 windows, LVS passes | `abcd` routed block (flow of 99ef61e), runs/signoff-full.rst |
-| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL: setup +4.9 ps (func SS), hold -4.1 ps (FF, both modes); clock-pin slew 133.9 ps at TT; DRC 0 on the windows run, LVS passes; IR not computed (feed points off the straps) | `abcd` routed block (flow of 99ef61e), runs/signoff-full.rst |
-| Kit-update trial (R7) | measured before the ECO | routed setup slack at SS +4.9 ps installed, -8.9 ps updated (own timing, OpenRCX); 12 to 54 ps lost per path class; 113 banned AOI221 instances | `make kit-trial` on the routed `abcd` block (flow of 99ef61e), runs/kit-trial.rst |
+| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +37.3 ps at SS in `func` (sign-off); +54 ps after placement (ideal clocks), TNS 0 | `efgh` routed block; `efgh` placement, the same placed figure in the CI run of 620ecc3 |
+| Setup, other corners and modes | >= 0 | `func` TT +205.7, FF +280.6; `shift` SS +546.5 ps | `efgh` routed block, sign-off |
+| Hold at SS, TT and FF | >= 0 | SS +12.5, TT +7.7, **FF -2.5 ps** (6 of 22,467 endpoints), both modes; not met | `efgh` routed block, sign-off |
+| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `efgh` routed block, sign-off |
+| Port budgets | 450, 500, 400 ps and 4 ns | held (registers on port paths within 30 ps of the mean: port skew 38.1 ps) | `efgh` routed block, sign-off |
+| Throughput `alloc_cycles` | <= 7,300 | 7,180 | bench `+test=workload`, commit ca6288d; sign-off bench group |
+| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | every bench run, commit ca6288d; sign-off bench group |
+| Coverage of lines and branches | >= 90% | 99.7% and 98.4% | sign-off coverage group, `efgh` run |
+| Mutants caught | 26 of 30, 14 of 20 | pass (86.7% of all, 90% of control) | sign-off mutants group, `efgh` run |
+| SLVT share | <= 35% (plan 30%) | 13.8% of 112,931 cells in the final layout; 15.1% placed | `make check-all` on the `efgh` block; `efgh` placement |
+| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `efgh` floorplan |
+| Utilization at the floorplan | 52% | 52.1% | `efgh` floorplan |
+| Placed cells | about 50,000 | 102,529 at LANES = 2 (104,138 synthesized); 111,111 after the tree and global routing | `efgh` placement and global routing |
+| Static IR drop | <= 3% per rail | 1.17% (8.2 mV), static, at the 165 VDD and 180 VSS bump feed points | `efgh` routed block, sign-off at the bump feed points |
+| Power | | 58.7 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `efgh` routed block, sign-off |
+| Clock-pin slew | <= 60 ps at TT (sign-off) | 38.4 ps at worst; clocks check passes | `efgh` routed block, sign-off |
+| Clock tree at SS (plan's own) | skew <= 40 ps, insertion <= 300 ps | insertion 460 ps, skew 215 ps counting the SRAMs, which are clocked 110 to 140 ps early on purpose (sign-off's own skew figure: 96 ps); not met | `make check-all` on the `efgh` block (OpenRCX), runs/clock-tree.rst |
+| Global routing | no overflow | 0 overflow, 14.6% of M2 to M7 used | `efgh` global routing |
+| Detailed routing | no marker | 0 router markers; sign-off's routing check passes | `efgh` detailed route (49 minutes at 8 threads) |
+| DRC, LVS | clean | DRC 0 violations on 108 of 540 windows (113,330 markers in 15 rules that stock blocks also break, not judged); LVS passes | `efgh` routed block, sign-off |
+| Electrical | Liberty and SDC limits | slew at FF 324.8 ps against 320 ps on 11 loads of one net; not met | `efgh` routed block, sign-off |
+| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL as run, only through three stale pending rows (routing, ir, clocks) of checks that passed; those rows are out, and slack (FF hold) and electrical (FF slew) stand open | `efgh` routed block, runs/signoff-full.rst |
+| Kit-update trial (R7) | measured before the ECO | routed setup at SS +37.3 ps installed, +14.5 ps updated (own timing, OpenRCX); 6 to 29 ps lost per path class; 113 banned AOI221 instances, none on a worst path; R7's 40 ps margin missed by 2.7 ps | `make kit-trial` on the routed `efgh` block, runs/kit-trial.rst |
 
 LANES is 2, the smallest legal value, and still gives about twice the
 estimated cell count, because the datapath's sixteen 16-bit products per RE
-and the scale products dominate. Hold repair after the tree adds about 20,000
-buffers; in the `chain` run three quarters of them were on the SRAM inputs
-(runs/clock-tree.rst). The
-picture is the routed `abcd` block, from the flow's final report image of the
-routing (the power grid left out): the macro row stands along the north edge,
-the stream pins along the south edge, and the SRAM pin channels carry the
-densest wiring.
+and the scale products dominate. Clocking each SRAM at the tree level that
+its hold needs took the hold buffers of the tree stage from 19,199 (`abcd`)
+to 7,097 (`efgh`), and the block from 123,398 to 111,111 cells after global
+routing (runs/clock-tree.rst). The picture is the routed `efgh` block, from
+the flow's final report image of the routing (the power grid left out): the
+macro row stands along the north edge with `cb_int` four rows under
+`cb_nat` at the east end, the stream pins along the south edge, and the SRAM
+pin channels carry the densest wiring.
 
 Closed: the specification, reference model, RTL (frozen), testbench (bench,
-coverage and mutants pass), and the constraints and flow through placement,
-which CI runs on every landing, with the placed timing at SS met. Open: the last
-router marker, the full sign-off run, the project's checks on the final
-layout, the kit-update trial and the ECO.
+coverage and mutants pass), constraints, and the flow from synthesis to GDS
+with an ECO stage, which CI runs through placement on every landing. Open:
+the FF hold and slew misses above, the plan's clock-tree targets, and the
+cell count against the estimate.
 
 ## Using the repository
 
@@ -110,6 +115,21 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 ## Open items
 
 What fails or has not run stands in `signoff/pending`, a row each with its
-figure. The main ones are the checks not yet run on the routed layout, the
-last router marker, the clock tree's skew and insertion against the plan's 40 ps and 300 ps, and the
-placed cell count against the estimate.
+figure and cause: the FF hold miss of 2.5 ps on 6 endpoints, one net's slew
+at FF, the clock tree's skew and insertion against the plan's 40 ps and
+300 ps, and the placed cell count against the estimate. Known weaknesses:
+
+- The ECO stage swaps SLVT cells only; hold buffers on the routed block
+  would need an incremental detailed route that leaves the other nets
+  alone, and the trial of one reworked the whole block (runs/eco.rst).
+- The flow repairs slew at the slow corner only; the one slew miss is at FF.
+- The SRAM taps near the clock root drive up to about 130 um of wire to a
+  second buffer at the macro (196 ps of edge there with placement
+  parasitics); sign-off's electrical check passes them.
+- Scan chains run across gated groups, whose clocks differ by up to 80 ps,
+  so the shift paths take hold buffers (runs/clock-tree.rst).
+- Two clock-tree walkers of the same shape remain (flow/clock_procs.tcl and
+  flow/clock_balance.tcl).
+- No gate-level simulation of the project's own beyond sign-off's; RTL
+  assertions can fire before the first reset from a random start; four or
+  five functionally unreachable mutants survive.
