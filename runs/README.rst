@@ -143,7 +143,7 @@ Area is the standard-cell area without macros.
      - not read
 
    * - ``efgh``, detailed routing, fill and the ECO (eco.rst)
-     - ca6288d, flow of 0cf051c
+     - ca6288d, flow of 0cf051c (ECO rebuilt with a575a95)
      - GDS
      - +37.3 (OpenRCX)
      - 0
@@ -152,6 +152,17 @@ Area is the standard-cell area without macros.
      - 0 router markers (49 minutes at 8 threads)
      - not read
      - not read
+
+   * - ``efgh``, full sign-off (signoff-full.rst)
+     - ca6288d, flow of a575a95
+     - sign-off
+     - +37.3 (func, SS)
+     - 0
+     - -2.5 at FF on 6 endpoints; +12.5 at SS
+     - 0 at global routing
+     - 0 on 108 of 540 windows; 0 router violations; LVS passes
+     - 112,931 placed
+     - 14,717
 
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
