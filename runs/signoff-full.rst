@@ -30,7 +30,9 @@ rows were taken out afterwards. Two checks miss and stand open in
    * - electrical
      - slew at FF 324.8 ps against the fast Liberty's 320 ps on 11 of the 98
        loads of ``net6381`` (BUFx10 ``place6382``), both modes
-     - the flow repairs slew at the slow corner, where this net reads 315.3 ps
+     - left by the flow's repair after global routing; routed, the net reads
+       315.3 ps at SS and 324.8 ps at FF (which corner and parasitics the
+       repair judged it by was not traced)
 
 .. list-table::
    :header-rows: 1

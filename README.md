@@ -122,7 +122,9 @@ at FF, the clock tree's skew and insertion against the plan's 40 ps and
 - The ECO stage swaps SLVT cells only; hold buffers on the routed block
   would need an incremental detailed route that leaves the other nets
   alone, and the trial of one reworked the whole block (runs/eco.rst).
-- The flow repairs slew at the slow corner only; the one slew miss is at FF.
+- The one slew miss is at FF on a net of 98 loads that the repair after
+  global routing left at its limit; it was not traced which corner and
+  parasitics the repair judged it by.
 - The SRAM taps near the clock root drive up to about 130 um of wire to a
   second buffer at the macro (196 ps of edge there with placement
   parasitics); sign-off's electrical check passes them.
