@@ -21,7 +21,7 @@ gives every target with its latest figure and the run that gave it.
 ## RTL freeze
 
 The RTL is frozen at commit ca6288d: `rtl/` has not changed since, and the
-placed, clock-tree and global-routing runs call for no RTL change. A later
+placed, routed and signed-off runs call for no RTL change. A later
 RTL change needs a reason from a report, a review or a failing test. The
 frozen outline is:
 
