@@ -45,7 +45,7 @@ are from the full `signoff run` of the `efgh` block (runs/signoff-full.rst).
 | Setup, other corners and modes | >= 0 | `func` TT +205.7, FF +280.6; `shift` SS +546.5 ps | `efgh` routed block, sign-off |
 | Hold at SS, TT and FF | >= 0 | SS +12.5, TT +7.7, **FF -2.5 ps** (6 of 22,467 endpoints), both modes; not met | `efgh` routed block, sign-off |
 | Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `efgh` routed block, sign-off |
-| Port budgets | 450, 500, 400 ps and 4 ns | held (registers on port paths within 30 ps of the mean: port skew 38.1 ps) | `efgh` routed block, sign-off |
+| Port budgets | 450, 500, 400 ps and 4 ns | held; sign-off's clocks check, which bounds the registers on port paths around the mean arrival, passes (port skew 38.1 ps) | `efgh` routed block, sign-off |
 | Throughput `alloc_cycles` | <= 7,300 | 7,180 | bench `+test=workload`, commit ca6288d; sign-off bench group |
 | Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | every bench run, commit ca6288d; sign-off bench group |
 | Coverage of lines and branches | >= 90% | 99.7% and 98.4% | sign-off coverage group, `efgh` run |
