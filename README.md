@@ -34,7 +34,8 @@ frozen outline is:
 ## Targets and results
 
 The `efgh` run is the frozen RTL (ca6288d) through the landed flow: its
-placement is that of commit 620ecc3, which CI rebuilt exactly (+54.14 ps);
+placement is that of commit 620ecc3, which CI rebuilt exactly (+54.14 ps)
+in clean-clone runs of 620ecc3 and a575a95;
 its clock tree, routing and ECO stage are those of commits 0cf051c and
 a575a95, and have not been rebuilt from a clean checkout. Sign-off figures
 are from the full `signoff run` of the `efgh` block (runs/signoff-full.rst).
