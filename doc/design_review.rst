@@ -107,10 +107,10 @@ it, and says where that test has not run yet.
      - minor
      - Not changed. The limit is a ceiling, and the size is held near 50,000 by
        the LANES rule and reported in the README.
-     - Sign-off's ``size`` check passes on the synthesized netlist of the
-       ``abcd`` run (1.0413e+05 cells by its own count, ``--only size``); the README
-       gives 102,512 placed cells for that run, against the estimate of about
-       50,000.
+     - Sign-off's ``size`` check passes on the synthesized netlist in the full
+       sign-off of the ``efgh`` block (1.0413e+05 cells by its own count); the
+       README gives 102,529 placed cells and 112,931 in the final layout,
+       against the estimate of about 50,000.
    * - S1
      - A core reset in mid-traffic dropped every ready while the sources held
        their current beats, so after the reset the grid, channel and ``dec``

@@ -42,29 +42,29 @@ are from the full `signoff run` of the `efgh` block (runs/signoff-full.rst).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +37.3 ps at SS in `func` (sign-off); +54 ps after placement (ideal clocks), TNS 0 | `efgh` routed block; `efgh` placement, the same placed figure in the CI run of 620ecc3 |
-| Setup, other corners and modes | >= 0 | `func` TT +205.7, FF +280.6; `shift` SS +546.5 ps | `efgh` routed block, sign-off |
-| Hold at SS, TT and FF | >= 0 | SS +12.5, TT +7.7, **FF -2.5 ps** (6 of 22,467 endpoints), both modes; not met | `efgh` routed block, sign-off |
-| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `efgh` routed block, sign-off |
-| Port budgets | 450, 500, 400 ps and 4 ns | held; sign-off's clocks check, which bounds the registers on port paths around the mean arrival, passes (port skew 38.1 ps) | `efgh` routed block, sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +37.3 ps at SS in `func` (sign-off); +54 ps after placement (ideal clocks), TNS 0 | `efgh` routed block (flow of a575a95), sign-off; `efgh` placement (flow of 620ecc3), the same placed figure in the CI runs of 620ecc3 and a575a95 |
+| Setup, other corners and modes | >= 0 | `func` TT +205.7, FF +280.6; `shift` SS +546.5 ps | `efgh` routed block (flow of a575a95), sign-off |
+| Hold at SS, TT and FF | >= 0 | SS +12.5, TT +7.7, **FF -2.5 ps** (6 of 22,467 endpoints), both modes; not met | `efgh` routed block (flow of a575a95), sign-off |
+| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `efgh` routed block (flow of a575a95), sign-off |
+| Port budgets | 450, 500, 400 ps and 4 ns | held; sign-off's clocks check, which bounds the registers on port paths around the mean arrival, passes (port skew 38.1 ps) | `efgh` routed block (flow of a575a95), sign-off |
 | Throughput `alloc_cycles` | <= 7,300 | 7,180 | bench `+test=workload`, commit ca6288d; sign-off bench group |
 | Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | every bench run, commit ca6288d; sign-off bench group |
-| Coverage of lines and branches | >= 90% | 99.7% and 98.4% | sign-off coverage group, `efgh` run |
-| Mutants caught | 26 of 30, 14 of 20 | pass (86.7% of all, 90% of control) | sign-off mutants group, `efgh` run |
-| SLVT share | <= 35% (plan 30%) | 13.8% of 112,931 cells in the final layout; 15.1% placed | `make check-all` on the `efgh` block; `efgh` placement |
-| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `efgh` floorplan |
-| Utilization at the floorplan | 52% | 52.1% | `efgh` floorplan |
-| Placed cells | about 50,000 | 102,529 at LANES = 2 (104,138 synthesized); 111,111 after the tree and global routing | `efgh` placement and global routing |
-| Static IR drop | <= 3% per rail | 1.17% (8.2 mV), static, at the 165 VDD and 180 VSS bump feed points | `efgh` routed block, sign-off at the bump feed points |
-| Power | | 58.7 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `efgh` routed block, sign-off |
-| Clock-pin slew | <= 60 ps at TT (sign-off) | 38.4 ps at worst; clocks check passes | `efgh` routed block, sign-off |
-| Clock tree at SS (plan's own) | skew <= 40 ps, insertion <= 300 ps | insertion 460 ps, skew 215 ps counting the SRAMs, which are clocked 110 to 140 ps early on purpose (sign-off's own skew figure: 96 ps); not met | `make check-all` on the `efgh` block (OpenRCX), runs/clock-tree.rst |
-| Global routing | no overflow | 0 overflow, 14.6% of M2 to M7 used | `efgh` global routing |
-| Detailed routing | no marker | 0 router markers; sign-off's routing check passes | `efgh` detailed route (49 minutes at 8 threads) |
-| DRC, LVS | clean | DRC 0 violations on 108 of 540 windows (113,330 markers in 15 rules that stock blocks also break, not judged); LVS passes | `efgh` routed block, sign-off |
-| Electrical | Liberty and SDC limits | slew at FF 324.8 ps against 320 ps on 11 loads of one net; not met | `efgh` routed block, sign-off |
-| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL as run, only through three stale pending rows (routing, ir, clocks) of checks that passed; those rows are out, and slack (FF hold) and electrical (FF slew) stand open | `efgh` routed block, runs/signoff-full.rst |
-| Kit-update trial (R7) | measured before the ECO | routed setup at SS +37.3 ps installed, +14.5 ps updated (own timing, OpenRCX); 6 to 29 ps lost per path class; 113 banned AOI221 instances, none on a worst path; R7's 40 ps margin missed by 2.7 ps | `make kit-trial` on the routed `efgh` block, runs/kit-trial.rst |
+| Coverage of lines and branches | >= 90% | 99.7% and 98.4% | sign-off coverage group, `efgh` run (commit a575a95) |
+| Mutants caught | 26 of 30, 14 of 20 | pass (86.7% of all, 90% of control) | sign-off mutants group, `efgh` run (commit a575a95) |
+| SLVT share | <= 35% (plan 30%) | 13.8% of 112,931 cells in the final layout; 15.1% placed | `make check-all` on the `efgh` block (flow of a575a95); `efgh` placement (flow of 620ecc3) |
+| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `efgh` floorplan (flow of 620ecc3) |
+| Utilization at the floorplan | 52% | 52.1% | `efgh` floorplan (flow of 620ecc3) |
+| Placed cells | about 50,000 | 102,529 at LANES = 2 (104,138 synthesized); 111,111 after the tree and global routing | `efgh` placement (flow of 620ecc3) and global routing (flow of 0cf051c) |
+| Static IR drop | <= 3% per rail | 1.17% (8.2 mV), static, at the 165 VDD and 180 VSS bump feed points | `efgh` routed block (flow of a575a95), sign-off at the bump feed points |
+| Power | | 58.7 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `efgh` routed block (flow of a575a95), sign-off |
+| Clock-pin slew | <= 60 ps at TT (sign-off) | 38.4 ps at worst; clocks check passes | `efgh` routed block (flow of a575a95), sign-off |
+| Clock tree at SS (plan's own) | skew <= 40 ps, insertion <= 300 ps | insertion 460 ps, skew 215 ps counting the SRAMs, which are clocked 110 to 140 ps early on purpose (sign-off's own skew figure: 96 ps); not met | `make check-all` on the `efgh` block (flow of a575a95, OpenRCX), runs/signoff-full.rst |
+| Global routing | no overflow | 0 overflow, 14.6% of M2 to M7 used | `efgh` global routing (flow of 0cf051c) |
+| Detailed routing | no marker | 0 router markers; sign-off's routing check passes | `efgh` detailed route (flow of 0cf051c, 49 minutes at 8 threads); sign-off (a575a95) |
+| DRC, LVS | clean | DRC 0 violations on 108 of 540 windows (113,330 markers in 15 rules that stock blocks also break, not judged); LVS passes | `efgh` routed block (flow of a575a95), sign-off |
+| Electrical | Liberty and SDC limits | slew at FF 324.8 ps against 320 ps on 11 loads of one net; not met | `efgh` routed block (flow of a575a95), sign-off |
+| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL as run, only through three stale pending rows (routing, ir, clocks) of checks that passed; those rows are out, and slack (FF hold) and electrical (FF slew) stand open | `efgh` routed block (flow of a575a95), runs/signoff-full.rst |
+| Kit-update trial (R7) | measured before the ECO | routed setup at SS +37.3 ps installed, +14.5 ps updated (own timing, OpenRCX); 6 to 29 ps lost per path class; 113 banned AOI221 instances, none on a worst path; R7's 40 ps margin missed by 2.7 ps | `make kit-trial` on the routed `efgh` block (flow of 0cf051c), runs/kit-trial.rst |
 
 LANES is 2, the smallest legal value, and still gives about twice the
 estimated cell count, because the datapath's sixteen 16-bit products per RE
@@ -117,8 +117,9 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 
 What fails or has not run stands in `signoff/pending`, a row each with its
 figure and cause: the FF hold miss of 2.5 ps on 6 endpoints, one net's slew
-at FF, the clock tree's skew and insertion against the plan's 40 ps and
-300 ps, and the placed cell count against the estimate. Known weaknesses:
+at FF, and the clock tree's skew and insertion against the plan's 40 ps and
+300 ps. The placed cell count stands twice the estimate of about 50,000
+(an estimate, not a bar; table above). Known weaknesses:
 
 - The ECO stage swaps SLVT cells only; hold buffers on the routed block
   would need an incremental detailed route that leaves the other nets
