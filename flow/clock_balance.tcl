@@ -6,21 +6,12 @@
 proc leda::clock_sinks {net} {
   set sinks {}
   set gates {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+  foreach current [leda::clock_walk [list $net] {^(BUF|INV|CKINV)}] {
     foreach pin [$current getITerms] {
       if {![$pin isInputSignal]} continue
       set inst [$pin getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
-          }
-        }
-      } elseif {[string match ICG* $master]} {
+      if {[string match ICG* $master]} {
         lappend gates $inst
       } elseif {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
         lappend sinks "[$inst getName]/[[$pin getMTerm] getName]"
@@ -119,21 +110,10 @@ estimate_parasitics -placement
 # and gates off their spots and open the skew again.
 set held 0
 foreach root {clk cfg_clk} {
-  set pending [list [$block findNet $root]]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach pin [$current getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      if {![regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} continue
-      $inst setPlacementStatus FIRM
+  foreach net [leda::clock_walk [list [$block findNet $root]] {^(BUF|INV|CKINV|ICG)}] {
+    foreach pin [leda::clock_loads $net {^(BUF|INV|CKINV|ICG)}] {
+      [$pin getInst] setPlacementStatus FIRM
       incr held
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend pending [$out getNet]
-        }
-      }
     }
   }
 }

@@ -86,30 +86,9 @@ estimate_parasitics -placement
 # inverters and clock gates
 set register_nets {}
 foreach root {clk cfg_clk} {
-  set pending [list [$block findNet $root]]
-  set seen {}
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$current getName]]} continue
-    dict set seen [$current getName] 1
-    set registers 0
-    foreach pin [$current getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|CKINV|ICG)} $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend pending [$out getNet]
-          }
-        }
-      } elseif {[regexp {^(SDF|DFF)} $master]} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      lappend register_nets $current
+  foreach net [leda::clock_walk [list [$block findNet $root]] {^(BUF|INV|CKINV|ICG)}] {
+    if {[llength [leda::clock_loads $net {^(SDF|DFF)}]] > 0} {
+      lappend register_nets $net
     }
   }
 }

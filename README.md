@@ -132,8 +132,12 @@ at FF, and the clock tree's skew and insertion against the plan's 40 ps and
   parasitics); sign-off's electrical check passes them.
 - Scan chains run across gated groups, whose clocks differ by up to 80 ps,
   so the shift paths take hold buffers (runs/clock-tree.rst).
-- Two clock-tree walkers of the same shape remain (flow/clock_procs.tcl and
-  flow/clock_balance.tcl).
+- The clock-tree hooks share one walker (flow/clock_procs.tcl) since
+  commit after a575a95; a tree-stage run of it on the `efgh` placement
+  (run `walk`) gave the same split nets, delay buffers, SRAM levels, 7,097
+  hold buffers and slack as `efgh`, and its leaf and trunk nets equal the
+  former walker's on the `efgh` tree. Routing and sign-off have not been run
+  with it.
 - No gate-level simulation of the project's own beyond sign-off's; RTL
   assertions can fire before the first reset from a random start; four or
   five functionally unreachable mutants survive.
