@@ -164,6 +164,17 @@ Area is the standard-cell area without macros.
      - 112,931 placed
      - 14,717
 
+   * - ``walk``, one shared clock-tree walker (clock-tree.rst)
+     - ca6288d, flow of bcafdc3 (before its trunk fix)
+     - clock tree, on the ``efgh`` placement
+     - +21.1
+     - 0
+     - +9.8 after 7,097 hold buffers
+     - not read
+     - not run
+     - as ``efgh``
+     - not read
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.

@@ -200,3 +200,25 @@ chains cross from one gated group to another whose clock the balancing and
 the splitting had delayed by up to 80 ps at FF. The margin went back to
 10 ps, and the ECO on the routed database (``flow/eco.tcl``) repairs hold
 with the routed parasitics.
+
+One clock-tree walker
+---------------------
+
+The four breadth-first walks of the clock trees in the tree-stage hooks were
+folded into ``leda::clock_walk`` (commit bcafdc3). The tree stage on the
+``efgh`` placement (run ``walk``, 8 threads) printed the same figures as
+``efgh``::
+
+    leda: split 104 clock nets over 40 ps with 234 buffers; worst register clock slew 153.6 ps before, 39.9 ps after (placement parasitics)
+    leda: 40 delay buffers in front of the clock gates
+    leda: 1806 clock cells held in place
+    [INFO RSZ-0032] Inserted 7097 hold buffers.
+    worst slack max 21.06
+    worst slack min 9.78
+
+with the same SRAM clock levels, but 141 trunk nets under the double-spacing
+rule against ``efgh``'s 80: the new ``clock_levels`` took a net that loads
+only a dummy inverter (output open) for a trunk net. It now requires a
+connected output, and its leaf and trunk lists on the ``efgh`` tree equal
+those of the former walker, name for name and in order. Routing and
+sign-off have not been run with the shared walker.

@@ -133,7 +133,7 @@ at FF, and the clock tree's skew and insertion against the plan's 40 ps and
 - Scan chains run across gated groups, whose clocks differ by up to 80 ps,
   so the shift paths take hold buffers (runs/clock-tree.rst).
 - The clock-tree hooks share one walker (flow/clock_procs.tcl) since
-  commit after a575a95; a tree-stage run of it on the `efgh` placement
+  commit bcafdc3; a tree-stage run of it on the `efgh` placement
   (run `walk`) gave the same split nets, delay buffers, SRAM levels, 7,097
   hold buffers and slack as `efgh`, and its leaf and trunk nets equal the
   former walker's on the `efgh` tree. Routing and sign-off have not been run
