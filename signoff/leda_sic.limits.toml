@@ -104,3 +104,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.386
 max = 1.414
+
+# Outline frozen with the RTL: the die of the first synthesis at 52% starting
+# utilization, 269.892 x 192.780 um
+[[goal]]
+figure = "die_area_um2"
+max = 52100
