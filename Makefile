@@ -55,8 +55,8 @@ FLOORPLAN_INPUTS := flow/setup.tcl flow/floorplan.tcl flow/pins.tcl \
 PLACE_INPUTS     := flow/setup.tcl flow/scan_stitch.tcl flow/global_place.tcl \
                     flow/detail_place.tcl
 CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl flow/clock_procs.tcl \
-                    flow/clock_slew.tcl flow/clock_balance.tcl flow/clock_macros.tcl $(SDC_INPUTS)
-GRT_INPUTS       := flow/config.mk
+                    flow/clock_slew.tcl flow/clock_balance.tcl flow/clock_macros.tcl flow/repair_limits.tcl $(SDC_INPUTS)
+GRT_INPUTS       := flow/config.mk flow/repair_limits.tcl flow/global_route.tcl
 DRT_INPUTS       := flow/detail_route.tcl
 ECO_INPUTS       := flow/eco.tcl flow/eco_apply.tcl
 FINAL_INPUTS     := flow/final_report.tcl
@@ -257,7 +257,7 @@ signoff-early: $(RESULTS)/3_3_place_gp.odb
 .PHONY: signoff
 signoff: $(SIGNOFF_FILES)/final.gds
 	@failed=""; \
-	signoff run signoff/leda_sic.toml --out $(SIGNOFF_OUT)/leda_sic -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	signoff run signoff/leda_sic.toml --record --out $(SIGNOFF_OUT)/leda_sic -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check CHECK_STAGE=3_place || failed="$$failed check"; \
 	$(MAKE) --no-print-directory check_floorplan_fails CHECK_STAGE=3_place || failed="$$failed check_floorplan_fails"; \
 	$(MAKE) --no-print-directory check-all || failed="$$failed check-all"; \

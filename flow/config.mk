@@ -98,7 +98,26 @@ export LEDA_SRAM_SETUP_KEEP   = 100
 export LEDA_CLOCK_SLEW_LIMIT  = 40
 export TNS_END_PERCENT        = 100
 
+# Repairs after the tree (leda::repair_limits in flow/setup.tcl)
+# The routed efgh block left nets of 40 to 109 loads within 15% of the
+# Liberty's 320 ps slew limit, one of 97 loads over it at FF (324.8 ps), and
+# the routed slews of nets of 16 loads or more came out up to 1.342 times the
+# global route's estimate (run delta, runs/closure.rst). Fanout is bounded
+# under the smallest of those loads, and repair_design keeps each slew 30%
+# under its limit, so that 1.342 times the estimate stays under it.
+export LEDA_MAX_FANOUT        = 32
+export LEDA_SLEW_MARGIN       = 30
+# From the routed efgh block against its global route (run delta): at FF
+# the hold slack of the endpoints that the global route left under 20 ps
+# fell by up to 17.3 ps once routed, and none above 20 ps ended under 0; at
+# SS the worst setup endpoints gained 7.7 ps or more. The global-route stage
+# therefore repairs hold to 20 ps, and setup to 35 ps, which with that gain
+# gives the specification's 40 ps of setup at SS for the kit update.
+export LEDA_GRT_HOLD_MARGIN   = 20
+export LEDA_GRT_SETUP_MARGIN  = 35
+
 # Routing and finish
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/detail_route.tcl
 # The fakeram macros have no layout, so the stream leaves them as empty cells.
 export GDS_ALLOW_EMPTY        = fakeram.*

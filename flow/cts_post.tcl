@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 source [file join [file dirname [info script]] clock_procs.tcl]
+source [file join [file dirname [info script]] repair_limits.tcl]
 
 # Split the clock nets that leave their far registers a slow edge
 source [file join [file dirname [info script]] clock_slew.tcl]
@@ -25,6 +26,7 @@ report_clock_skew -setup
 # constant and never buffers its 10,000 loads. Sign-off's modes still hold it
 # at 0 or 1.
 unset_case_analysis [get_ports scan_en]
+leda::repair_limits cts
 repair_design_helper
 detailed_placement
 estimate_parasitics -placement
