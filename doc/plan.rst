@@ -583,8 +583,9 @@ Clocks and test
 ---------------
 
 The ``clk`` tree enters from the north gap. The plan's own targets are a skew of
-at most 40 ps and an insertion delay of at most 300 ps at SS, measured by
-``scripts/clock_report.tcl``.
+at most 40 ps among the register clock pins of ``clk`` and an insertion delay
+of at most 300 ps at SS, measured by ``scripts/clock_report.tcl``, with each
+SRAM's arrival within 20 ps of its designed offset (below).
 
 The tree is built in five steps (``flow/cts.tcl``, ``flow/cts_post.tcl``):
 
@@ -617,6 +618,25 @@ The tree is built in five steps (``flow/cts.tcl``, ``flow/cts_post.tcl``):
    macros and ``rm_buffer`` are clocked 110 to 140 ps ahead of the registers'
    median at SS (placement parasitics), and ``cb_int`` and ``cb_nat`` 27 and
    50 ps ahead; their read data gain that time.
+
+Each SRAM's clock offset, its arrival less the median arrival at the
+register clock pins of ``clk`` at SS, is a designed value: the offset of the
+tree level at which step 5 hangs it. The values below are those levels as
+the routed ``efgh`` block gives them (``scripts/clock_report.tcl``, OpenRCX
+parasitics, flow of a575a95). The clock report holds every later build to
+them within 20 ps, and does not count the SRAMs in the register skew.
+
+.. sram-clock-offsets: offset, macro instance word, ps at SS; read by scripts/clock_report.tcl
+
+::
+
+   offset grid_y0   -140
+   offset grid_h0   -160
+   offset grid_y1   -130
+   offset grid_h1    -80
+   offset rm_buffer  -90
+   offset cb_int     -25
+   offset cb_nat      15
 
 The trunk (every net of the tree that drives another tree level) is then
 put under a rule of double width and double spacing. ASAP7's width tables

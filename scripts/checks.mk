@@ -28,7 +28,8 @@ CHECKS_SPEF          ?= $(firstword $(wildcard $(CHECKS_INPUTS)/*.spef))
 CHECKS_PARASITICS    ?= $(or $(CHECKS_SPEF),extract)
 
 .PHONY: check-all check-xprop check-scan-shift check-clock check-slvt
-.PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-slvt-fails
+.PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails
+.PHONY: check-slvt-fails
 
 # Run every check, and fail at the end if any failed
 check-all:
@@ -70,7 +71,7 @@ check-clock: $(CHECKS_CLOCK_ODB)
 	    grep -q "^PASS clock_report" $$log || status=1; \
 	  done; \
 	done; \
-	echo "mode   cor clock     sinks   pins insertion   skew    slew  limit unclk result"; \
+	echo "mode   cor clock      regs   pins insertion   skew    slew  limit unclk result"; \
 	cat $(CHECKS_DIR)/clock/table.txt 2>/dev/null || true; \
 	if [ $$status -ne 0 ]; then echo "FAIL check-clock"; exit 1; fi; \
 	echo "PASS check-clock"
@@ -82,7 +83,8 @@ check-slvt: $(CHECKS_SLVT_DESIGN)
 # Show each check failing on a broken input
 check-all-fails:
 	@failed=""; \
-	for check in check-xprop-fails check-scan-shift-fails check-clock-fails check-slvt-fails; do \
+	for check in check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails \
+	  check-slvt-fails; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-all-fails:$$failed"; exit 1; fi; \
@@ -117,6 +119,18 @@ check-clock-fails: $(CHECKS_CLOCK_ODB)
 	  CLOCK_PARASITICS=$(CHECKS_PARASITICS) CLOCK_BUILD=$(CHECKS_DIR)/clock_fails \
 	  CLOCK_TABLE=$(CHECKS_DIR)/clock_fails/table.txt openroad -no_init -no_splash -exit scripts/clock_report.tcl,\
 	  over the limit of 1)
+
+# The specification's SRAM clock offsets with grid_y0's designed offset moved by 100 ps
+check-clock-offsets-fails: $(CHECKS_CLOCK_ODB)
+	@mkdir -p $(CHECKS_DIR)/clock_offsets_fails
+	sed -E 's/^(   offset grid_y0 +)(-?[0-9]+)$$/echo "\1$$((\2 + 100))"/e' doc/plan.rst \
+	  > $(CHECKS_DIR)/clock_offsets_fails/plan.rst
+	! cmp -s doc/plan.rst $(CHECKS_DIR)/clock_offsets_fails/plan.rst
+	$(call expect_failure,clock_offsets_fails,env FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(CHECKS_CLOCK_ODB) \
+	  CLOCK_SDC="$(CHECKS_FUNC_SDC)" CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_PARASITICS=$(CHECKS_PARASITICS) \
+	  CLOCK_BUILD=$(CHECKS_DIR)/clock_offsets_fails CLOCK_TABLE=$(CHECKS_DIR)/clock_offsets_fails/table.txt \
+	  CLOCK_OFFSETS=$(CHECKS_DIR)/clock_offsets_fails/plan.rst \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl,SRAM grid_y0 offset .* off its designed)
 
 # Every standard cell of the synthesized netlist moved to SLVT
 check-slvt-fails: $(CHECKS_SYNTH_V)

@@ -1,4 +1,17 @@
 # Clock tree report
+#
+# Measures each clock's tree in one mode at one corner, as the plan defines
+# its own targets (Power, clock and test): for clk in func at SS, the skew
+# among the register clock pins at most 40 ps and the insertion delay (the
+# latest register clock pin) at most 300 ps; the SRAM clock pins are not
+# counted as skew, and each SRAM's arrival, less the median register
+# arrival, must lie within 20 ps of the designed offset that the
+# specification gives (doc/plan.rst, SRAM clock offsets). At every mode and
+# corner, each clock pin's slew is held to the SDC's clock-path limit.
+#
+# CLOCK_ODB, CLOCK_SDC, CLOCK_MODE, CLOCK_CORNER, CLOCK_PARASITICS (a .spef,
+# extract or placement), CLOCK_BUILD and CLOCK_TABLE as before;
+# CLOCK_OFFSETS names the file holding the offsets (doc/plan.rst unless set).
 
 set odb $::env(CLOCK_ODB)
 set sdc_files $::env(CLOCK_SDC)
@@ -9,19 +22,48 @@ set build $::env(CLOCK_BUILD)
 set table $::env(CLOCK_TABLE)
 set skew_target 40.0
 set insertion_target 300.0
+set offset_tolerance 20.0
+set offsets_file [expr {[info exists ::env(CLOCK_OFFSETS)] ? $::env(CLOCK_OFFSETS) : "doc/plan.rst"}]
 
 proc fail {message} {
   puts "FAIL clock_report $::mode $::corner: $message"
   exit 1
 }
 
-foreach file [concat $odb $sdc_files] {
+foreach file [concat $odb $sdc_files $offsets_file] {
   if {![file isfile $file]} {
     fail "$file is missing"
   }
 }
 if {$corner ni {SS TT FF}} {
   fail "unknown corner $corner"
+}
+
+# Designed SRAM clock offsets: the lines "offset <instance word> <ps>" in the
+# literal block after the marker line
+set designed {}
+set file [open $offsets_file]
+set inside 0
+foreach line [split [read $file] "\n"] {
+  if {[string match "*sram-clock-offsets*" $line]} {
+    set inside 1
+    continue
+  }
+  if {!$inside} continue
+  set text [string trim $line]
+  if {$text eq "" || $text eq "::"} continue
+  if {![string match "offset *" $text]} {
+    if {[string index $line 0] ne " "} break
+    fail "unparsed offset line in $offsets_file: $line"
+  }
+  if {![regexp {^offset\s+(\S+)\s+(-?[0-9.]+)$} $text -> word value]} {
+    fail "unparsed offset line in $offsets_file: $line"
+  }
+  dict set designed $word $value
+}
+close $file
+if {[dict size $designed] == 0} {
+  fail "no SRAM clock offset in $offsets_file"
 }
 
 # Read the kit's three Vt flavours at this corner, and the macros' typical views
@@ -129,7 +171,9 @@ foreach clock [get_clocks *] {
     fail "clock $name reaches no register"
   }
 
+  # Register clock pins and SRAM clock pins apart
   set latencies {}
+  set macros {}
   set missing 0
   foreach sink $sinks {
     lassign $sink pin inverted
@@ -141,16 +185,47 @@ foreach clock [get_clocks *] {
     if {$inverted} {
       set arrival [expr {$arrival - $period / 2.0}]
     }
-    lappend latencies [list $arrival [get_full_name $pin]]
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend macros [list $arrival [get_full_name $pin]]
+    } else {
+      lappend latencies [list $arrival [get_full_name $pin]]
+    }
   }
   if {[llength $latencies] == 0} {
-    fail "no sink of $name has a clock arrival"
+    fail "no register clock pin of $name has a clock arrival"
   }
   set latencies [lsort -real -index 0 $latencies]
   lassign [lindex $latencies 0] earliest earliest_pin
   lassign [lindex $latencies end] insertion latest_pin
   set skew [expr {$insertion - $earliest}]
-  puts "$name: latest sink [format %.1f $insertion] ps at $latest_pin, earliest [format %.1f $earliest] ps at $earliest_pin"
+  set median [lindex $latencies [expr {[llength $latencies] / 2}] 0]
+  puts "$name: [llength $latencies] register clock pins: latest [format %.1f $insertion] ps at $latest_pin,\
+    earliest [format %.1f $earliest] ps at $earliest_pin, median [format %.1f $median] ps"
+
+  # Each SRAM against its designed offset from the median register arrival
+  set offset_failures {}
+  foreach entry $macros {
+    lassign $entry arrival pin
+    set offset [expr {$arrival - $median}]
+    set word ""
+    dict for {key value} $designed {
+      if {[regexp "(^|\[./\])${key}(\[./\])" $pin]} {
+        set word $key
+      }
+    }
+    if {$word eq ""} {
+      lappend offset_failures "$name: SRAM clock pin $pin has no designed offset"
+      puts "$name: SRAM $pin arrival [format %.1f $arrival] ps, offset [format %.1f $offset] ps, none designed"
+      continue
+    }
+    set want [dict get $designed $word]
+    puts "$name: SRAM $word arrival [format %.1f $arrival] ps, offset [format %.1f $offset] ps,\
+      designed $want ps"
+    if {abs($offset - $want) > $offset_tolerance} {
+      lappend offset_failures "$name: SRAM $word offset [format %.1f $offset] ps is more than\
+        $offset_tolerance ps off its designed $want ps"
+    }
+  }
 
   set worst 0.0
   set worst_pin ""
@@ -185,23 +260,27 @@ foreach clock [get_clocks *] {
       lappend failures "$name: $missing sinks have no clock arrival"
     }
     if {$insertion > $insertion_target} {
-      lappend failures "$name: insertion [format %.1f $insertion] ps over the target of $insertion_target ps"
+      lappend failures "$name: register insertion [format %.1f $insertion] ps over the target of $insertion_target ps"
     }
     if {$skew > $skew_target} {
-      lappend failures "$name: skew [format %.1f $skew] ps over the target of $skew_target ps"
+      lappend failures "$name: register skew [format %.1f $skew] ps over the target of $skew_target ps"
     }
+    if {[llength $macros] != [dict size $designed]} {
+      lappend failures "$name: [llength $macros] SRAM clock pins timed against [dict size $designed] designed offsets"
+    }
+    lappend failures {*}$offset_failures
   }
   if {[llength [lsearch -all -glob $failures "$name:*"]] > 0} {
     set verdict FAIL
   }
 
   lappend rows [format "%-6s %-3s %-8s %6d %6d %9.1f %6.1f %7.1f %6s %5d %s" $mode $corner $name \
-    [llength $sinks] [llength $pins] $insertion $skew $worst [expr {$limit eq "" ? "none" : $limit}] $missing $verdict]
+    [llength $latencies] [llength $pins] $insertion $skew $worst [expr {$limit eq "" ? "none" : $limit}] $missing $verdict]
   puts "$name: worst slew [format %.1f $worst] ps at $worst_pin"
 }
 
 # Print and keep the rows
-puts [format "%-6s %-3s %-8s %6s %6s %9s %6s %7s %6s %5s %s" mode cor clock sinks pins insertion skew slew limit unclk result]
+puts [format "%-6s %-3s %-8s %6s %6s %9s %6s %7s %6s %5s %s" mode cor clock regs pins insertion skew slew limit unclk result]
 set file [open $table a]
 foreach row $rows {
   puts $row
