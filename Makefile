@@ -281,6 +281,7 @@ ci:
 include flow/kit_update.mk
 include flow/kit_trial.mk
 include scripts/checks.mk
+include flow/views.mk
 
 .PHONY: clean
 clean:
