@@ -365,6 +365,126 @@ Units
 LANES is a parameter of ``leda_sic`` with legal values 2 and 3. One lane cannot
 meet the throughput bound (6,147 + 2,048 = 8,195 cycles).
 
+Size
+~~~~
+
+At LANES = 2 the block synthesizes to 104,138 cells, which are 104,131
+standard cells and the seven macros. This is the flat synthesis of the frozen
+RTL (commit ca6288d) in the ``efgh`` run. The planned size is therefore about
+105,000 synthesized cells. The statement of work (Leda-SIC requirements,
+opening paragraph) estimates about 50,000 placed cells and calls its cell
+counts estimates, and that figure is quoted here as its estimate. The
+count is that of the full function at the smallest legal LANES. No function
+is cut and no logic is added to change it.
+
+The table below splits the block by unit. Its cells come from a second
+synthesis of the same RTL that keeps every module, the ``units`` run, made with
+the synthesis settings of ``flow/config.mk`` at commit 9970e7e plus
+``SYNTH_HIERARCHICAL = 1`` and ``SYNTH_MINIMUM_KEEP_SIZE = 0``. Each module is
+counted in the unit that the table above gives it. The wrappers and the glue
+logic of ``leda_sic`` and ``cancel_datapath`` form a row of their own. The
+planned cells are the plan's estimates at LANES = 2. The flops are counted in
+both runs, those of the flat ``efgh`` netlist by their instance names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules (cells over all instances)
+     - Planned cells
+     - Measured cells
+     - Flops
+     - Flops, flat
+   * - Register port
+     - ``reg_port`` (399), ``reg_file`` (4,578)
+     - 2,000
+     - 4,977
+     - 1,080
+     - 1,080
+   * - Grid store
+     - ``grid_store`` (5,801)
+     - 4,000
+     - 5,801
+     - 2,387
+     - 2,387
+   * - Re-encoder
+     - ``cb_store`` (358), ``qpp_address`` (969), ``turbo_encoder`` (462), ``subblock_writer`` (1,963)
+     - 4,000
+     - 3,752
+     - 737
+     - 737
+   * - Composite remap
+     - ``cb_readout`` (2,901), ``gold_sequence`` (519), ``far_mapper`` (10)
+     - 2,500
+     - 3,430
+     - 425
+     - 423
+   * - Cancellation lanes
+     - ``cancel_lane`` x 4 (32,384), ``combiner`` x 2 (45,798)
+     - 20,000
+     - 78,182
+     - 2,822
+     - 2,791
+   * - Near demapper
+     - ``near_demapper`` x 2 (22,246), ``llr_packer`` (5,968)
+     - 9,000
+     - 28,214
+     - 2,726
+     - 2,719
+   * - Sequencer
+     - ``alloc_sequencer`` (1,868)
+     - 1,500
+     - 1,868
+     - 415
+     - 415
+   * - Wrappers and top level
+     - ``sram_256x256`` x 4 (0), ``sram_256x128`` (0), ``sram_256x32`` x 2 (0), ``clock_gate`` x 65 (260), ``sync_cell`` x 4 (16), ``cancel_datapath`` (10), ``leda_sic`` (12)
+     -
+     - 298
+     - 8
+     - 8
+   * - Total
+     - 7 macros, not counted
+     - 43,000
+     - 126,522
+     - 10,600
+     - 10,560
+
+The units add up to 126,522 standard cells, 22,391 more than the flat block.
+Both runs read the same elaborated design (their canonical RTLIL files are
+identical) and call ABC with the same command, and their registers agree:
+10,600 flops against 10,560, and at most 31 apart in any unit. The
+difference is combinational logic (115,857 cells against 93,506, with clock
+gates and flops left out). ABC maps each kept module apart and recovers area
+only down to the slowest path of that module. In the flat block the slowest
+path of the whole netlist, in ABC's own delay model, bounds the area recovery
+of every path, so the arithmetic is mapped with far more slack. Trial
+mappings outside the flow show the effect. One ``combiner`` alone maps to
+22,934 cells with the flow's ABC script, and to 16,611 with a delay target of
+5,811 ps, which is the depth that ABC reports for the flattened datapath. The
+datapath (``cancel_datapath``) flattened alone maps to 89,132 cells against
+106,508 as kept modules. The flat count of 104,138 is the block's size. The
+unit rows show how it divides, and they overstate the cancellation lanes and
+the near demapper the most.
+
+You can remake the table from a checkout of the frozen RTL.
+``DONT_USE_CELLS`` is the Makefile's list for synthesis, and the ``efgh``
+netlist comes from ``make FLOW_VARIANT=efgh synth``.
+
+.. code-block:: text
+
+   make -C $FLOW_HOME DESIGN_CONFIG=$PWD/flow/config.mk WORK_HOME=$PWD/build/h_units \
+     FLOW_VARIANT=units NUM_CORES=1 SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R SDF*' \
+     do-yosys-canonicalize do-yosys
+   python3 scripts/unit_cells.py --rst \
+     --flat build/flow/results/asap7/leda_sic/efgh/1_2_yosys.v \
+     build/h_units/reports/asap7/leda_sic/units/synth_stat.txt
+
+The script stops with an error on a report line that it cannot read, on a
+module that belongs to no unit, and when the modules do not add up to the
+report's total.
+
 Memory layout
 ~~~~~~~~~~~~~
 
