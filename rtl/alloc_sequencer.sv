@@ -161,6 +161,10 @@ module alloc_sequencer #(
     .gated_clk   (port_clk)
   );
 
+  // Check that the port register stops while dec_ready is low
+  port_clk_idle : assert property (@(posedge port_clk) disable iff (rst) scan_en || dec_ready)
+    else $error("alloc_sequencer: port clock ran with dec_ready low");
+
   always_ff @(posedge port_clk) begin
     beat_last <= dec_last;
     beat_data <= dec_data;
@@ -217,6 +221,10 @@ module alloc_sequencer #(
     .gated_clk   (first_beat_clk)
   );
 
+  // Check that the first descriptor register takes only a first descriptor beat
+  first_beat_clk_idle : assert property (@(posedge first_beat_clk) disable iff (rst) scan_en || take_first)
+    else $error("alloc_sequencer: first descriptor clock ran with no first beat");
+
   always_ff @(posedge first_beat_clk) begin
     load_k        <= beat_data[12:0];
     load_f1       <= beat_data[28:16];
@@ -236,6 +244,10 @@ module alloc_sequencer #(
     .test_enable (scan_en),
     .gated_clk   (second_beat_clk)
   );
+
+  // Check that the second descriptor register takes only a second descriptor beat
+  second_beat_clk_idle : assert property (@(posedge second_beat_clk) disable iff (rst) scan_en || take_second)
+    else $error("alloc_sequencer: second descriptor clock ran with no second beat");
 
   always_ff @(posedge second_beat_clk) begin
     load_ncb   <= beat_data[14:0];

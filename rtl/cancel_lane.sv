@@ -50,6 +50,10 @@ module cancel_lane (
     .gated_clk   (stage_clk)
   );
 
+  // Check that the stages stop while no group is issued or in flight
+  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst) scan_en || issue || captured || multiplied || joined)
+    else $error("cancel_lane: stage clock ran with no group in the lane");
+
   // Capture the issued sample
   logic [31:0] y_capture;
   logic [31:0] h_capture;

@@ -20,4 +20,17 @@ module clock_gate (
     .GCLK (gated_clk)
   );
 
+  // Check that the gate passes every edge of a reset
+  // The pass action of an assertion on the gated clock counts its edges, so
+  // that synthesis, which ignores assertions, sees no counter. The check
+  // starts with the first gated edge.
+  int gated_edges = 0;
+
+  count_edges : assert property (@(posedge gated_clk) 1'b1) begin
+    gated_edges = gated_edges + 1;
+  end
+
+  open_in_reset : assert property (@(posedge clk) gated_edges == 0 || !$past(reset) || gated_edges != $past(gated_edges))
+    else $error("clock_gate: gated clock missed an edge in reset");
+
 endmodule

@@ -44,6 +44,10 @@ module combiner (
     .gated_clk   (stage_clk)
   );
 
+  // Check that the stages stop while no group arrives or is in flight
+  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst) scan_en || in_valid || multiplied)
+    else $error("combiner: stage clock ran with no group in the combiner");
+
   // Split the channel at its low byte, h = 256 H + L
   logic signed [15:0] r_i [2];
   logic signed [15:0] r_q [2];

@@ -110,6 +110,10 @@ module grid_store #(
       .gated_clk   (port_clk)
     );
 
+    // Check that the port register stops while its ready is low
+    port_clk_idle : assert property (@(posedge port_clk) disable iff (rst) scan_en || ready[s])
+      else $error("grid_store: port clock ran with ready low");
+
     always_ff @(posedge port_clk) begin
       port_last_q <= in_last[s];
       port_data_q <= in_data[s];
@@ -165,6 +169,10 @@ module grid_store #(
         .test_enable (scan_en),
         .gated_clk   (assembly_clk)
       );
+
+      // Check that the assembly register takes only a beat of its own position
+      assembly_clk_idle : assert property (@(posedge assembly_clk) disable iff (rst) scan_en || (consume[s] && !beats[s][10] && beats[s][1:0] == p[1:0]))
+        else $error("grid_store: assembly clock ran with no beat for its position");
 
       always_ff @(posedge assembly_clk) begin
         assembly_q <= port_data[s];
@@ -296,6 +304,10 @@ module grid_store #(
       .gated_clk   (buffer_clk)
     );
 
+    // Check that the read buffer takes only captured read data
+    buffer_clk_idle : assert property (@(posedge buffer_clk) disable iff (rst) scan_en || read_capture)
+      else $error("grid_store: buffer clock ran with no read to capture");
+
     always_ff @(posedge buffer_clk) begin
       buffer[0] <= mem_rdata[0][0];
       buffer[1] <= mem_rdata[0][1];
@@ -361,6 +373,10 @@ module grid_store #(
       .gated_clk   (low_clk)
     );
 
+    // Check that the low word loads only when it is refilled
+    low_clk_idle : assert property (@(posedge low_clk) disable iff (rst) scan_en || low_load)
+      else $error("grid_store: low word clock ran with no load");
+
     clock_gate u_high_gate (
       .clk         (clk),
       .enable      (high_load),
@@ -368,6 +384,10 @@ module grid_store #(
       .test_enable (scan_en),
       .gated_clk   (high_clk)
     );
+
+    // Check that the high word loads only with captured read data
+    high_clk_idle : assert property (@(posedge high_clk) disable iff (rst) scan_en || high_load)
+      else $error("grid_store: high word clock ran with no load");
 
     // Move the second word down as the first is used up
     always_ff @(posedge low_clk) begin

@@ -186,6 +186,10 @@ module llr_packer #(
       .gated_clk   (entry_clk)
     );
 
+    // Check that the entry clock runs only when a beat is written into the entry
+    entry_clock_idle : assert property (@(posedge entry_clk) disable iff (rst) scan_en || first || second)
+      else $error("llr_packer: entry clock ran with no beat for the entry");
+
     logic [72:0] data;
 
     always_ff @(posedge entry_clk) begin

@@ -46,6 +46,10 @@ module near_demapper (
     .gated_clk   (stage_clk)
   );
 
+  // Check that the stages stop while no group arrives or is in flight
+  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst) scan_en || in_valid || stage_valid[STAGES-2:0] != '0)
+    else $error("near_demapper: stage clock ran with no group in the demapper");
+
   // Carry the flip flags and the last mark along
   logic [2:0] tag [STAGES];
 

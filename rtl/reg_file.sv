@@ -188,6 +188,10 @@ module reg_file (
       .gated_clk   (stage_amp_clk)
     );
 
+    // Check that the register is clocked only by a write to it
+    stage_amp_clk_idle : assert property (@(posedge stage_amp_clk) disable iff (rst) scan_en || write_stage_amp[c])
+      else $error("reg_file: stage_amp_clk ran with no write to its register");
+
     clock_gate u_stage_mod_gate (
       .clk         (clk),
       .enable      (write_stage_mod[c]),
@@ -196,6 +200,10 @@ module reg_file (
       .gated_clk   (stage_mod_clk)
     );
 
+    // Check that the register is clocked only by a write to it
+    stage_mod_clk_idle : assert property (@(posedge stage_mod_clk) disable iff (rst) scan_en || write_stage_mod[c])
+      else $error("reg_file: stage_mod_clk ran with no write to its register");
+
     clock_gate u_active_gate (
       .clk         (clk),
       .enable      (write_commit[c]),
@@ -203,6 +211,10 @@ module reg_file (
       .test_enable (scan_en),
       .gated_clk   (active_clk)
     );
+
+    // Check that the register is clocked only by a write to it
+    active_clk_idle : assert property (@(posedge active_clk) disable iff (rst) scan_en || write_commit[c])
+      else $error("reg_file: active_clk ran with no write to its register");
 
     always_ff @(posedge stage_amp_clk) begin
       if (rst) begin

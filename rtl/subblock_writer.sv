@@ -83,6 +83,10 @@ module subblock_writer (
     .gated_clk   (clk_low01)
   );
 
+  // Check that the low y0 and y1 columns shift only with an encoded bit for them
+  clk_low01_idle : assert property (@(posedge clk_low01) disable iff (rst) scan_en || shift_low01)
+    else $error("subblock_writer: clk_low01 ran with no bit for its columns");
+
   clock_gate gate_high01 (
     .clk         (clk),
     .enable      (shift_high01),
@@ -90,6 +94,10 @@ module subblock_writer (
     .test_enable (scan_en),
     .gated_clk   (clk_high01)
   );
+
+  // Check that the high y0 and y1 columns shift only with an encoded bit for them
+  clk_high01_idle : assert property (@(posedge clk_high01) disable iff (rst) scan_en || shift_high01)
+    else $error("subblock_writer: clk_high01 ran with no bit for its columns");
 
   clock_gate gate_low2 (
     .clk         (clk),
@@ -99,6 +107,10 @@ module subblock_writer (
     .gated_clk   (clk_low2)
   );
 
+  // Check that the low y2 columns shift only with an encoded bit for them
+  clk_low2_idle : assert property (@(posedge clk_low2) disable iff (rst) scan_en || shift_low2)
+    else $error("subblock_writer: clk_low2 ran with no bit for its columns");
+
   clock_gate gate_high2 (
     .clk         (clk),
     .enable      (shift_high2),
@@ -106,6 +118,10 @@ module subblock_writer (
     .test_enable (scan_en),
     .gated_clk   (clk_high2)
   );
+
+  // Check that the high y2 columns shift only with an encoded bit for them or the shift after the last bit
+  clk_high2_idle : assert property (@(posedge clk_high2) disable iff (rst) scan_en || shift_high2)
+    else $error("subblock_writer: clk_high2 ran with no shift due in its columns");
 
   logic [127:0] y0_low;
   logic [127:0] y0_high;
