@@ -11,6 +11,11 @@
 # RVT is not used: a trial with LVT to RVT swaps on the abcd block read -558 ps
 # of setup at SS afterwards, as the kit's RVT views at FF and SS differ in
 # their timing arcs (STA-1111 on loading).
+# A path into an SRAM whose data path has no cell left to swap gets the
+# macro's own clock taps swapped from LVT to SLVT instead
+# (leda::speed_macro_taps): on the routed ijkl block the tap wire of
+# grid_h0 came out 31 ps slower than on efgh, and its inputs missed hold at
+# FF by up to 3.9 ps with every data cell already LVT.
 # Rounds repeat until no path is under the margin or no swap is left.
 # Writes the list of swaps; flow/eco_apply.tcl applies it and writes
 # 5_route.odb, which the final report and the stream read.
@@ -55,6 +60,57 @@ proc leda::slower_master {master} {
   return ""
 }
 
+# The faster flavour of an LVT cell, or "" for any other cell
+proc leda::faster_master {master} {
+  if {![string match *_ASAP7_75t_L $master]} {
+    return ""
+  }
+  set faster [string range $master 0 end-2]SL
+  return [expr {[[ord::get_db] findMaster $faster] ne "NULL" ? $faster : ""}]
+}
+
+# Speed up an SRAM's own clock taps for a hold miss at its inputs
+# A path into an SRAM whose data path has no cell left to swap is held by
+# the macro's clock arriving late. flow/clock_macros.tcl gives each SRAM a
+# tap buffer on the register tree and, where the macro stands far from it,
+# a second buffer at the macro (clkbuf_macro_*); they drive that macro's
+# clock pin and nothing else. Their LVT cells are swapped to the SLVT
+# flavour of the same footprint, which brings that one macro's clock
+# earlier without moving a wire. Returns the first cell swapped, or "".
+proc leda::speed_macro_taps {endpoint touched_var cells_var} {
+  upvar $touched_var touched
+  upvar $cells_var cells
+  set macro [get_cells -of_objects $endpoint]
+  if {![string match fakeram* [get_property $macro ref_name]]} {
+    return ""
+  }
+  set first ""
+  set pin [get_pins -quiet [get_full_name $macro]/clk]
+  while {[llength $pin] == 1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {![string match clkbuf_macro_* $name]} break
+    if {![dict exists $touched $name]} {
+      set faster [leda::faster_master [get_property $cell ref_name]]
+      if {$faster ne ""} {
+        dict set touched $name $faster
+        dict set cells $name $cell
+        if {$first eq ""} {
+          set first $name
+        }
+      }
+    } elseif {$first eq ""} {
+      set first $name
+    }
+    set pin [get_pins -quiet [get_full_name $cell]/A]
+  }
+  return $first
+}
+
 set before [leda::eco_slacks]
 puts "leda: routed slack before the ECO:$before"
 set swaps {}
@@ -77,14 +133,15 @@ for {set round 1} {$round <= 20} {incr round} {
         lappend drivers $pin
       }
     }
-    lappend paths $drivers
+    lappend paths [list $drivers [get_property $end endpoint]]
   }
   set path_count [llength $ends]
   unset ends
   set touched {}
   set cells {}
   set stuck 0
-  foreach drivers $paths {
+  foreach entry $paths {
+    lassign $entry drivers endpoint
     set chosen ""
     foreach pin $drivers {
       set cell [get_cells -of_objects $pin]
@@ -103,6 +160,9 @@ for {set round 1} {$round <= 20} {incr round} {
       dict set touched $name $slower
       dict set cells $name $cell
       break
+    }
+    if {$chosen eq ""} {
+      set chosen [leda::speed_macro_taps $endpoint touched cells]
     }
     if {$chosen eq ""} {
       incr stuck

@@ -222,3 +222,77 @@ only a dummy inverter (output open) for a trunk net. It now requires a
 connected output, and its leaf and trunk lists on the ``efgh`` tree equal
 those of the former walker, name for name and in order. Routing and
 sign-off have not been run with the shared walker.
+
+Against the plan's definition (runs ``tree1`` and ``tree2``)
+------------------------------------------------------------
+
+``scripts/clock_report.tcl`` now measures what the plan defines: skew and
+insertion over the register clock pins of ``clk`` only, and each SRAM's
+offset from the median register arrival against the designed value in the
+specification. On the routed ``efgh`` block (SS, OpenRCX) it reads a
+register insertion of 460.2 ps and a register skew of 102.3 ps, against
+300 ps and 40 ps; every SRAM is within 2.5 ps of its designed offset.
+
+Where the time goes, traced pin by pin on ``efgh``'s tree-stage database at
+SS with the flow's M5 wire model (504.8 ps insertion, 107.3 ps skew there;
+the clock report's placement estimate, with the kit's 51 ohm/um clock wire,
+reads 604.7 and 177.7 ps): a register's clock path is 11.7 cells long on
+average, about 30 ps each. Of the mean path, 35 ps is the pin and its wire,
+68 ps two buffers that the tree builder's wire repair put on the 130 um from
+the pin to its root, 69 ps the tree builder's own balancing buffers (2.0 a
+path, up to 5), 163 ps the 4.4 tree levels, 65 ps the leaf buffers, 22 ps
+the clock gate and 22 ps the BUFx2 stages. The tree builder clusters the 65
+gates four at a time over up to 168 um and then delays the free registers'
+tree by five BUFx24 to meet them. The skew comes mostly from inside the
+groups: the grid-store assembly groups (128 flops over three channels,
+124 um wide, one gate) spread 60 to 133 ps, the lane groups (420 to 727
+flops over 90 to 180 um) 40 to 88 ps, and the free registers 93 ps.
+
+Two trials replaced the tree builder on ``clk`` by a tree built in the hook
+(each gate moved to the centre of its registers, BUFx12 leaves over at most
+28 flops and 40 um, BUFx24 levels up to a hub fed by one spine buffer from
+the north gap, every leaf balanced to the 98th percentile by BUFx2 stages
+and resizing, and each SRAM fed by a BUFx12 at its pin from the latest trunk
+net that reaches its designed offset). Tree stage only, on the ``efgh``
+placement, 3 threads; the code is kept on the local branch
+``trial/clock-tree2``, not in the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS
+     - ``efgh``
+     - ``tree1``
+     - ``tree2``
+   * - Register insertion / skew, M5 model (ps)
+     - 504.8 / 107.3
+     - 551.6 / 39.0
+     - 517.0 / 30.7
+   * - Register insertion / skew, clock report's placement estimate (ps)
+     - 604.7 / 177.7
+     - 664.0 / 104.2
+     - 661.5 / 98.0
+   * - SRAMs within 20 ps of the designed offset (placement estimate)
+     - 4 of 7
+     - 7 of 7
+     - 5 of 7
+   * - Hold buffers of the tree stage
+     - 7,097
+     - 8,191
+     - 7,183
+   * - Worst setup / hold after the stage (flow)
+     - +21.06 / +9.78
+     - +19.66 / +9.27
+     - +20.60 / +9.79
+
+Balancing leaf by leaf brings the skew under 40 ps on the flow's wire model,
+but the insertion rose: one spine buffer drives 179 um to the hub, whose
+input edge is 145 ps, and a gate whose registers spread over 180 um
+(``lane[0].combine``, ``antenna0``) needs two more levels; balancing lifts
+the early leaves to the latest. Neither trial was routed or signed off, and
+neither meets the insertion target, so the flow keeps the ``efgh`` tree.
+What the next attempt needs: an H-tree top with buffers at most 60 um apart
+and no SRAM taps on the spine, the widely spread gates cloned by region so
+that no gate reaches more than about 60 um (a netlist change), and
+balancing to a lower percentile, judged with routed parasitics, since the
+two wire models differ by about 140 ps of insertion.
