@@ -280,6 +280,7 @@ ci:
 
 include flow/kit_update.mk
 include flow/kit_trial.mk
+include flow/eco_kit.mk
 include scripts/checks.mk
 include flow/views.mk
 

@@ -1,0 +1,270 @@
+Kit-update ECO, efgh trial
+==========================
+
+The kit-update ECO was tried on the routed ``efgh`` block
+(``6_final.odb``, RTL of ca6288d, flow of a575a95) ahead of the frozen
+block, with ``make eco ECO_FROM=efgh`` (``flow/eco_kit.mk``). The updated
+kit is the copy that ``make kit-update`` writes under
+``build/kit_update/asap7``. The results are in ``build/eco/efgh``.
+
+The stage runs in separate OpenROAD sessions, because a database written
+from a session that ran ``extract_parasitics`` fails DRC (eco.rst):
+
+#. ``flow/eco_kit_extract.tcl`` extracts the frozen block with the updated
+   rules, writes the SPEF and times it.
+#. ``flow/eco_kit_edit.tcl`` reads the frozen block, the updated Liberty at
+   SS and FF and that SPEF. It replaces every banned instance, repairs setup
+   and hold, legalizes the new cells with every other cell locked, takes the
+   wires off each net whose pins changed or moved, computes pin access and
+   routes those nets globally.
+#. ``flow/eco_kit_route.tcl`` routes the nets without wires in detail, fills
+   the rows and counts what changed.
+#. ``flow/eco_kit_extract.tcl`` extracts the result, and
+   ``flow/eco_kit_swap.tcl`` gives the driver of each net past Liberty's
+   slew or capacitance limit the SLVT flavour of its cell, which moves no
+   wire.
+#. The result is extracted and timed again in both modes, streamed, and
+   checked by ``scripts/banned_cells.py``.
+
+Banned cells
+------------
+
+The frozen ``efgh`` block holds 113 banned instances, all AOI221x1 (112
+LVT, 1 SLVT), as the kit trial found (kit-trial.rst). It has no x1 SLVT
+flip-flop, because the flow keeps the scan flops out of SLVT. Each AOI221x1
+is replaced by the AO221x1 and the INVx2 of its own Vt. Their widths add up
+to the AOI221x1's (0.540 + 0.216 = 0.756 um), so the pair takes the old
+cell's place and orientation and no other cell moves. The AO221x1 keeps the
+old instance's name and input nets, and the inverter drives the old output
+net. ``flow/eco_kit_edit.tcl`` writes the list to ``replaced.txt``. Other
+banned gates would take their non-inverting twin and an inverter and be
+legalized, and an x1 SLVT flip-flop its LVT flavour. Neither occurs on this
+block.
+
+``scripts/banned_cells.py`` takes the banned cells as those that the
+updated Liberty drops at SS, TT and FF, and fails unless that set equals
+``banned_cells.txt`` of the kit update and every one of them falls under
+the update's rules by name. It then counts the banned instances of a
+database, a netlist or a DEF, and fails on any master that is in neither
+the updated cell LEF nor the macros. On the frozen netlist it reports::
+
+    banned_cells: the update drops 80 cells at SS, TT and FF, as its list says
+    banned_cells: 112938 instances of 125 masters in build/flow/results/asap7/leda_sic/efgh/6_final.v
+    banned_cells:   AOI221x1_ASAP7_75t_L                112  AOI of 5 inputs
+    banned_cells:   AOI221x1_ASAP7_75t_SL                 1  AOI of 5 inputs
+    BANNED CELLS FAIL: 113 banned instances in build/flow/results/asap7/leda_sic/efgh/6_final.v
+
+``make eco-banned-fails ECO_FROM=efgh`` runs it on the frozen database and
+passes only because the check fails there::
+
+    banned_cells: 276146 instances of 140 masters in build/flow/results/asap7/leda_sic/efgh/6_final.odb
+    BANNED CELLS FAIL: 113 banned instances in build/flow/results/asap7/leda_sic/efgh/6_final.odb
+    PASS eco-banned-fails: the check fails on the frozen block
+
+On the routed ECO database (``5_route.odb``, run by hand, since the stage
+stopped before ``6_final.odb``, see below)::
+
+    banned_cells: 276425 instances of 138 masters in build/eco/efgh/5_route.odb
+    BANNED CELLS PASS: no banned instance in build/eco/efgh/5_route.odb
+
+
+Timing
+------
+
+The frozen block was extracted with the installed and with the updated
+rules and timed in ``func`` with the installed Liberty, which still holds
+the banned cells (``make eco-before`` and the first step of ``make eco``).
+The updated rules cost 22.8 ps of setup at SS, as the kit trial found, and
+move FF hold from -2.5 ps to -2.0 ps on 5 endpoints::
+
+    mode   corner      setup       hold  setup<0   hold<0
+    installed rules
+    func   SS        37.3       13.8        0        0
+    func   TT       204.0        7.7        0        0
+    func   FF       278.6       -2.5        0        6
+    updated rules
+    func   SS        14.5       13.8        0        0
+    func   TT       192.5        7.5        0        0
+    func   FF       269.0       -2.0        0        5
+
+The edit session reads the updated Liberty at SS and FF with the frozen
+block's SPEF from the updated rules. The replaced cells' nets keep their
+routed parasitics where the pin names match, and the new nets have none
+until they are routed. Its own figures::
+
+    eco_kit_edit:   170 s  slack after the replacement, before repair: SS setup 14.5 hold 13.8; FF setup 269.0 hold -2.0;
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 130 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 128 hold buffers.
+    eco_kit_edit:   191 s  slack after hold repair: SS setup 14.5 hold 13.8; FF setup 269.0 hold 8.0;
+
+Setup at SS keeps its 14.5 ps, because no replaced cell lies on a path
+within the 5 ps repair margin of that slack. The hold buffers take FF hold
+to the 8 ps margin, which is left for the wires that the new nets get when
+they are routed. The Liberty's slew limit was missed by the frozen block
+under the updated rules on one net (334.6 ps against 320 ps, the net of 98
+loads that sign-off found at 324.8 ps with the installed rules).
+``flow/eco_kit_swap.tcl`` treats it after routing.
+
+The routed result, extracted with the updated rules and timed with the
+updated Liberty in ``func`` (``route_func.txt``)::
+
+    mode   corner      setup       hold  setup<0   hold<0
+    func   SS        15.1       14.5        0        0
+    func   TT       191.9       12.8        0        0
+    func   FF       268.5        7.5        0        0
+
+The slew miss stays: 18 pins of ``net6381`` (98 loads, driven by
+``place6382``, BUFx10) read up to 334.7 ps against 320 ps.
+``flow/eco_kit_swap.tcl`` gave the driver its SLVT flavour, which left 14
+pins over the limit, up to 331.7 ps::
+
+    eco_kit_swap:  181 s  18 pins break a slew or capacitance limit; slack: SS hold 14.5 setup 15.1; TT hold 12.8 setup 191.9; FF hold 7.5 setup 268.5;
+    eco_kit_swap:  187 s  1 drivers swapped to SLVT (swaps.txt); slack: SS hold 14.5 setup 15.1; TT hold 12.8 setup 191.9; FF hold 7.5 setup 268.5;
+    ECO KIT SWAP FAIL: 14 pins still break a slew or capacitance limit: _182679_/B _182675_/A1 _182674_/A1 _182583_/A1 place6379/A
+
+The wire of this net, not its driver, sets the slew. It needs a buffer that
+takes its far loads, placed and routed in the edit step like the hold
+buffers.
+
+Routing
+-------
+
+The edit session removes the filler and decap cells, opens incremental
+global routing, makes its edits, and legalizes the 354 new and replaced
+cells with every other cell locked (``Max displacement`` 1.8 um, no
+failure). It takes the wires off the 639 routed nets whose pins changed or
+moved (880 nets with the new ones, ``rerouted_nets.txt``), closes
+incremental global routing and writes ``eco_placed.odb``. The router then
+routes only the nets without wires in its first passes, because the others
+count as routed. It still runs its pin access over the whole block (about
+13 minutes at 5 threads) and passes over the whole die in the first two
+iterations (about 15 minutes each).
+
+Three routing attempts were made:
+
+#. In the edit session, with the router's own pin access: 1,488 markers
+   after the first iteration and 383 after the second, then the third
+   stopped after about 45 minutes::
+
+       [ERROR DRT-1231] Pin u_reg_file.carrier\[0\].active_mod_q\[3\]$_SDFF_PN0_/SI does not have access point
+       [ERROR DRT-1231] Pin u_sequencer.cb_beat_data\[21\]$_DFF_P_/SE does not have access point
+
+   Both nets (``net9526``, a scan input of 3 pins, and ``net7696``, a scan
+   enable branch of 13 pins) kept their wires, and no new cell stands
+   beside either flip-flop.
+#. With ``pin_access`` run in the edit session ahead of
+   ``global_route -end_incremental`` and ``detailed_route -no_pin_access``:
+   ``pin_access`` took the wires off every net (114,298 of 114,298 signal
+   nets had none in the database written after it), so the router routed
+   the whole block, with 20,673 markers after a first iteration of 24
+   minutes. Stopped, and ``pin_access`` taken out of the edit step.
+#. ``flow/eco_kit_route.tcl`` in a session of its own on the edit step's
+   database, with the router's own pin access, after taking the wires off
+   the two nets that attempt 1 named (``release_pins.txt``; a stop on
+   DRT-1231 adds to that list and routes again).
+
+The third attempt routed clean::
+
+    [INFO DRT-0199]   Number of violations = 1490.      (first iteration)
+    [INFO DRT-0199]   Number of violations = 0.         (seventh iteration)
+    eco_kit_route:  2854 s  detailed routing took 47.5 minutes in 1 attempts, 0 router markers
+    eco_kit_route:  2868 s  cells added 241, removed 0, resized 113, moved 0; 158012 filler and decap cells
+
+The route is incremental in what it changes: 882 nets had no wires, and
+every other net kept its wires. Its time is not: 47.5 minutes at 5
+threads with another routing run on the machine, against 49 minutes at 8
+threads for the whole block in the flow, because pin access and the first
+two iterations cover the whole die. It peaked at about 16.6 GB.
+
+Before and after
+----------------
+
+Setup and hold are the worst slack in ps in ``func``, from this stage's own
+timing (OpenRCX, OpenSTA, one session with SS, TT and FF), not sign-off's.
+"Installed" is the frozen block with the installed rules and Liberty,
+"updated" the frozen block with the updated rules and the installed
+Liberty, and "ECO" the routed result (``5_route.odb``) with the updated
+rules and Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Installed
+     - Updated
+     - ECO
+   * - Banned instances
+     - 113
+     - 113
+     - 0
+   * - Setup at SS
+     - +37.3
+     - +14.5
+     - +15.1
+   * - Setup at TT
+     - +204.0
+     - +192.5
+     - +191.9
+   * - Setup at FF
+     - +278.6
+     - +269.0
+     - +268.5
+   * - Hold at SS
+     - +13.8
+     - +13.8
+     - +14.5
+   * - Hold at TT
+     - +7.7
+     - +7.5
+     - +12.8
+   * - Hold at FF
+     - -2.5 (6 endpoints)
+     - -2.0 (5 endpoints)
+     - +7.5
+   * - Slew over Liberty's limit
+     - net6381 (sign-off: 324.8 ps)
+     - 18 pins, up to 334.6 ps
+     - 18 pins, up to 334.7 ps; 14 pins, up to 331.7 ps, after the swap
+   * - Cells added
+     -
+     -
+     - 241 (113 inverters, 128 hold buffers)
+   * - Cells removed
+     -
+     -
+     - 0 (the 113 replaced cells keep their names as AO221x1)
+   * - Cells resized
+     -
+     -
+     - 113 (AOI221x1 to AO221x1 in place)
+   * - Cells moved
+     -
+     -
+     - 0
+   * - Nets rerouted
+     -
+     -
+     - 882 (880 changed, 2 released for DRT-1231)
+   * - Router markers
+     - 0
+     -
+     - 0
+
+Not run or open
+---------------
+
+- ``make eco`` stops at ``flow/eco_kit_swap.tcl`` on the slew of
+  ``net6381``, so ``6_final.odb`` and its stream were not written, the
+  result's ``shift`` mode was not timed, and
+  ``signoff run signoff/leda_sic_eco.toml -D variant=efgh`` was not run.
+  ``signoff validate`` passes on the configuration.
+- The net needs a buffer in the edit step (a load split, then one more
+  incremental route of about 50 minutes).
+- ``signoff/leda_sic_eco.toml`` keeps placement with only the filler
+  excepted. Whether sign-off's frozen check counts the 113 cells that
+  change master in place as moved has not been seen.
+- The DRT-1231 retry in ``flow/eco_kit_route.tcl`` has not run: the two
+  pins of the first attempt were released before routing.
+- The database that attempt 3 routed was checked to lack wires on only the
+  880 changed nets before routing.
