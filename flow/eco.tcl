@@ -65,7 +65,7 @@ proc leda::faster_master {master} {
   if {![string match *_ASAP7_75t_L $master]} {
     return ""
   }
-  set faster [string range $master 0 end-2]SL
+  set faster [string range $master 0 end-1]SL
   return [expr {[[ord::get_db] findMaster $faster] ne "NULL" ? $faster : ""}]
 }
 
