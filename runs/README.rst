@@ -175,12 +175,56 @@ Area is the standard-cell area without macros.
      - as ``efgh``
      - not read
 
+   * - ``delta``, global route against routed parasitics (closure.rst)
+     - ca6288d, ``efgh`` databases
+     - analysis
+     - +21.8 estimated, +37.3 routed (SS)
+     - 0
+     - FF: routed wires took up to 17.3 ps from endpoints under 20 ps
+     - as ``efgh``
+     - not run
+     - as ``efgh``
+     - as ``efgh``
+
+   * - ``tree1``, ``tree2``, hand-built clock trees (clock-tree.rst)
+     - ca6288d, local branch trial/clock-tree2
+     - clock tree, on the ``efgh`` placement
+     - +19.7, +20.6
+     - 0
+     - +9.3, +9.8 after 8,191 and 7,183 hold buffers
+     - not read
+     - not run
+     - as ``efgh``
+     - not read
+
+   * - ``ijkl``, fanout and slew limits, global-route margins (closure.rst)
+     - ca6288d, flow of 9970e7e
+     - global routing
+     - +35.8 (estimate)
+     - 0
+     - +10.7 at FF after 7,977 more hold buffers
+     - 0, 14.75% used
+     - not run
+     - 120,803 routed
+     - 15,274
+
+   * - ``ijkl``, detailed routing, fill, ECO with SRAM tap swaps, full sign-off
+     - ca6288d, flow of 9970e7e, ECO of bd31924
+     - sign-off
+     - +57.9 (func, SS)
+     - 0
+     - -0.9 at FF on 1 endpoint; +8.2 at SS
+     - 0 at global routing
+     - 0 violations; 0 router violations; LVS passes
+     - 120,803 placed
+     - 15,274
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.
 
 The picture placed.png is the ``abcd`` placement, drawn by
-``scripts/layout_picture.py``, and routed.png the routed ``abcd`` block, from
+``scripts/layout_picture.py``, and routed.png the routed ``ijkl`` block, from
 the flow's final report image of the routing (``make runs/routed.png``: macros, cells and signal wires, without the power grid). The early sign-off run on the ``trial`` global placement, and again on the ``base`` one in the CI run of commit ba378d5 (``signoff run
 --early``), passed lock, placement taps, sdc, constrained and exceptions in
 both modes.
