@@ -20,6 +20,13 @@ feed points are frozen with the RTL. Timing, clock, power and drop figures,
 and the views themselves, will change with the next frozen run. Each of them
 is marked (efgh) below.
 
+The ``ijkl`` run supersedes ``efgh`` as the frozen block's latest build: the
+same RTL, outline, pins, bump feed points and clock tree, with the repairs
+after the tree and the ECO of runs/closure.rst. Its sign-off figures are in
+the README (setup at SS +57.9 ps, hold at FF -0.9 ps on one port input,
+drop 1.17%, power 59.0 mW), and ``make views VIEWS_VARIANT=ijkl`` writes its
+views. The per-interface figures below are still those of ``efgh``.
+
 
 Hand-off views
 --------------
