@@ -218,3 +218,16 @@ at +10.7 ps (its worst endpoint all through the repair), sign-off reads
 -0.9 ps, and the ECO had neither a data cell nor an SRAM tap to swap.
 What is left for it: a hold buffer placed and routed by the incremental
 route that the kit-update ECO stage already runs (runs/eco-kit-update.rst).
+
+The rest of ``make signoff FLOW_VARIANT=ijkl`` (23:23 to 00:49, from the
+ECO stage on): the flow checks on the placed database and the floorplan
+check's failure on broken settings pass; ``make check-all`` passes the
+four-state reset check (RTL, synthesized and final netlists), scan shift
+through all 9 chains (10,560 flops) and the SLVT share (13.0% of 120,803
+cells), and fails on the clock report at SS (register insertion 457.3 ps,
+register skew 100.0 ps; every SRAM within 20 ps of its designed offset);
+``make check-all-fails`` passes, each check failing on its broken input,
+the new SRAM-offset case included. The target ended with::
+
+    PASS check-all-fails
+    FAIL make signoff: signoff check-all
