@@ -63,7 +63,9 @@ it, and says where that test has not run yet.
        so the 12% capacitance rise would never be timed in the ECO.
      - serious
      - ``leda_sic_eco`` names the updated Liberty, extraction rules and cell LEF.
-     - The frozen database under ``leda_sic_eco`` (not run yet).
+     - ``signoff validate signoff/leda_sic_eco.toml`` passes, and the ECO
+       stage ran on ``efgh`` under the updated kit (runs/eco-kit-update.rst);
+       ``signoff run`` of ``leda_sic_eco`` has not run yet.
    * - R7
      - A 25 ps margin on the pin-field buses left the lanes and demapper,
        repaired to near 0 ps, to lose 30 ps to the capacitance rise and 10 to
@@ -72,29 +74,31 @@ it, and says where that test has not run yet.
      - The frozen design keeps 40 ps of setup slack at SS and at most 30% SLVT.
      - Kit-update trial on the routed ``efgh`` block (runs/kit-trial.rst):
        the path classes lose 6 to 29 ps under the updated kit, and no
-       endpoint fails before repair (worst +14.5 ps). Not met: the block
-       enters the ECO with +37.3 ps at SS, not 40 ps, as the flow repairs
-       setup to 20 ps after the tree (+21.8 ps after global routing, +37.3 ps
-       routed). SLVT is 13.8% of the final cells.
+       endpoint fails before repair (worst +14.5 ps). The global route now
+       repairs setup to 35 ps, and the full sign-off of the routed ``ijkl``
+       block reads +57.9 ps at SS (runs/closure.rst); SLVT is 13.0% of its
+       final cells (``make check-all``). Met.
    * - R8
      - With the first macro order the clock entry lay near x = 184 um of 240,
        lengthening the trunk to the south-west sinks by about 64 um.
      - minor
      - The north gap for pins and clock entry lies between ``grid_h0`` and
        ``grid_y1``, near the middle.
-     - The project's clock-tree report at SS on the routed ``efgh`` block
-       (OpenRCX, runs/signoff-full.rst): 460 ps of insertion and 215 ps of
-       skew, against 300 ps and 40 ps. Not met; the skew counts the SRAMs,
-       which the flow now clocks 110 to 140 ps early to spare their inputs'
-       hold buffers, and the spread inside the gated groups. Sign-off's
-       clocks check passes (clock-pin slew 38.4 ps, port skew 38.1 ps).
+     - The project's clock-tree report at SS on the routed ``ijkl`` block
+       (OpenRCX, runs/closure.rst), which counts register clock pins only and
+       holds each SRAM to its designed offset: 457.3 ps of insertion and
+       100.0 ps of skew, against 300 ps and 40 ps. Not met; the depth of the
+       tree and the spread inside the gated groups set them
+       (runs/clock-tree.rst). Sign-off's clocks check passes (clock-pin slew
+       40.0 ps, port skew 36.2 ps).
    * - R9
      - A 1.4:1 core with a 5 um margin gave a 1.378:1 die, outside the locked
        1.386 to 1.414.
      - minor
      - The die is sized at 1.4:1 and the core derived from it.
-     - ``scripts/check_floorplan.py`` on the placed database (1.400); the
-       ``die_aspect`` goal waits for the first full sign-off run.
+     - ``scripts/check_floorplan.py`` on the placed database (1.400), and
+       the ``die_aspect`` goal in the full sign-off of ``ijkl`` (1.400).
+       Both pass.
    * - R10
      - If the composite constellation carries the legacy labelling, the near
        sign-bit LLR must flip where the far bit is 0, not 1.
@@ -105,12 +109,13 @@ it, and says where that test has not run yet.
    * - R11
      - ``cells = 100000`` allows a synthesized netlist of 150,000 cells.
      - minor
-     - Not changed. The limit is a ceiling, and the size is held near 50,000 by
-       the LANES rule and reported in the README.
-     - Sign-off's ``size`` check passes on the synthesized netlist in the full
-       sign-off of the ``efgh`` block (1.0413e+05 cells by its own count); the
-       README gives 102,529 placed cells and 112,931 in the final layout,
-       against the estimate of about 50,000.
+     - Not changed. The limit is a ceiling; LANES is at its smallest legal
+       value, and the specification gives the measured size of each unit and
+       the corrected planned size of about 105,000 synthesized cells.
+     - Sign-off's ``size`` check passes in the full sign-off of the ``ijkl``
+       block (1.0005e+05 cells by its own count, buffers and ties aside); the
+       README gives 102,529 placed cells and 120,803 in the final layout,
+       against both the estimate of about 50,000 and the planned 105,000.
    * - S1
      - A core reset in mid-traffic dropped every ready while the sources held
        their current beats, so after the reset the grid, channel and ``dec``

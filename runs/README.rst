@@ -197,6 +197,28 @@ Area is the standard-cell area without macros.
      - as ``efgh``
      - not read
 
+   * - ``units``, synthesis keeping every module (plan.rst, Size)
+     - ca6288d, settings of 9970e7e
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 126,522 synthesized over the units (104,138 flat)
+     - not read
+
+   * - ``eco`` on ``efgh``, kit-update ECO trial (eco-kit-update.rst)
+     - ca6288d, flow of 7655cfa
+     - routed ECO database (stopped before the stream)
+     - +15.1 (SS, updated kit, own OpenRCX timing)
+     - 0
+     - +7.5 at FF after 128 hold buffers
+     - not read
+     - 0 router markers; 0 banned instances
+     - 113 replaced, 241 added
+     - not read
+
    * - ``ijkl``, fanout and slew limits, global-route margins (closure.rst)
      - ca6288d, flow of 9970e7e
      - global routing

@@ -48,32 +48,32 @@ checkout. Sign-off figures are from its full `signoff run`
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +57.9 ps at SS in `func` (sign-off); +54 ps after placement (ideal clocks), TNS 0 | `ijkl` routed block, sign-off; `efgh` placement (flow of 620ecc3), the same placed figure in the CI runs of 620ecc3 and a575a95 |
-| Setup margin for the kit update (plan) | >= 40 ps at SS | +57.9 ps | `ijkl` routed block, sign-off |
-| Setup, other corners and modes | >= 0 | `func` TT +223.6, FF +294.8; `shift` SS +546.6, TT +659.7, FF +720.9 ps | `ijkl` routed block, sign-off |
-| Hold at SS, TT and FF | >= 0 | SS +8.2, TT +5.0, **FF -0.9 ps** (1 of 22,467 endpoints), both modes; not met | `ijkl` routed block, sign-off |
-| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `ijkl` routed block, sign-off |
-| Port budgets | 450, 500, 400 ps and 4 ns | held; sign-off's clocks check passes (port skew 36.2 ps at SS against 50 ps) | `ijkl` routed block, sign-off |
-| Throughput `alloc_cycles` | <= 7,300 | 7,180 | bench `+test=workload`; sign-off bench group, `ijkl` run |
-| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | every bench run; sign-off bench group, `ijkl` run |
-| Coverage of lines and branches | >= 90% | 99.7% and 98.4% | sign-off coverage group, `ijkl` run |
-| Mutants caught | 26 of 30, 14 of 20 | pass: 26 of 30 (86.7%), 18 of 20 of control (90%) | sign-off mutants group, `ijkl` run |
-| SLVT share | <= 35% (plan 30%) | 13.0% of 120,803 cells in the final layout; 15.1% placed | `make check-all` on the `ijkl` block; `efgh` placement (flow of 620ecc3) |
-| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `efgh` floorplan (flow of 620ecc3); sign-off goals, `ijkl` |
-| Die area (frozen outline) | <= 52,100 um2 | 52,030 um2 | sign-off goals, `ijkl` run |
+| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +57.9 ps at SS in `func` (sign-off); +54 ps after placement (ideal clocks), TNS 0 | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off; `efgh` placement (flow of 620ecc3), the same placed figure in the CI runs of 620ecc3 and a575a95 |
+| Setup margin for the kit update (plan) | >= 40 ps at SS | +57.9 ps | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Setup, other corners and modes | >= 0 | `func` TT +223.6, FF +294.8; `shift` SS +546.6, TT +659.7, FF +720.9 ps | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Hold at SS, TT and FF | >= 0 | SS +8.2, TT +5.0, **FF -0.9 ps** (1 of 22,467 endpoints), both modes; not met | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Port budgets | 450, 500, 400 ps and 4 ns | held; sign-off's clocks check passes (port skew 36.2 ps at SS against 50 ps) | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Throughput `alloc_cycles` | <= 7,300 | 7,180 | bench `+test=workload`; sign-off bench group, `ijkl` run (bd31924 with the RTL of ca6288d) |
+| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | every bench run; sign-off bench group, `ijkl` run (bd31924 with the RTL of ca6288d) |
+| Coverage of lines and branches | >= 90% | 99.7% and 98.4% | sign-off coverage group, `ijkl` run (bd31924 with the RTL of ca6288d) |
+| Mutants caught | 26 of 30, 14 of 20 | pass: 26 of 30 (86.7%), 18 of 20 of control (90%) | sign-off mutants group, `ijkl` run (bd31924 with the RTL of ca6288d) |
+| SLVT share | <= 35% (plan 30%) | 13.0% of 120,803 cells in the final layout; 15.1% placed | `make check-all` on the `ijkl` block (bd31924); `efgh` placement (flow of 620ecc3) |
+| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `efgh` floorplan (flow of 620ecc3); sign-off goals, `ijkl` run (bd31924) |
+| Die area (frozen outline) | <= 52,100 um2 | 52,030 um2 | sign-off goals, `ijkl` run (bd31924 with the RTL of ca6288d) |
 | Utilization at the floorplan | 52% | 52.1% | `efgh` floorplan (flow of 620ecc3) |
-| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,138 synthesized (flat), 102,529 placed, 120,803 in the final layout | `efgh` synthesis and placement (flow of 620ecc3); `ijkl` sign-off |
-| Static IR drop | <= 3% per rail | VDD 1.17% (8.2 mV), VSS 0.84% (5.9 mV), static, at the 165 VDD and 180 VSS bump feed points | `ijkl` routed block, sign-off |
-| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `ijkl` routed block, sign-off |
-| Clock-pin slew | <= 60 ps at TT (sign-off) | 40.0 ps at worst; clocks check passes | `ijkl` routed block, sign-off |
-| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.3 ps, register skew 100.0 ps; SRAMs within their 20 ps (`grid_h0` 19.9 ps off, after the ECO's tap swap); not met | `make check-all` on the routed `ijkl` block (OpenRCX); runs/clock-tree.rst |
-| Global routing | no overflow | 0 overflow, 14.75% of M2 to M7 used | `ijkl` global routing |
-| Detailed routing | no marker | 0 router markers in 52 minutes at 8 threads; sign-off's routing check passes | `ijkl` detailed route, sign-off |
-| DRC, LVS | clean | DRC 0 violations (113,502 markers in rules that stock blocks also break, not judged); LVS passes | `ijkl` routed block, sign-off |
-| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes; fanout at most 32 in the flow | `ijkl` routed block, sign-off |
-| Project checks (`make check-all`) | each passes | four-state reset, scan shift through all 9 chains (10,560 flops) and SLVT pass; the clock report fails on the plan's targets (row above) | `make signoff FLOW_VARIANT=ijkl` |
-| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL as run, only through the electrical pending row of `efgh`, whose check passed; that row is out, and slack (FF hold, 0.9 ps on 1 endpoint) stands open | `ijkl` routed block, runs/closure.rst |
-| Kit-update ECO (R7) | no banned instance, timing met under the updated kit | on `efgh`: 0 banned instances (113 AOI221x1 replaced), 0 router markers, setup SS +15.1 ps and hold FF +7.5 ps under the updated kit (own timing, OpenRCX); the stage stopped on one slew miss that `efgh` already had; not signed off | `make eco ECO_FROM=efgh`, runs/eco-kit-update.rst |
+| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,138 synthesized (flat), 102,529 placed, 120,803 in the final layout | `efgh` synthesis and placement (flow of 620ecc3); `ijkl` sign-off (bd31924) |
+| Static IR drop | <= 3% per rail | VDD 1.17% (8.2 mV), VSS 0.84% (5.9 mV), static, at the 165 VDD and 180 VSS bump feed points | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Clock-pin slew | <= 60 ps at TT (sign-off) | 40.0 ps at worst; clocks check passes | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.3 ps, register skew 100.0 ps; SRAMs within their 20 ps (`grid_h0` 19.9 ps off, after the ECO's tap swap); not met | `make check-all` on the routed `ijkl` block (bd31924, OpenRCX); runs/clock-tree.rst |
+| Global routing | no overflow | 0 overflow, 14.75% of M2 to M7 used | `ijkl` global routing (flow of 9970e7e) |
+| Detailed routing | no marker | 0 router markers in 52 minutes at 8 threads; sign-off's routing check passes | `ijkl` detailed route (flow of 9970e7e), sign-off (ECO of bd31924) |
+| DRC, LVS | clean | DRC 0 violations (113,502 markers in rules that stock blocks also break, not judged); LVS passes | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes; fanout at most 32 in the flow | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
+| Project checks (`make check-all`) | each passes | four-state reset, scan shift through all 9 chains (10,560 flops) and SLVT pass; the clock report fails on the plan's targets (row above) | `make signoff FLOW_VARIANT=ijkl` (bd31924 with the RTL of ca6288d) |
+| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL as run, only through the electrical pending row of `efgh`, whose check passed; that row is out, and slack (FF hold, 0.9 ps on 1 endpoint) stands open | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), runs/closure.rst |
+| Kit-update ECO (R7) | no banned instance, timing met under the updated kit | on `efgh`: 0 banned instances (113 AOI221x1 replaced), 0 router markers, setup SS +15.1 ps and hold FF +7.5 ps under the updated kit (own timing, OpenRCX); the stage stopped on one slew miss that `efgh` already had; not signed off | `make eco ECO_FROM=efgh` (flow of 7655cfa on the `efgh` block), runs/eco-kit-update.rst |
 
 The fixes of the `ijkl` run came from measuring on `efgh` how each
 endpoint's slack and each large net's slew moved from the global route's
