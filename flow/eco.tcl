@@ -46,27 +46,14 @@ proc leda::eco_slacks {} {
   return $text
 }
 
-# The LVT flavour of an SLVT cell, or "" for any other cell
-proc leda::slower_master {master} {
-  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L} {
-    if {[string match *$from $master]} {
-      set slower [string range $master 0 end-[string length $from]]$to
-      if {[[ord::get_db] findMaster $slower] ne "NULL"} {
-        return $slower
-      }
-      return ""
-    }
-  }
-  return ""
-}
-
-# The faster flavour of an LVT cell, or "" for any other cell
-proc leda::faster_master {master} {
-  if {![string match *_ASAP7_75t_L $master]} {
+# The flavour of a cell with suffix `to` in place of `from`, if the kit has
+# it, or "" for a cell of another flavour
+proc leda::flavour {master from to} {
+  if {![string match *$from $master]} {
     return ""
   }
-  set faster [string range $master 0 end-1]SL
-  return [expr {[[ord::get_db] findMaster $faster] ne "NULL" ? $faster : ""}]
+  set other [string range $master 0 end-[string length $from]]$to
+  return [expr {[[ord::get_db] findMaster $other] ne "NULL" ? $other : ""}]
 }
 
 # Speed up an SRAM's own clock taps for a hold miss at its inputs
@@ -93,9 +80,10 @@ proc leda::speed_macro_taps {endpoint touched_var cells_var} {
     if {[llength $driver] != 1} break
     set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
-    if {![string match clkbuf_macro_* $name]} break
+    # Only a tap that drives this one load, so no other clock pin moves
+    if {![string match clkbuf_macro_* $name] || [llength [get_pins -of_objects $net]] != 2} break
     if {![dict exists $touched $name]} {
-      set faster [leda::faster_master [get_property $cell ref_name]]
+      set faster [leda::flavour [get_property $cell ref_name] _ASAP7_75t_L _ASAP7_75t_SL]
       if {$faster ne ""} {
         dict set touched $name $faster
         dict set cells $name $cell
@@ -152,7 +140,7 @@ for {set round 1} {$round <= 20} {incr round} {
       }
       # Flops and clock gates keep their flavour
       if {[regexp {^(SDF|DFF|ICG)} [get_property $cell ref_name]]} continue
-      set slower [leda::slower_master [get_property $cell ref_name]]
+      set slower [leda::flavour [get_property $cell ref_name] _ASAP7_75t_SL _ASAP7_75t_L]
       if {$slower eq ""} continue
       set setup [get_property $pin slack_max]
       if {![string is double -strict $setup] || $setup < $setup_keep} continue
@@ -193,6 +181,6 @@ set list [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
 puts -nonewline $list $text
 close $list
 file copy -force $::env(RESULTS_DIR)/5_4_eco_swaps.txt $::env(REPORTS_DIR)/eco_swaps.rpt
-puts "leda: [llength $swaps] cells to swap to a slower flavour (reports/eco_swaps.rpt)"
+puts "leda: [llength $swaps] cells to swap to another flavour (reports/eco_swaps.rpt)"
 puts "leda: routed slack before the ECO:$before"
 puts "leda: routed slack after the ECO: [leda::eco_slacks]"

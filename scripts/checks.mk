@@ -120,11 +120,11 @@ check-clock-fails: $(CHECKS_CLOCK_ODB)
 	  CLOCK_TABLE=$(CHECKS_DIR)/clock_fails/table.txt openroad -no_init -no_splash -exit scripts/clock_report.tcl,\
 	  over the limit of 1)
 
-# The specification's SRAM clock offsets with grid_y0's designed offset moved by 100 ps
+# The specification's SRAM clock offsets with grid_y0's designed offset set
+# to 0 ps, about 140 ps from where the tree clocks it
 check-clock-offsets-fails: $(CHECKS_CLOCK_ODB)
 	@mkdir -p $(CHECKS_DIR)/clock_offsets_fails
-	sed -E 's/^(   offset grid_y0 +)(-?[0-9]+)$$/echo "\1$$((\2 + 100))"/e' doc/plan.rst \
-	  > $(CHECKS_DIR)/clock_offsets_fails/plan.rst
+	sed -E 's/^(   offset grid_y0 +)-?[0-9]+$$/\10/' doc/plan.rst > $(CHECKS_DIR)/clock_offsets_fails/plan.rst
 	! cmp -s doc/plan.rst $(CHECKS_DIR)/clock_offsets_fails/plan.rst
 	$(call expect_failure,clock_offsets_fails,env FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(CHECKS_CLOCK_ODB) \
 	  CLOCK_SDC="$(CHECKS_FUNC_SDC)" CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_PARASITICS=$(CHECKS_PARASITICS) \
