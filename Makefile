@@ -56,7 +56,7 @@ PLACE_INPUTS     := flow/setup.tcl flow/scan_stitch.tcl flow/global_place.tcl \
                     flow/detail_place.tcl
 CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl flow/clock_procs.tcl \
                     flow/clock_slew.tcl flow/clock_balance.tcl flow/clock_macros.tcl flow/repair_limits.tcl $(SDC_INPUTS)
-GRT_INPUTS       := flow/config.mk flow/repair_limits.tcl flow/global_route.tcl
+GRT_INPUTS       := flow/config.mk flow/repair_limits.tcl flow/global_route.tcl flow/global_route_post.tcl
 DRT_INPUTS       := flow/detail_route.tcl
 ECO_INPUTS       := flow/eco.tcl flow/eco_apply.tcl
 FINAL_INPUTS     := flow/final_report.tcl

@@ -118,6 +118,11 @@ export LEDA_GRT_SETUP_MARGIN  = 35
 
 # Routing and finish
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+# The stage's own repair ends at its margin, but the legalization and the
+# incremental route after it left 51 endpoints of the ijkl block under 20 ps
+# (10.7 ps the worst); the hook repairs hold once more on the final
+# global-route parasitics (run grtpost, runs/closure.rst)
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route_post.tcl
 export PRE_DETAIL_ROUTE_TCL   = $(FLOW_DIR)/detail_route.tcl
 # The fakeram macros have no layout, so the stream leaves them as empty cells.
 export GDS_ALLOW_EMPTY        = fakeram.*

@@ -231,3 +231,29 @@ the new SRAM-offset case included. The target ended with::
 
     PASS check-all-fails
     FAIL make signoff: signoff check-all
+
+Hold after the global-route stage (run ``grtpost``)
+---------------------------------------------------
+
+Cause of the remaining miss: the stage's repair reported its hold margin
+met (``final | ... | 20.001`` in the ijkl global-route log), yet the
+database that it wrote read +10.7 ps at FF on ``cb_beat_data[42]``. Between
+the two the stage legalizes the repair's buffers and routes the changed
+nets again, clock nets among them, and nothing times the result against the
+margin. ``flow/global_route_post.tcl`` (``POST_GLOBAL_ROUTE_TCL``) times the
+stage's final parasitics, repairs hold again where an endpoint is under the
+margin, legalizes, routes the changed nets and writes the guides again.
+Run on the ijkl ``5_1_grt.odb`` (4 threads, 156 s)::
+
+    leda: hold after global routing, round 1: 51 endpoints under 20 ps, worst 10.7 ps
+    leda:   u_sequencer.cb_beat_data[42]$_DFF_P_/D 10.7
+    [INFO RSZ-0032] Inserted 50 hold buffers.
+    leda: hold after global routing, round 2: 1 endpoints under 20 ps, worst 19.9 ps
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    leda: hold after global routing, round 3: 0 endpoints under 20 ps, worst 20.0 ps
+
+``cb_beat_data[42]/D`` then reads +20.16 ps at FF on the global route's
+parasitics. The largest fall from global route to sign-off measured on
+efgh and ijkl (run ``delta``) was 17.3 ps for endpoints under 20 ps, so the
+margin holds once every endpoint enters detailed routing at it. This trial
+was not routed; the clean-checkout run is the first routed block with it.
