@@ -253,7 +253,8 @@ Run on the ijkl ``5_1_grt.odb`` (4 threads, 156 s)::
     leda: hold after global routing, round 3: 0 endpoints under 20 ps, worst 20.0 ps
 
 ``cb_beat_data[42]/D`` then reads +20.16 ps at FF on the global route's
-parasitics. The largest fall from global route to sign-off measured on
-efgh and ijkl (run ``delta``) was 17.3 ps for endpoints under 20 ps, so the
-margin holds once every endpoint enters detailed routing at it. This trial
+parasitics. On efgh (run ``delta``) the endpoints that the global route left under
+20 ps fell by up to 17.3 ps once routed, and none above 20 ps ended under
+0, so the margin should hold once every endpoint enters detailed routing
+at it. This trial
 was not routed; the clean-checkout run is the first routed block with it.
