@@ -252,9 +252,13 @@ signoff-early: $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/leda_sic.toml --early $(RESULTS)/3_3_place_gp.odb \
 	  --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
-# Full sign-off of the routed block, then the project's own checks
-# Every part runs, and the target fails at the end if any part failed.
-.PHONY: signoff
+# Full sign-off of both levels, then the project's own checks
+# The frozen block (leda_sic) is signed off and checked; the kit-update ECO
+# then runs on it (flow/eco_kit.mk), is signed off under the updated kit
+# (leda_sic_eco) and checked the same way, and the hand-off views of both are
+# written and checked. Every part runs, and the target fails at the end if
+# any part failed.
+.PHONY: signoff release
 signoff: $(SIGNOFF_FILES)/final.gds
 	@failed=""; \
 	signoff run signoff/leda_sic.toml --record --out $(SIGNOFF_OUT)/leda_sic -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
@@ -262,8 +266,22 @@ signoff: $(SIGNOFF_FILES)/final.gds
 	$(MAKE) --no-print-directory check_floorplan_fails CHECK_STAGE=3_place || failed="$$failed check_floorplan_fails"; \
 	$(MAKE) --no-print-directory check-all || failed="$$failed check-all"; \
 	$(MAKE) --no-print-directory check-all-fails || failed="$$failed check-all-fails"; \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco"; \
+	signoff run signoff/leda_sic_eco.toml -D variant=$(FLOW_VARIANT) --record \
+	  --out $(SIGNOFF_OUT)/leda_sic_eco -j $(SIGNOFF_JOBS) || failed="$$failed signoff-eco"; \
+	$(MAKE) --no-print-directory eco-checks ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-checks"; \
+	$(MAKE) --no-print-directory eco-banned-fails ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-banned-fails"; \
+	$(MAKE) --no-print-directory views views-check VIEWS_VARIANT=$(FLOW_VARIANT) || failed="$$failed views"; \
+	$(MAKE) --no-print-directory views views-check VIEWS_FROM=build/eco/$(FLOW_VARIANT) \
+	  VIEWS_KIT=build/kit_update/asap7 || failed="$$failed views-eco"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff"
+
+# The release bars on both levels, after make signoff
+release:
+	signoff run signoff/leda_sic.toml --release --out $(SIGNOFF_OUT)/release_leda_sic -j $(SIGNOFF_JOBS)
+	signoff run signoff/leda_sic_eco.toml -D variant=$(FLOW_VARIANT) --release \
+	  --out $(SIGNOFF_OUT)/release_leda_sic_eco -j $(SIGNOFF_JOBS)
 
 # Continuous integration: model, function, then synthesis through placement.
 # The early sign-off reads the global placement; the flow and floorplan checks

@@ -18,7 +18,7 @@ define eco_run
 	@grep -q "^$(3)" $(ECO_KIT_ROOT)/$(2) || { echo "FAIL eco: $(1) did not finish, see $(2)"; exit 1; }
 endef
 
-.PHONY: eco eco-before eco-timing eco-banned eco-banned-fails eco-signoff
+.PHONY: eco eco-before eco-timing eco-banned eco-banned-fails eco-signoff eco-checks
 
 eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_func.txt $(ECO_DIR)/eco_shift.txt
 	$(MAKE) --no-print-directory eco-banned ECO_FROM=$(ECO_FROM)
@@ -123,3 +123,15 @@ eco-banned-fails: $(ECO_BANNED)
 # Sign-off of the result with its own configuration
 eco-signoff: eco
 	signoff run signoff/leda_sic_eco.toml -D variant=$(ECO_FROM) --out $(ECO_SIGNOFF) -j 4
+
+# The project's own checks on the ECO database: four-state, scan shift
+# through every chain, clock report and SLVT share, each read from the ECO's
+# netlist and database, with the ECO's own extraction under the updated
+# rules. The scan chains keep their order, so the frozen block's chain report
+# still names them.
+eco-checks: $(ECO_DIR)/6_final.odb $(ECO_DIR)/eco_updated.spef
+	$(MAKE) --no-print-directory check-all CHECKS_DIR=build/checks_eco_$(ECO_FROM) \
+	  CHECKS_SYNTH_V=$(ECO_START)/1_2_yosys.v CHECKS_FINAL_ODB=$(ECO_DIR)/6_final.odb \
+	  CHECKS_FINAL_V=$(ECO_DIR)/6_final.v CHECKS_SPEF=$(ECO_DIR)/eco_updated.spef \
+	  CHECKS_SCAN_REPORT=$(SIGNOFF_FILES)/scan_chains.txt
+	$(MAKE) --no-print-directory eco-banned ECO_FROM=$(ECO_FROM)
