@@ -12,20 +12,16 @@ north edge. This guide gives what you need to place, power, time and test the
 block in the chip. What the block does at its ports is specified in the
 interface guide (``doc/interface.rst``).
 
-The figures in this guide come from the ``efgh`` run (RTL of ca6288d,
-placement by the flow of 620ecc3, clock tree, routing and the ECO stage by
-the flow of a575a95) and from its full sign-off (runs/signoff-full.rst). The
-block is not signed off: see Known limits. The outline, the pins and the bump
-feed points are frozen with the RTL. Timing, clock, power and drop figures,
-and the views themselves, will change with the next frozen run. Each of them
-is marked (efgh) below.
-
-The ``ijkl`` run supersedes ``efgh`` as the frozen block's latest build: the
-same RTL, outline, pins, bump feed points and clock tree, with the repairs
-after the tree and the ECO of runs/closure.rst. Its sign-off figures are in
-the README (setup at SS +57.9 ps, hold at FF -0.9 ps on one port input,
-drop 1.17%, power 59.0 mW), and ``make views VIEWS_VARIANT=ijkl`` writes its
-views. The per-interface figures below are still those of ``efgh``.
+The figures in this guide come from the ``ijkl`` run, the frozen block's
+latest routed build, and from its full sign-off (runs/closure.rst). That run
+is the RTL of ca6288d on the placed database of the ``efgh`` run (flow of
+620ecc3), with the clock tree, global route and detailed route of the flow
+of commit 9970e7e and the ECO stage of bd31924. The block is not signed off:
+see Known limits. The outline, the pins and the bump feed points are frozen
+with the RTL. Timing, clock, power and drop figures, and the views
+themselves, will change with the next frozen run. Each of them is marked
+(ijkl) below. The few that the ``ijkl`` run's reports do not give again are
+kept from ``efgh``, marked (efgh), with the reason.
 
 
 Hand-off views
@@ -33,7 +29,9 @@ Hand-off views
 
 ``make views`` writes the views of one routed database into
 ``build/views/NAME/``. By default it reads the ``efgh`` results
-(``build/flow/results/asap7/leda_sic/efgh/``).
+(``build/flow/results/asap7/leda_sic/efgh/``), so the views that this guide
+describes are written by ``make views VIEWS_VARIANT=ijkl`` into
+``build/views/ijkl/``.
 
 .. list-table::
    :header-rows: 1
@@ -108,18 +106,20 @@ analysis on ``scan_en``, and name only existing ports. The GDS must run from
 its header to its end record and hold the ``leda_sic`` structure. A missing or
 unparsable file fails the check. It does not compare any timing figure.
 
-On the ``efgh`` database, ``make -j2 views`` took 7.6 minutes on two
-threads, and the check passed. Each broken input of ``make
-views-check-fails`` failed it as it should.
+On the ``ijkl`` database, ``make views VIEWS_VARIANT=ijkl`` took
+6.8 minutes with two sessions at once, and the check passed (ijkl). ``make
+views-check-fails`` was run on the ``efgh`` views only, where each broken
+input failed the check as it should.
 
 
 Pin map
 -------
 
 The pins stand on two edges. Coordinates are the pin centres in um from the
-die's lower-left corner. They are those of the ``efgh`` floorplan report
-(``pins.rpt``), and the ``efgh`` LEF abstract puts all 502 signal pins at the
-same places and layers. Pins alternate between M3 and M5 along each edge.
+die's lower-left corner. They are those of the floorplan report
+(``pins.rpt``), which the ``ijkl`` run took over with the ``efgh`` placement,
+and the ``ijkl`` LEF abstract puts all 502 signal pins at the same places and
+layers (ijkl). Pins alternate between M3 and M5 along each edge.
 
 South edge (y = 0), west to east, about 0.58 um apart:
 
@@ -182,7 +182,7 @@ Clocks and resets
    * - Clock
      - ``func``
      - ``shift``
-     - Mean arrival at the registers, SS / TT / FF (efgh)
+     - Mean arrival at the registers, SS / TT / FF (ijkl)
    * - ``clk``
      - 1.0 ns
      - 10 ns
@@ -190,14 +190,14 @@ Clocks and resets
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
-     - 76 / 56 / 45 ps
+     - 76 / 56 / 46 ps
 
 The constraints add 30 ps of setup and 8 ps of hold uncertainty to both
 clocks and derate cells and wires by 5% for on-chip variation. The mean
 arrivals are sign-off's. The models give the clock tree's spread as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins: for
-``clk`` 203 to 449 ps at SS and 139 to 285 ps at FF, for ``cfg_clk`` 54 to
-68 ps at SS and 35 to 41 ps at FF (efgh views). The SRAMs are clocked ahead
+``clk`` 219 to 450 ps at SS and 153 to 277 ps at FF, for ``cfg_clk`` 54 to
+68 ps at SS and 35 to 41 ps at FF (ijkl views). The SRAMs are clocked ahead
 of the registers on purpose, by the offsets that the specification gives
 (``doc/plan.rst``, Clocks and test). The port budgets below count from the
 mean arrival, so your tree should deliver ``clk`` to the block's pin one
@@ -276,12 +276,13 @@ block's own sign-off.
 Your logic therefore gets 450 ps of each 1.0 ns cycle for a grid or channel
 beat to reach the pins, and the block takes the rest less the uncertainty.
 Every stream input is registered in a port register, and every output comes
-straight from a register. Sign-off held these budgets on the ``efgh`` block,
-with the port registers of ``clk`` within 38.1 ps of the mean arrival at SS
-(efgh).
+straight from a register. Sign-off held these budgets on the ``ijkl`` block
+with one exception: the input ``dec_data[42]`` misses hold at FF by 0.9 ps
+at the minimum input delay of 0 ps (Known limits). The port registers of
+``clk`` lie within 36.2 ps of the mean arrival at SS (ijkl).
 
 The models turn the budgets into arcs at the pins, counted from the edge at
-the block's clock pin (efgh views, 10 fF on outputs):
+the block's clock pin (ijkl views, 10 fF on outputs):
 
 .. list-table::
    :header-rows: 1
@@ -291,31 +292,34 @@ the block's clock pin (efgh views, 10 fF on outputs):
      - Hold, worst at SS / FF
      - Clock to output, SS / FF
    * - ``grid_*`` inputs
-     - -129 / -82 ps
-     - 253 / 180 ps
-     - ``grid_ready`` 622 to 628 / 388 to 395 ps
+     - -135 / -91 ps
+     - 249 / 176 ps
+     - ``grid_ready`` 609 to 616 / 378 to 382 ps
    * - ``chan_*`` inputs
-     - -186 / -120 ps
-     - 288 / 193 ps
-     - ``chan_ready`` 542 to 552 / 340 to 341 ps
+     - -174 / -121 ps
+     - 261 / 178 ps
+     - ``chan_ready`` 561 to 570 / 360 to 361 ps
    * - ``dec_*`` inputs
-     - -193 / -128 ps
-     - 314 / 201 ps
-     - ``dec_ready`` 614 to 625 / 374 to 376 ps
+     - -185 / -126 ps
+     - 301 / 193 ps
+     - ``dec_ready`` 615 to 627 / 373 to 376 ps
    * - ``llr_ready``
-     - 76 / 21 ps
-     - 255 / 181 ps
-     - ``llr_*`` 520 to 579 / 319 to 343 ps
+     - 53 / 6 ps
+     - 239 / 172 ps
+     - ``llr_*`` 519 to 582 / 318 to 345 ps
    * - ``reg_*`` inputs
-     - 43 / 17 ps
-     - 8 / 14 ps
-     - ``reg_ack``, ``reg_rdata`` 199 to 228 / 113 to 122 ps
+     - 66 / 29 ps
+     - -3 / 8 ps
+     - ``reg_ack``, ``reg_rdata`` 199 to 228 / 112 to 122 ps
 
 A negative setup means that the input may change after the clock edge at the
 pin, because the block's registers see that edge some 200 to 450 ps later.
 The holds are large for the same reason. If your registers on a stream are
 clocked at the block's mean register arrival, these arcs leave your logic at
-least the port budgets above.
+least the port budgets above. They do not show the hold miss of sign-off at
+``dec_data[42]``: the FF model asks for at most 190 ps of hold there, well
+under the mean arrival of 236 ps. Take the hold budget of that input from
+the block's sign-off, not from the model.
 
 
 Scan and test mode
@@ -354,13 +358,15 @@ chain crosses between the clocks, so none needs a lockup latch, and none ends
 on the first stage of a synchronizer. A full load takes 1,310 shift cycles.
 The chain order, flop by flop, is in the scan chain report
 (``build/leda_sic/scan_chains.txt``, copied from the flow's report at
-``make gds``). The lengths and polarities above were read from the ``efgh``
-chain report and traced in the ``efgh`` netlist, and the project's scan
-shift simulation passed through all nine chains on that netlist (efgh). The
-chains are stitched after global placement, so their order may change with
-the next frozen run. Note that the reset synchronizers are scan flops too
-(``u_rst_sync`` ends chain 1 and ``u_cfg_rst_sync`` starts chain 8), so a
-loaded pattern sets the synchronized resets for capture.
+``make gds``). The lengths and polarities above were read from the ``ijkl``
+chain report and traced in the ``ijkl`` netlist of the views, and the
+project's scan shift simulation passed through all nine chains (10,560
+flops) on that netlist (ijkl). The chains are stitched after global
+placement, and the ``ijkl`` run kept those of the ``efgh`` placement, so
+their order may change with the next frozen run that places again. Note
+that the reset synchronizers are scan flops too (``u_rst_sync`` ends chain 1
+and ``u_cfg_rst_sync`` starts chain 8), so a loaded pattern sets the
+synchronized resets for capture.
 
 
 Power
@@ -392,8 +398,8 @@ sign-off's drop analysis: 165 on VDD and 180 on VSS.
      - 20
 
 The specification allows a static drop of 3% (21 mV at TT) on each rail.
-Sign-off computed the drop of the ``efgh`` block with ideal supplies at the
-feed points, from the workload's power at TT (efgh):
+Sign-off computed the drop of the ``ijkl`` block with ideal supplies at the
+feed points, from the workload's power at TT (ijkl):
 
 .. list-table::
    :header-rows: 1
@@ -402,20 +408,20 @@ feed points, from the workload's power at TT (efgh):
      - Worst static drop
      - Where
    * - VDD
-     - 8.18 mV (1.17%)
+     - 8.20 mV (1.17%)
      - at ``cb_nat`` (263.714, 169.248)
    * - VSS
-     - 5.87 mV (0.84%)
+     - 5.88 mV (0.84%)
      - at the clock buffer beside ``rm_buffer`` (235.062, 189.540)
 
-The block drew 58.7 mW in the workload at TT, 1.2 mW of it leakage (efgh). For the
-macros, sign-off took the specification's figures of 5 mW for each 256x256,
-3 mW for the 256x128 and 1.5 mW for each 256x32 macro, together with what
-their Liberty states, and counted 45.8 mW for the seven macros. These macro
-figures are estimates, since the fakeram macros have no power model of their
-own. The drop inside the block adds to the chip's drop up to the bumps, so
-the chip's share and the block's share must together stay within the chip's
-budget.
+The block drew 59.0 mW in the workload at TT, 1.2 mW of it leakage (ijkl).
+For the macros, sign-off took the specification's figures of 5 mW for each
+256x256, 3 mW for the 256x128 and 1.5 mW for each 256x32 macro, together
+with what their Liberty states, and counted 45.8 mW for the seven macros
+(ijkl). These macro figures are estimates, since the fakeram macros have no
+power model of their own. The drop inside the block adds to the chip's drop
+up to the bumps, so the chip's share and the block's share must together
+stay within the chip's budget.
 
 
 Kit-update ECO
@@ -447,17 +453,19 @@ come: they have not been measured yet.
 Known limits
 ------------
 
-- The block is not signed off. The full sign-off of ``efgh`` misses hold at FF
-  by 2.5 ps on 6 of 22,467 endpoints (``u_sequencer.cb_beat_data[50]`` to
-  ``u_turbo_encoder.store.beat[50]``), in both modes, and one net's slew at
-  FF by 4.8 ps (324.8 ps against 320 ps on 11 of the 98 loads of
-  ``net6381``). Both stand in ``signoff/pending``.
-- The plan's own clock-tree targets are not met: at SS the insertion is
-  460 ps against 300 ps, and the skew 102 ps among the register clock pins
-  against 40 ps (215 ps when the early-clocked SRAMs are counted), from the
-  project's clock report on ``efgh`` (OpenRCX).
-- The final layout holds 112,931 cells, about twice the estimate of
-  50,000.
+- The block is not signed off. The full sign-off of ``ijkl`` misses hold at
+  FF by 0.9 ps on 1 of 22,467 endpoints, in both modes: the input
+  ``dec_data[42]`` into its port register ``u_sequencer.cb_beat_data[42]``,
+  through the port buffer alone (ijkl). Every slew and capacitance is
+  within its limit at SS, TT and FF. The miss stands in ``signoff/pending``.
+- The plan's own clock-tree targets are not met: at SS the register
+  insertion is 457.3 ps against 300 ps, and the register skew 100.0 ps
+  against 40 ps, from the project's clock report on ``ijkl`` (OpenRCX). Each
+  SRAM lies within 20 ps of its designed offset (``grid_h0`` 19.9 ps off).
+  With the early-clocked SRAMs counted, the clock pins of ``clk`` spread
+  194 ps at SS (ijkl).
+- The final layout holds 120,803 cells (ijkl), about 2.4 times the
+  requirements' estimate of 50,000.
 - The fakeram macros have a typical Liberty view only. Sign-off derates it by
   10%, and the SS and FF models use it at every corner, so their arcs through
   the macros are estimates. The macros have no layout, so the stream holds
@@ -471,11 +479,15 @@ Known limits
 - OpenSTA passes no clock edge through a clock gate whose test enable is held
   at 1, so a timer of that kind leaves the gated registers untimed with the
   ``shift`` constraints. Sign-off times them.
-- The DRC deck ran on 108 of 540 windows of ``efgh`` with no violation. It
-  left 113,330 markers in 15 rules that stock blocks also break, which were
-  not judged.
-- The flow's ECO stage on the routed database swaps SLVT cells only, so it
-  cannot repair a hold miss made of LVT cells. The SRAM clock taps near the
-  clock root drive up to about 130 um of wire, and scan chains run across
-  clock-gated groups, whose clocks differ by up to 80 ps, so the shift paths
-  carry hold buffers.
+- The DRC deck ran on 108 of 540 windows of ``ijkl`` with no violation. It
+  left 113,502 markers in 16 rules that stock blocks also break, which were
+  not judged (ijkl).
+- The flow's ECO stage on the routed database adds no cell. It swaps data
+  cells from SLVT to LVT and an SRAM's own clock taps from LVT to SLVT, so it
+  cannot repair a hold miss on a path with no such cell, as at
+  ``dec_data[42]`` (ijkl). The SRAM clock taps near the clock root drive up
+  to about 130 um of wire, and scan chains run across clock-gated groups,
+  whose clocks differ by up to 80 ps at FF, so the shift paths carry hold
+  buffers. Both figures were traced on the ``efgh`` tree (efgh). The
+  ``ijkl`` run rebuilt the tree, but its reports give neither wire lengths
+  nor the arrival of each gated group, so they were not measured again.
