@@ -319,7 +319,12 @@ clocked at the block's mean register arrival, these arcs leave your logic at
 least the port budgets above. They do not show the hold miss of sign-off at
 ``dec_data[42]``: the FF model asks for at most 190 ps of hold there, well
 under the mean arrival of 236 ps. Take the hold budget of that input from
-the block's sign-off, not from the model.
+the block's sign-off, not from the model. Sign-off times that input
+against a reference register's clock pin, with the 5% on-chip-variation
+derate of the constraints on both clock paths (the reference edge early,
+the capturing register's late); that derate on clock arrivals of about
+220 to 250 ps would account for most of the difference, but it has not
+been traced path by path.
 
 
 Scan and test mode
