@@ -117,7 +117,8 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make place` | synthesis, floorplan, scan flops, placement and chain stitching |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees with repair, global routing with repair, detailed routing and fill followed by the ECO on the routed database (`flow/eco.tcl`: hold and setup with the extracted wires, incremental routing), the final netlist and reports |
 | `make gds` | the stream, and the copies under `build/leda_sic` that sign-off reads |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run --record` in full and the project's own checks; fails if any part fails |
+| `make signoff` | both levels from a clean checkout: the frozen block to GDS, `signoff run signoff/leda_sic.toml --record` in full and the project's own checks; then the kit-update ECO on it, `signoff run signoff/leda_sic_eco.toml --record`, the own checks on the ECO database (`make eco-checks`) and the banned-cell check failing on the frozen block; then the views of both; fails if any part fails |
+| `make release` | `signoff run --release` on both levels, after `make signoff` |
 | `make check` | constraints, macros, supplies and legality on the placed database |
 | `make ir` | static drop at the bump feed points on the placed database |
 | `make kit-update`, `make kit-trial` | the updated copy of the kit for the ECO under build/kit_update, and a routed database timed under it by unit |
