@@ -1,8 +1,10 @@
 # Kit-update ECO: detailed routing of the changed nets
 #
 # Reads the database that flow/eco_kit_edit.tcl placed and routed globally,
-# routes the nets without wires in detail, fills the rows and writes the
-# routed database with the counts of what changed since the frozen block.
+# routes it in detail on the global route's guides (every signal net, or with
+# ECO_KIT_ROUTE_INCREMENTAL=1 only the nets without wires), fills the rows
+# and writes the routed database with the counts of what changed since the
+# frozen block.
 
 set started [clock seconds]
 
@@ -103,33 +105,57 @@ if {[file isfile $release_file]} {
   close $stream
 }
 
-# Route the nets without wires in detail
-# Nets that keep their wires count as routed, so the router's first passes
-# route only the others. A stop on DRT-1231 (a pin without an access point,
-# on a net that kept its wires) adds the pin to release_pins.txt, takes the
-# wires off its net and routes again.
+# Take the wires off every signal net, keeping the global route's guides
+proc release_all {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Route in detail
+# By default every signal net is routed again on the incremental global
+# route's guides (ECO_KIT_ROUTE_INCREMENTAL unset or 0). On the routed ijkl
+# block the incremental detailed route, which routes only the nets without
+# wires and keeps the others, stopped three times on DRT-1231, 40 to 45
+# minutes in each time, on pins of nets that the ECO had not touched (the
+# router rips up such nets near its markers and finds no access point for
+# them), and its third attempt ended after 64 iterations with 552 markers,
+# 202 of them M2 spacing between old clock wires and the rails, that it
+# could not clear (runs/eco-kit-update.rst). Routing every net from the
+# guides meets neither. With ECO_KIT_ROUTE_INCREMENTAL=1 the nets keep their
+# wires; a stop on DRT-1231 then adds the pin to release_pins.txt and the
+# next attempt routes every net.
+set incremental [expr {[info exists ::env(ECO_KIT_ROUTE_INCREMENTAL)] && $::env(ECO_KIT_ROUTE_INCREMENTAL) eq "1"}]
 set route_started [clock seconds]
+set full 0
+if {!$incremental} {
+  set full [release_all $block]
+  progress "took the wires off all $full signal nets that had them, to route every net on the guides"
+}
 for {set attempt 1} {1} {incr attempt} {
   wait_for_memory $memory_needed_gb
   progress [format "detailed routing, attempt %d, with %.1f GB available" $attempt [available_gb]]
   if {![catch {detailed_route -output_drc $out/route_drc.rpt -verbose 1} message]} {
     break
   }
-  if {![string match "*DRT-1231*" $message] || $attempt >= 3} {
+  if {![string match "*DRT-1231*" $message] || $full} {
     fail "detailed routing stopped: $message"
   }
-  set found 0
   foreach pin [pins_without_access $log] {
     if {$pin in $handled} continue
     lappend handled $pin
     set stream [open $release_file a]
     puts $stream $pin
     close $stream
-    incr found [release_pin $block $pin]
   }
-  if {!$found} {
-    fail "detailed routing stopped on DRT-1231 with no new net to route again"
-  }
+  set full [release_all $block]
+  progress "took the wires off all $full signal nets that had them, to route every net again"
 }
 set route_minutes [expr {([clock seconds] - $route_started) / 60.0}]
 set markers [detailed_route_num_drvs]
@@ -190,6 +216,7 @@ puts $stream "filler_cells     $fillers"
 puts -nonewline $stream $edit_lines
 puts $stream "route_minutes    [format %.1f $route_minutes]"
 puts $stream "route_attempts   $attempt"
+puts $stream "nets_routed_all  $full"
 puts $stream "router_markers   $markers"
 close $stream
 progress "cells added $added, removed $removed, resized $resized, moved $moved; $fillers filler and decap cells"
