@@ -296,3 +296,101 @@ and no SRAM taps on the spine, the widely spread gates cloned by region so
 that no gate reaches more than about 60 um (a netlist change), and
 balancing to a lower percentile, judged with routed parasitics, since the
 two wire models differ by about 140 ps of insertion.
+
+Third attempt (run ``tree3``)
+-----------------------------
+
+A third structure, built in the tree-stage hook on the ``efgh`` placement
+(3 threads, tree stage only; kept on the local branch ``trial/clock-tree2``,
+commit c88f3f3, not in the flow):
+
+- every clock gate cloned by region: its registers grouped by place into
+  groups of at most 24 registers and 40 um, a clone of the gate at each
+  group's centre on the gate's own CLK, ENA and SE nets, driving its
+  registers with no leaf buffer (445 clones, 510 gated leaves); the 1,306
+  registers on ``clk`` itself on 72 BUFx12f leaves;
+- one depth to every leaf, built bottom-up by place: taps of at most 7
+  leaf drivers within 60 um, levels of at most 5 loads above them;
+- a spine of BUFx12f repeaters at most 60 um apart from a buffer at the
+  clock pin, and the SRAMs on a branch of their own beside that buffer, so
+  that no SRAM tap hangs on the spine;
+- every tree cell SLVT, the gates ICGx8DC (about 26 ps at SS against 40 ps
+  for ICGx5 at 23 fF, from the SS Liberty tables);
+- early leaves delayed to the 90th percentile of the leaf arrivals rather
+  than lifted to the latest.
+
+Three runs: A as above, B with leaves of 32 registers and 45 um and the
+95th percentile, C as A with delay stages never rounded up. Register
+figures at SS from ``scripts/clock_report.tcl`` (placement estimate) and the
+same script with the clock wires on the M5 model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage, SS
+     - ``efgh``
+     - ``tree2``
+     - ``tree3`` A
+     - ``tree3`` B
+     - ``tree3`` C
+   * - Register insertion / skew, M5 model (ps)
+     - 504.8 / 107.3
+     - 517.0 / 30.7
+     - 334.7 / 37.3
+     - 337.6 / 31.2
+     - 328.0 / 40.2
+   * - Register insertion / skew, placement estimate (ps)
+     - 604.7 / 177.7
+     - 661.5 / 98.0
+     - 390.3 / 52.0
+     - 396.1 / 42.2
+     - 388.7 / 57.7
+   * - SRAMs within 20 ps (M5 model / placement estimate)
+     - – / 4 of 7
+     - 7 / 5 of 7
+     - 7 / 2 of 7
+     - 7 / 2 of 7
+     - 7 / 2 of 7
+   * - Hold buffers of the tree stage
+     - 7,097
+     - 7,183
+     - 2,863
+     - 3,021
+     - 2,762
+   * - Worst setup / hold after the stage (flow)
+     - +21.06 / +9.78
+     - +20.60 / +9.79
+     - +21.16 / +9.90
+     - +21.59 / +10.00
+     - +20.78 / +9.90
+   * - Register clock pins over 40 / 60 ps of slew, M5 model
+     - not measured
+     - not measured
+     - 1,453 / 0
+     - 6,328 / 543
+     - 1,817 / 0
+
+What limits the insertion, on run A's median register at SS (M5 model,
+310.4 ps): the port pin 12.2 ps, the clock-pin buffer 20.9, two spine
+repeaters 19.4 each with 6 ps of wire, the root 25.8 with 12.7 ps on its
+75 um edges, level 3 30.6 with 22.1 ps on 81 um edges (78 ps edge rate),
+levels 2 and 1 33.8 and 27.2, the tap 27.4 and the gate clone 30.1: nine
+cells (235 ps), 64 ps of wire and 12 ps at the port. The farthest
+registers stand about 346 um (Manhattan) from the clock pin on the north
+edge, and even SLVT cells take 19 to 34 ps each at 0.63 V. Balancing only
+delays leaves, so the insertion stays at the structure's own latest leaf
+(323 to 338 ps before balancing). Dropping a level gave root edges of
+141 um and 345 ps; the upper levels in BUFx24, or buffers at the middle of
+their loads, were 10 to 20 ps worse. A top-down H-tree with edges of at
+most 55 um was not tried.
+
+Run A is the best of the three attempts and far ahead of the flow's tree
+at this stage (insertion 335 against 505 ps, skew 37 against 107 ps, 2,863
+against 7,097 hold buffers on the M5 model), but it misses 300 ps by about
+35 ps on the M5 model and 90 ps on the placement estimate, its skew is
+52 ps on the placement estimate, only 2 SRAMs sit within 20 ps of their
+designed offsets on that estimate, 1,453 register pins read over 40 ps of
+slew, and its 445 gate clones have not been through equivalence, scan
+shift or the floorplan check. It was not routed, extracted or signed off,
+and the flow keeps its tree. The next step is to route run A and read the
+clock report with extracted parasitics.
