@@ -1,5 +1,11 @@
-Kit-update ECO, efgh trial
-==========================
+Kit-update ECO
+==============
+
+The first part records the trial on ``efgh``; the section "The frozen
+block (ijkl)" at the end records the ECO on the frozen routed block.
+
+efgh trial
+----------
 
 The kit-update ECO was tried on the routed ``efgh`` block
 (``6_final.odb``, RTL of ca6288d, flow of a575a95) ahead of the frozen
@@ -27,7 +33,7 @@ from a session that ran ``extract_parasitics`` fails DRC (eco.rst):
    checked by ``scripts/banned_cells.py``.
 
 Banned cells
-------------
+~~~~~~~~~~~~
 
 The frozen ``efgh`` block holds 113 banned instances, all AOI221x1 (112
 LVT, 1 SLVT), as the kit trial found (kit-trial.rst). It has no x1 SLVT
@@ -69,7 +75,7 @@ stopped before ``6_final.odb``, see below)::
 
 
 Timing
-------
+~~~~~~
 
 The frozen block was extracted with the installed and with the updated
 rules and timed in ``func`` with the installed Liberty, which still holds
@@ -128,7 +134,7 @@ takes its far loads, placed and routed in the edit step like the hold
 buffers.
 
 Routing
--------
+~~~~~~~
 
 The edit session removes the filler and decap cells, opens incremental
 global routing, makes its edits, and legalizes the 354 new and replaced
@@ -178,7 +184,7 @@ threads for the whole block in the flow, because pin access and the first
 two iterations cover the whole die. It peaked at about 16.6 GB.
 
 Before and after
-----------------
+~~~~~~~~~~~~~~~~
 
 Setup and hold are the worst slack in ps in ``func``, from this stage's own
 timing (OpenRCX, OpenSTA, one session with SS, TT and FF), not sign-off's.
@@ -252,7 +258,7 @@ rules and Liberty.
      - 0
 
 Not run or open
----------------
+~~~~~~~~~~~~~~~
 
 - ``make eco`` stops at ``flow/eco_kit_swap.tcl`` on the slew of
   ``net6381``, so ``6_final.odb`` and its stream were not written, the
@@ -268,3 +274,69 @@ Not run or open
   pins of the first attempt were released before routing.
 - The database that attempt 3 routed was checked to lack wires on only the
   880 changed nets before routing.
+
+The frozen block (ijkl)
+-----------------------
+
+``make eco ECO_FROM=ijkl`` on the routed ``ijkl`` block (``6_final.odb``,
+RTL of ca6288d, flow of 9970e7e with the ECO stage of bd31924), 5 threads,
+with a second flow run on the machine.
+
+Banned cells and edit
+~~~~~~~~~~~~~~~~~~~~~
+
+The frozen block holds the same 113 banned instances as ``efgh`` (112
+AOI221x1 in LVT, 1 in SLVT) and no x1 SLVT flip-flop, and
+``make eco-banned-fails ECO_FROM=ijkl`` passes because the check fails on
+it::
+
+    BANNED CELLS FAIL: 113 banned instances in build/flow/results/asap7/leda_sic/ijkl/6_final.odb
+    PASS eco-banned-fails: the check fails on the frozen block
+
+The frozen block extracted with the installed rules (``make eco-before``)
+and with the updated rules, both timed in ``func`` with the installed
+Liberty (this stage's own timing, OpenRCX and OpenSTA)::
+
+    mode   corner      setup       hold  setup<0   hold<0
+    installed rules
+    func   SS        57.9        6.8        0        0
+    func   TT       223.7        5.0        0        0
+    func   FF       295.1        0.8        0        0
+    updated rules
+    func   SS        35.0        9.7        0        0
+    func   TT       213.1        7.6        0        0
+    func   FF       286.3        3.2        0        0
+
+The updated rules cost 22.9 ps of setup at SS, as on ``efgh``. The edit
+session replaced the 113 cells by AO221x1 and an inverter each, in place,
+and repaired hold with 32 buffers::
+
+    eco_kit_edit:   135 s  slack after the replacement, before repair: SS setup 35.0 hold 9.7; FF setup 286.3 hold 3.2;
+    eco_kit_edit:   148 s  slack after hold repair: SS setup 35.0 hold 25.3; FF setup 286.3 hold 8.2;
+    eco_kit_edit:   161 s  713 nets changed, 568 wires taken off (rerouted_nets.txt)
+
+Detailed routing
+~~~~~~~~~~~~~~~~
+
+The incremental detailed route (only the nets without wires) did not
+serve on this block. Over two sessions it stopped four times on DRT-1231,
+40 to 45 minutes into each attempt, each time on pins of nets that the ECO
+had not touched, 6 to 22 um from the nearest changed cell::
+
+    [ERROR DRT-1231] Pin u_reg_file.carrier\[0\].active_mod_q\[3\]$_SDFF_PN0_/SI does not have access point
+    [ERROR DRT-1231] Pin u_reg_file.carrier\[6\].active_amp_q\[29\]$_SDFF_PN1_/SE does not have access point
+    [ERROR DRT-1231] Pin u_sequencer.enc_nre\[5\]$_DFF_P_/D does not have access point
+
+(and ``u_datapath.packer.storage[11].data[40]/SI``). With the wires of
+those four nets taken off as well, the third attempt of the second session
+ran its 64 iterations and ended at 552 markers, the count unchanged from
+the fifth iteration on (1,756, 870, 777, 555, 552, ...): 202 of them M2
+spacing between old clock wires and the rails, 138 end-of-line keep-outs
+on M2 and 43 shorts on M2. The router does not clear markers that lie
+between wires it keeps. 131.7 minutes of routing were spent in those
+three attempts (``eco_kit_route.incremental.log``).
+
+``flow/eco_kit_route.tcl`` now takes the wires off every signal net and
+routes them all again on the guides of the incremental global route, with
+every cell where the edit step put it; the incremental mode stays behind
+``ECO_KIT_ROUTE_INCREMENTAL=1``.
