@@ -340,3 +340,75 @@ three attempts (``eco_kit_route.incremental.log``).
 routes them all again on the guides of the incremental global route, with
 every cell where the edit step put it; the incremental mode stays behind
 ``ECO_KIT_ROUTE_INCREMENTAL=1``.
+
+That route (``make eco ECO_FROM=ijkl``, commit 6e088a3, 5 threads beside
+the flow's own detailed route) took 76.0 minutes in one attempt and ended
+with no marker::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    eco_kit_route:  4559 s  detailed routing took 76.0 minutes in 1 attempts, 0 router markers
+    eco_kit_route:  4574 s  cells added 145, removed 0, resized 113, moved 0; 157825 filler and decap cells
+
+The slew swap found nothing to do (``eco_kit_swap: 0 pins break a slew or
+capacitance limit``), since the frozen block's fanout bound left no net
+near its limit, and the result streamed and passed the banned-cell
+check::
+
+    BANNED CELLS PASS: no banned instance in build/eco/ijkl/6_final.odb
+
+Before and after (ijkl)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Worst slack in ps from this stage's own timing (OpenRCX, OpenSTA, SS, TT
+and FF in one session). "Installed" is the frozen block with the installed
+rules and Liberty, "updated" the frozen block with the updated rules and
+the installed Liberty, "ECO" the result (``6_final.odb``) with the updated
+rules and Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Installed
+     - Updated
+     - ECO
+   * - Banned instances
+     - 113
+     - 113
+     - 0
+   * - Setup at SS / TT / FF, ``func``
+     - +57.9 / +223.7 / +295.1
+     - +35.0 / +213.1 / +286.3
+     - +40.0 / +215.1 / +288.8
+   * - Hold at SS / TT / FF, ``func``
+     - +6.8 / +5.0 / +0.8
+     - +9.7 / +7.6 / +3.2
+     - +23.1 / +17.8 / +6.6
+   * - Setup / hold at SS, TT, FF, ``shift``
+     - not timed
+     - not timed
+     - +523.1, +639.6, +703.5 / +42.9, +24.4, +10.6
+   * - Cells added
+     -
+     -
+     - 145 (113 inverters, 32 hold buffers)
+   * - Cells removed / resized / moved
+     -
+     -
+     - 0 / 113 (AOI221x1 to AO221x1 in place) / 0
+   * - Nets changed by the edit
+     -
+     -
+     - 713 (their wires taken off before the global route)
+   * - Nets routed in detail
+     -
+     -
+     - all 121,357 signal nets with wires, on the incremental guides
+   * - Router markers
+     - 0
+     -
+     - 0
+
+The full route gained 5 ps of setup at SS over the edit step's estimate
+(+35.0 to +40.0 ps): the frozen block's wires, kept by the edit, had been
+routed for the installed rules.
