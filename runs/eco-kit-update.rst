@@ -409,6 +409,5 @@ rules and Liberty.
      -
      - 0
 
-The full route gained 5 ps of setup at SS over the edit step's estimate
-(+35.0 to +40.0 ps): the frozen block's wires, kept by the edit, had been
-routed for the installed rules.
+The routed result reads 5 ps more setup at SS than the edit step did on
+the frozen wires (+40.0 against +35.0 ps); the cause was not traced.
