@@ -52,8 +52,7 @@ lef = ["build/kit_update/asap7/lef/asap7_tech_1x_201209.lef", "build/kit_update/
 [frozen]
 start = "build/flow/results/asap7/leda_sic/$variant/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER_*"]
-reason = "the kit update is an ECO on the frozen routed block: the outline, pins, clock tree and every placed cell and macro stay, and the rows are filled again around the new cells"
+reason = "the kit update is an ECO on the frozen routed block: the outline, pins, clock tree and every placed cell and macro stay; the replaced cells keep their places, and the new inverters and hold buffers take free sites"
 
 # Macros of the kit
 [[macro]]
