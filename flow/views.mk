@@ -7,7 +7,7 @@ FLOW_HOME  ?= /opt/orfs/flow
 # VIEWS_FROM is a folder with 6_final.odb, 6_final.gds and 6_final.v: a
 # variant's results, or the kit-update ECO's folder. Paths count from the
 # project root. The views of an ECO folder are named eco_<variant>.
-VIEWS_VARIANT ?= efgh
+VIEWS_VARIANT ?= $(FLOW_VARIANT)
 VIEWS_FROM    ?= build/flow/results/asap7/leda_sic/$(VIEWS_VARIANT)
 VIEWS_NAME    ?= $(if $(findstring build/eco/,$(VIEWS_FROM)),eco_)$(notdir $(patsubst %/,%,$(VIEWS_FROM)))
 VIEWS_DIR     ?= build/views/$(VIEWS_NAME)
