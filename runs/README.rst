@@ -241,12 +241,56 @@ Area is the standard-cell area without macros.
      - 120,803 placed
      - 15,274
 
+   * - ``grtpost``, hold repaired again on the global route's final parasitics (closure.rst)
+     - ca6288d, ``ijkl`` global route, hook of d1d7de3
+     - global routing (not routed)
+     - not read
+     - not read
+     - 51 endpoints under 20 ps (worst +10.7 at FF) to none, with 51 buffers
+     - not read
+     - not run
+     - as ``ijkl``
+     - not read
+
+   * - ``tree3``, third hand-built clock tree (clock-tree.rst)
+     - ca6288d, ``efgh`` placement, trial branch c88f3f3
+     - clock tree
+     - +21.2 (flow)
+     - 0
+     - +9.9 after 2,863 hold buffers; register insertion 334.7 ps, skew 37.3 ps (M5 model)
+     - not run
+     - not run
+     - not read
+     - not read
+
+   * - ``base``, ``make signoff`` from a clean checkout (closure.rst)
+     - checkout of 877b264, fast-forwarded to 81de38a before the tree stage (RTL of c4d3845)
+     - sign-off
+     - +56.0 (func, SS)
+     - 0
+     - +3.6 at FF, +22.0 at SS, both modes; 7,102 + 7,977 + 54 hold buffers
+     - 0 at global routing
+     - 0 violations; 0 router violations; LVS passes
+     - 120,857 placed
+     - 15,278
+
+   * - ``eco`` on ``ijkl``, kit-update ECO (eco-kit-update.rst)
+     - ca6288d, ``ijkl`` block, ECO stage of 6e088a3
+     - routed, streamed ECO database
+     - +40.0 (SS, updated kit, own OpenRCX timing)
+     - 0
+     - +6.6 at FF after 32 hold buffers
+     - not read
+     - 0 router markers; 0 banned instances
+     - 113 replaced, 145 added
+     - not read
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.
 
 The picture placed.png is the ``abcd`` placement, drawn by
-``scripts/layout_picture.py``, and routed.png the routed ``ijkl`` block, from
+``scripts/layout_picture.py``, and routed.png the routed ``base`` block of the clean-checkout run, from
 the flow's final report image of the routing (``make runs/routed.png``: macros, cells and signal wires, without the power grid). The early sign-off run on the ``trial`` global placement, and again on the ``base`` one in the CI run of commit ba378d5 (``signoff run
 --early``), passed lock, placement taps, sdc, constrained and exceptions in
 both modes.
