@@ -258,3 +258,75 @@ parasitics. On efgh (run ``delta``) the endpoints that the global route left und
 0, so the margin should hold once every endpoint enters detailed routing
 at it. This trial
 was not routed; the clean-checkout run is the first routed block with it.
+
+The clean-checkout run (``base``)
+---------------------------------
+
+``make signoff`` ran in a fresh clone of commit 877b264 with an empty
+``build/`` (8 threads, ``SIGNOFF_JOBS=8``), started at 01:31 UTC. During
+global placement, before the tree stage had read any changed file, the
+clone was fast-forwarded to 81de38a, which adds the hold pass after global
+routing above (``flow/global_route_post.tcl``); every later stage ran with
+it, and no earlier stage's inputs changed. The run's stages (ORFS elapsed
+times)::
+
+    synthesis 5:12, floorplan 0:34, global placement 6:21, repair 1:30,
+    detailed placement 1:50, clock tree 21:19, global route 1:51:54,
+    detailed route 53:04, fill 0:29, final report 8:52, stream 0:21
+
+Synthesis gave the same 104,131 cells as ``ijkl``'s netlist, and placement,
+the tree (7,102 hold buffers) and the global-route repair (7,977 hold
+buffers) repeated ``ijkl``'s logs line for line. The new hold pass then
+found 51 endpoints under 20 ps::
+
+    leda: hold after global routing, round 1: 51 endpoints under 20 ps, worst 10.7 ps
+    [INFO RSZ-0032] Inserted 50 hold buffers.
+    leda: hold after global routing, round 2: 4 endpoints under 20 ps, worst 18.9 ps
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    leda: hold after global routing, round 3: 0 endpoints under 20 ps, worst 20.0 ps
+
+Detailed routing ended with no violation in 53 minutes. The ECO stage on the
+routed database read FF hold at -3.2 ps on the inputs of ``grid_h0`` (as on
+``ijkl``) and swapped that macro's two clock taps to SLVT::
+
+    leda: routed slack before the ECO: slow setup 56.0 hold 28.4; fast setup 303.2 hold -3.2;
+    leda: routed slack after the ECO:  slow setup 56.0 hold 28.4; fast setup 303.2 hold 3.4;
+
+Sign-off of the clean build, before and after by class against the
+``efgh`` block that the closure started from and the ``ijkl`` block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - ``efgh``
+     - ``ijkl``
+     - ``base`` (clean checkout)
+   * - 1. Hold at FF (both modes)
+     - -2.5 ps, 6 endpoints
+     - -0.9 ps, 1 endpoint
+     - +3.6 ps, none under 0 (SS +22.0, TT +15.0)
+   * - 2. Slew at FF
+     - 324.8 ps against 320 ps
+     - within the limits
+     - within the limits; electrical passes in both modes at every corner
+   * - 3. Clock tree, register insertion / skew at SS (own script)
+     - 460.2 / 102.3 ps
+     - 457.3 / 100.0 ps
+     - 457.1 / 99.0 ps (pending, clock-tree.rst)
+   * - 4. Setup at SS (func)
+     - +37.3 ps
+     - +57.9 ps
+     - +56.0 ps
+   * - Cells in the final layout
+     - 112,931
+     - 120,803
+     - 120,857
+
+The sign-off verdict of the run was ``SIGNOFF FAIL`` on one item only::
+
+    FAIL  slack        36 of 37 items passed, 554 s
+            fail pending/*: nothing fails under the pending row leda_sic:slack: remove the row
+
+that is, the pending row of the ``ijkl`` hold miss that this build no
+longer has. The row was removed (commit 86a6f6b).
