@@ -129,9 +129,13 @@ eco-signoff: eco
 # netlist and database, with the ECO's own extraction under the updated
 # rules. The scan chains keep their order, so the frozen block's chain report
 # still names them.
+# Both run, and the target fails at the end if either failed.
 eco-checks: $(ECO_DIR)/6_final.odb $(ECO_DIR)/eco_updated.spef
+	@failed=""; \
 	$(MAKE) --no-print-directory check-all CHECKS_DIR=build/checks_eco_$(ECO_FROM) \
 	  CHECKS_SYNTH_V=$(ECO_START)/1_2_yosys.v CHECKS_FINAL_ODB=$(ECO_DIR)/6_final.odb \
 	  CHECKS_FINAL_V=$(ECO_DIR)/6_final.v CHECKS_SPEF=$(ECO_DIR)/eco_updated.spef \
-	  CHECKS_SCAN_REPORT=$(SIGNOFF_FILES)/scan_chains.txt
-	$(MAKE) --no-print-directory eco-banned ECO_FROM=$(ECO_FROM)
+	  CHECKS_SCAN_REPORT=$(SIGNOFF_FILES)/scan_chains.txt || failed="$$failed check-all"; \
+	$(MAKE) --no-print-directory eco-banned ECO_FROM=$(ECO_FROM) || failed="$$failed eco-banned"; \
+	if [ -n "$$failed" ]; then echo "FAIL eco-checks:$$failed"; exit 1; fi; \
+	echo "PASS eco-checks"
