@@ -28,9 +28,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of one routed database into
-``build/views/NAME/``. By default it reads the ``efgh`` results
-(``build/flow/results/asap7/leda_sic/efgh/``), so the views that this guide
-describes are written by ``make views VIEWS_VARIANT=ijkl`` into
+``build/views/NAME/``. By default it reads the results of the flow variant
+being built (``build/flow/results/asap7/leda_sic/base/``, which
+``make signoff`` builds from a clean checkout); the views that this guide
+describes were written by ``make views VIEWS_VARIANT=ijkl`` into
 ``build/views/ijkl/``.
 
 .. list-table::
@@ -83,11 +84,11 @@ project, and give times in ps and capacitances in fF.
    * - Command
      - What it does
    * - ``make views``
-     - writes the views of ``VIEWS_VARIANT`` (``efgh`` unless set), then
+     - writes the views of ``VIEWS_VARIANT`` (the flow variant, ``base`` unless set), then
        runs the views check; ``make -j2 views`` runs two sessions at once
-   * - ``make views VIEWS_FROM=build/eco/efgh VIEWS_KIT=build/kit_update/asap7``
+   * - ``make views VIEWS_FROM=build/eco/ijkl VIEWS_KIT=build/kit_update/asap7``
      - the views of the kit-update ECO's database, under
-       ``build/views/eco_efgh/``, with the updated Liberty and extraction
+       ``build/views/eco_ijkl/``, with the updated Liberty and extraction
        rules (the fakeram views still come from the installed kit)
    * - ``make views-check``
      - the views check alone
@@ -445,24 +446,36 @@ updated Liberty and extraction rules.
 
 For integration, the LEF outline and pin map above therefore stay, and the
 GDS, netlist, Liberty, SPEF and SDC views change. Build the ECO's views with
-``make views VIEWS_FROM=build/eco/efgh VIEWS_KIT=build/kit_update/asap7``.
+``make views VIEWS_FROM=build/eco/ijkl VIEWS_KIT=build/kit_update/asap7``
+(for the block that ``make signoff`` builds, ``build/eco/base``); on the
+``ijkl`` ECO they took 6.5 minutes with two sessions at once and passed the
+views check.
 
-The update's cost has been measured on the ``efgh`` block before the ECO
-(``make kit-trial``, flow of 0cf051c, runs/kit-trial.rst). Wire capacitance
-rose from 80,648 to 90,326 fF, and setup at SS fell from +37.3 to +14.5 ps
-under the project's own timing. The block held 113 banned instances, all
-AOI221. The ECO's own figures (timing, drop, views and its sign-off) are to
-come: they have not been measured yet.
-
+The ECO on the frozen routed ``ijkl`` block (``make eco ECO_FROM=ijkl``,
+runs/eco-kit-update.rst) replaced the block's 113 banned instances, all
+AOI221x1, each by an AO221x1 and an inverter in its own place, added 32 hold
+buffers, moved no cell and no macro, routed every signal net again in
+detail on the incremental global route's guides (no marker), filled and
+streamed. Under the updated kit its own timing (OpenRCX, OpenSTA) reads
+setup +40.0 ps at SS and hold +6.6 ps at FF in ``func``, and +523.1 ps and
++10.6 ps in ``shift``; the frozen block read +57.9 ps and +0.8 ps under the
+installed kit. What changes for integration: the cell masters of 113
+instances and 145 new instances in the netlist, the wires of every signal
+net in the GDS and SPEF, and the timing of the Liberty models; the outline,
+the pin map and the macros do not change.
 
 Known limits
 ------------
 
-- The block is not signed off. The full sign-off of ``ijkl`` misses hold at
-  FF by 0.9 ps on 1 of 22,467 endpoints, in both modes: the input
-  ``dec_data[42]`` into its port register ``u_sequencer.cb_beat_data[42]``,
-  through the port buffer alone (ijkl). Every slew and capacitance is
-  within its limit at SS, TT and FF. The miss stands in ``signoff/pending``.
+- The block that ``make signoff`` builds from a clean checkout (the ``base``
+  run, runs/closure.rst) meets hold at SS, TT and FF in both modes (+3.6 ps
+  at FF), and every slew and capacitance is within its limit. The
+  per-interface figures of this guide come from ``ijkl``, which differs
+  from it by the 54 hold buffers of the hold pass after global routing and
+  by its detailed route; ``ijkl`` missed hold at FF by 0.9 ps at
+  ``dec_data[42]``. In sign-off the mean clock arrivals of the two blocks
+  at SS, TT and FF differ by at most 0.44 ps, their port skews are 35.1 and
+  36.2 ps, and their power 59.0 mW each.
 - The plan's own clock-tree targets are not met: at SS the register
   insertion is 457.3 ps against 300 ps, and the register skew 100.0 ps
   against 40 ps, from the project's clock report on ``ijkl`` (OpenRCX). Each
@@ -490,7 +503,8 @@ Known limits
 - The flow's ECO stage on the routed database adds no cell. It swaps data
   cells from SLVT to LVT and an SRAM's own clock taps from LVT to SLVT, so it
   cannot repair a hold miss on a path with no such cell, as at
-  ``dec_data[42]`` (ijkl). The SRAM clock taps near the clock root drive up
+  ``dec_data[42]`` on ``ijkl``; the hold pass after global routing now
+  brings such paths to the 20 ps margin before detailed routing. The SRAM clock taps near the clock root drive up
   to about 130 um of wire, and scan chains run across clock-gated groups,
   whose clocks differ by up to 80 ps at FF, so the shift paths carry hold
   buffers. Both figures were traced on the ``efgh`` tree (efgh). The
