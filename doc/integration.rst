@@ -16,8 +16,9 @@ The figures in this guide come from the ``ijkl`` run, the frozen block's
 latest routed build, and from its full sign-off (runs/closure.rst). That run
 is the RTL of ca6288d on the placed database of the ``efgh`` run (flow of
 620ecc3), with the clock tree, global route and detailed route of the flow
-of commit 9970e7e and the ECO stage of bd31924. The block is not signed off:
-see Known limits. The outline, the pins and the bump feed points are frozen
+of commit 9970e7e and the ECO stage of bd31924. The block that
+``make signoff`` builds from a clean checkout (``base``) differs from it by
+the hold pass after global routing; see Known limits. The outline, the pins and the bump feed points are frozen
 with the RTL. Timing, clock, power and drop figures, and the views
 themselves, will change with the next frozen run. Each of them is marked
 (ijkl) below. The few that the ``ijkl`` run's reports do not give again are
@@ -277,9 +278,10 @@ block's own sign-off.
 Your logic therefore gets 450 ps of each 1.0 ns cycle for a grid or channel
 beat to reach the pins, and the block takes the rest less the uncertainty.
 Every stream input is registered in a port register, and every output comes
-straight from a register. Sign-off held these budgets on the ``ijkl`` block
-with one exception: the input ``dec_data[42]`` misses hold at FF by 0.9 ps
-at the minimum input delay of 0 ps (Known limits). The port registers of
+straight from a register. Sign-off held these budgets on the ``base`` block
+built from a clean checkout; on the ``ijkl`` block the input
+``dec_data[42]`` missed hold at FF by 0.9 ps at the minimum input delay of
+0 ps (Known limits). The port registers of
 ``clk`` lie within 36.2 ps of the mean arrival at SS (ijkl).
 
 The models turn the budgets into arcs at the pins, counted from the edge at
