@@ -20,7 +20,7 @@ endef
 
 .PHONY: eco eco-before eco-timing eco-banned eco-banned-fails eco-signoff eco-checks
 
-eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_func.txt $(ECO_DIR)/eco_shift.txt
+eco: $(ECO_DIR)/6_final.gds $(ECO_DIR)/eco_func.txt $(ECO_DIR)/eco_shift.txt $(ECO_DIR)/synth_eco.v
 	$(MAKE) --no-print-directory eco-banned ECO_FROM=$(ECO_FROM)
 	@cat $(ECO_DIR)/changes.txt
 
@@ -139,3 +139,11 @@ eco-checks: $(ECO_DIR)/6_final.odb $(ECO_DIR)/eco_updated.spef
 	$(MAKE) --no-print-directory eco-banned ECO_FROM=$(ECO_FROM) || failed="$$failed eco-banned"; \
 	if [ -n "$$failed" ]; then echo "FAIL eco-checks:$$failed"; exit 1; fi; \
 	echo "PASS eco-checks"
+
+# The synthesized netlist with the ECO's replacements, the gate-level
+# reference of the ECO's sign-off (equivalence and gate simulation), which
+# must hold only cells of the updated kit
+$(ECO_DIR)/synth_eco.v: $(ECO_START)/1_2_yosys.v $(ECO_BANNED) scripts/eco_netlist.py
+	@mkdir -p $(ECO_DIR)
+	cd $(ECO_KIT_ROOT) && $(PYTHON) scripts/eco_netlist.py --netlist $(ECO_START)/1_2_yosys.v \
+	  --banned $(ECO_BANNED) --out $@

@@ -8,7 +8,9 @@ patience = 4
 variant = "ijkl"
 
 [files]
-synth = "build/flow/results/asap7/leda_sic/$variant/1_2_yosys.v"
+# The frozen synthesized netlist with the ECO's replacements
+# (scripts/eco_netlist.py), so that it holds only cells of the updated kit
+synth = "build/eco/$variant/synth_eco.v"
 odb = "build/eco/$variant/6_final.odb"
 gds = "build/eco/$variant/6_final.gds"
 
