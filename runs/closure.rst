@@ -330,3 +330,24 @@ The sign-off verdict of the run was ``SIGNOFF FAIL`` on one item only::
 
 that is, the pending row of the ``ijkl`` hold miss that this build no
 longer has. The row was removed (commit 86a6f6b).
+
+With the row out, ``signoff run signoff/leda_sic.toml --record`` on the
+same build (the clone fast-forwarded to 7734c1c, which changes no input of
+the frozen build; 6 jobs, 44 minutes) read::
+
+    SIGNOFF PASS leda_sic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks in the same ``make signoff`` (01:31 to 06:30 UTC,
+4 h 59 min in all): the flow checks on the placed database and the
+floorplan check's failure on broken settings pass; ``make check-all``
+passes the four-state reset check on the RTL, synthesized and final
+netlists, scan shift through all 9 chains (10,560 flops) and the SLVT share
+(13.0% of 120,857 cells), and fails on the clock report at SS (register
+insertion 457.1 ps, register skew 99.0 ps; every SRAM within 20 ps of its
+designed offset); ``make check-all-fails`` passes. The target ended with::
+
+    PASS check-all-fails
+    FAIL make signoff: signoff check-all
+
+``signoff`` there is the stale row above, ``check-all`` the clock tree,
+which stands in ``signoff/pending`` (clock-tree.rst).

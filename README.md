@@ -5,18 +5,33 @@ It rebuilds the far user's QPSK signal from the far user's decoded code block
 (turbo re-encoding, rate matching and scrambling), cancels it through the
 channel on two receive antennas, combines the residual and demaps the near
 user's layer (QPSK, 16QAM or 64QAM) into 6-bit LLRs. It is one flat block,
-`leda_sic`, on ASAP7 at 1.0 GHz, with seven SRAM macros.
+`leda_sic`, on ASAP7 at 1.0 GHz, with seven SRAM macros, and a kit-update ECO
+of it, `leda_sic_eco`.
 
 ![Routed block](runs/routed.png)
 
-The block is **not signed off**. The full `signoff run` of the routed `ijkl`
-block passes every check but one: hold at FF misses by 0.9 ps on 1 of 22,467
-endpoints (the input `dec_data[42]` into its port register), in both modes.
-It stands in `signoff/pending` with its cause (runs/closure.rst). The FF
-slew miss and the setup margin for the kit update that the `efgh` block
-left are closed. The plan's own clock-tree targets (register skew 40 ps,
-insertion 300 ps) are not met. The table gives every target with its latest
-figure and the run that gave it.
+Release 1.0 has **not** been made. Where things stand:
+
+- **The frozen block is built from a clean checkout.** `make signoff` ran in
+  a fresh clone with an empty `build/` (run `base`, checkout of 877b264,
+  fast-forwarded to 81de38a during global placement, before any changed file
+  was read; runs/closure.rst). It built synthesis to GDS in 3 h 37 min (01:31 to 05:08 UTC) and
+  ran `signoff run --record` in full. Every check passed except one item: the
+  pending row of the earlier hold miss, which this build no longer has, so
+  sign-off read SIGNOFF FAIL and asked for the row's removal. With the row
+  removed (86a6f6b), `signoff run --record` on the same build, in the same
+  clone fast-forwarded to 7734c1c, reads **SIGNOFF PASS** (28 groups
+  passed, 44 minutes).
+- **The kit-update ECO** ran on the routed `ijkl` block (the frozen RTL with
+  the same placement and tree as `base`), not yet on the `base` build:
+  0 banned instances, 0 router markers, and `signoff run
+  signoff/leda_sic_eco.toml` reads SIGNOFF_ECO_VERDICT
+  (runs/eco-kit-update.rst).
+- **Open:** the plan's own clock-tree targets (register insertion 457 ps and
+  skew 99 ps at SS against 300 ps and 40 ps; three hand-built trees tried,
+  runs/clock-tree.rst), which `make check-all` fails and
+  `signoff/pending` lists; one `make signoff` from a clean checkout that
+  builds both levels with the current commit; `signoff run --release`.
 
 ## RTL freeze
 
@@ -24,9 +39,9 @@ The RTL was frozen at commit ca6288d. Since then `rtl/` changed once, in
 assertions only (commit c4d3845): each clock gate got an assertion that its
 gated clock runs only with work for its unit, because the bench could not
 see a gate held open at the ports, and two such mutants survived. The flow's
-synthesis of the changed RTL gives the same 93,506 cells of 93 types as the
-frozen RTL, and the same netlist once the source-line attributes are left
-out. The `ijkl` block was built from the frozen RTL itself. The frozen
+synthesis of the changed RTL gives the same 104,131 cells as the frozen RTL
+(sign-off's count on `ijkl` and on `base`). The `base` run was built from
+the changed RTL, the `ijkl` run from the frozen RTL itself. The frozen
 outline is:
 
 | Item | Value |
@@ -37,70 +52,62 @@ outline is:
 
 ## Targets and results
 
-The `ijkl` run is the frozen RTL (ca6288d) on the placed database of
-`efgh`, whose placement (flow of 620ecc3) CI rebuilt exactly (+54.14 ps) in
-clean-clone runs of 620ecc3 and a575a95. Its clock tree, global route,
-detailed route and ECO are those of commit 9970e7e with the ECO stage of
-bd31924, run by `make signoff FLOW_VARIANT=ijkl` in a checkout of bd31924
-holding the RTL of ca6288d; they have not been rebuilt from a clean
-checkout. Sign-off figures are from its full `signoff run`
-(runs/closure.rst, build/signoff_ijkl).
+Figures of the frozen block are from the `base` run's full `signoff run`
+(build of 81de38a in a clean clone, judged at 7734c1c; `runs/signoff.csv`); those of the ECO
+from its own sign-off on `ijkl` (ECO of 6e088a3).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +57.9 ps at SS in `func` (sign-off); +54 ps after placement (ideal clocks), TNS 0 | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off; `efgh` placement (flow of 620ecc3), the same placed figure in the CI runs of 620ecc3 and a575a95 |
-| Setup margin for the kit update (plan) | >= 40 ps at SS | +57.9 ps | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Setup, other corners and modes | >= 0 | `func` TT +223.6, FF +294.8; `shift` SS +546.6, TT +659.7, FF +720.9 ps | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Hold at SS, TT and FF | >= 0 | SS +8.2, TT +5.0, **FF -0.9 ps** (1 of 22,467 endpoints), both modes; not met | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Port budgets | 450, 500, 400 ps and 4 ns | held; sign-off's clocks check passes (port skew 36.2 ps at SS against 50 ps) | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Throughput `alloc_cycles` | <= 7,300 | 7,180 | bench `+test=workload`; sign-off bench group, `ijkl` run (bd31924 with the RTL of ca6288d) |
-| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | every bench run; sign-off bench group, `ijkl` run (bd31924 with the RTL of ca6288d) |
-| Coverage of lines and branches | >= 90% | 99.7% and 98.4% | sign-off coverage group, `ijkl` run (bd31924 with the RTL of ca6288d) |
-| Mutants caught | 26 of 30, 14 of 20 | pass: 26 of 30 (86.7%), 18 of 20 of control (90%) | sign-off mutants group, `ijkl` run (bd31924 with the RTL of ca6288d) |
-| SLVT share | <= 35% (plan 30%) | 13.0% of 120,803 cells in the final layout; 15.1% placed | `make check-all` on the `ijkl` block (bd31924); `efgh` placement (flow of 620ecc3) |
-| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `efgh` floorplan (flow of 620ecc3); sign-off goals, `ijkl` run (bd31924) |
-| Die area (frozen outline) | <= 52,100 um2 | 52,030 um2 | sign-off goals, `ijkl` run (bd31924 with the RTL of ca6288d) |
-| Utilization at the floorplan | 52% | 52.1% | `efgh` floorplan (flow of 620ecc3) |
-| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,138 synthesized (flat), 102,529 placed, 120,803 in the final layout | `efgh` synthesis and placement (flow of 620ecc3); `ijkl` sign-off (bd31924) |
-| Static IR drop | <= 3% per rail | VDD 1.17% (8.2 mV), VSS 0.84% (5.9 mV), static, at the 165 VDD and 180 VSS bump feed points | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Clock-pin slew | <= 60 ps at TT (sign-off) | 40.0 ps at worst; clocks check passes | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.3 ps, register skew 100.0 ps; SRAMs within their 20 ps (`grid_h0` 19.9 ps off, after the ECO's tap swap); not met | `make check-all` on the routed `ijkl` block (bd31924, OpenRCX); runs/clock-tree.rst |
-| Global routing | no overflow | 0 overflow, 14.75% of M2 to M7 used | `ijkl` global routing (flow of 9970e7e) |
-| Detailed routing | no marker | 0 router markers in 52 minutes at 8 threads; sign-off's routing check passes | `ijkl` detailed route (flow of 9970e7e), sign-off (ECO of bd31924) |
-| DRC, LVS | clean | DRC 0 violations (113,502 markers in rules that stock blocks also break, not judged); LVS passes | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes; fanout at most 32 in the flow | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), sign-off |
-| Project checks (`make check-all`) | each passes | four-state reset, scan shift through all 9 chains (10,560 flops) and SLVT pass; the clock report fails on the plan's targets (row above) | `make signoff FLOW_VARIANT=ijkl` (bd31924 with the RTL of ca6288d) |
-| Full sign-off (`signoff run`, both modes, SS, TT, FF) | SIGNOFF PASS | SIGNOFF FAIL as run, only through the electrical pending row of `efgh`, whose check passed; that row is out, and slack (FF hold, 0.9 ps on 1 endpoint) stands open | `ijkl` routed block (flow of 9970e7e, ECO of bd31924), runs/closure.rst |
-| Kit-update ECO (R7) | no banned instance, timing met under the updated kit | on `efgh`: 0 banned instances (113 AOI221x1 replaced), 0 router markers, setup SS +15.1 ps and hold FF +7.5 ps under the updated kit (own timing, OpenRCX); the stage stopped on one slew miss that `efgh` already had; not signed off | `make eco ECO_FROM=efgh` (flow of 7655cfa on the `efgh` block), runs/eco-kit-update.rst |
+| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +56.0 ps in `func` | `base`, sign-off |
+| Setup margin for the kit update (plan) | >= 40 ps at SS | +56.0 ps | `base`, sign-off |
+| Setup, other corners and modes | >= 0 | `func` TT +224.3, FF +295.1; `shift` SS +546.0, TT +659.3, FF +720.5 ps | `base`, sign-off |
+| Hold at SS, TT and FF | >= 0 | SS +22.0, TT +15.0, FF +3.6 ps, both modes | `base`, sign-off |
+| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `base`, sign-off |
+| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 35.1 ps at SS against 50 ps | `base`, sign-off |
+| Throughput `alloc_cycles` | <= 7,300 | 7,180 | `base`, sign-off bench group |
+| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | `base`, sign-off bench group |
+| Coverage of lines and branches | >= 90% | 99.7% and 98.75% | `base`, sign-off coverage group |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 18 of 20 of control (90%) | `base`, sign-off mutants group |
+| SLVT share | <= 35% (plan 30%) | 13.0% of 120,857 cells in the final layout; 15.1% placed | `make check-all` in the `base` run |
+| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `base`, sign-off goals |
+| Die area (frozen outline) | <= 52,100 um2 | 52,030 um2 | `base`, sign-off goals |
+| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,131 synthesized, 120,857 in the final layout | `base`, sign-off |
+| Static IR drop | <= 3% per rail | at most 1.17% (8.2 mV), static, at the 165 VDD and 180 VSS bump feed points | `base`, sign-off |
+| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `base`, sign-off |
+| Clock-pin slew | <= 60 ps at TT (sign-off) | 41.7 ps at worst | `base`, sign-off |
+| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.1 ps, register skew 99.0 ps; SRAMs within 20 ps; **not met** (pending) | `make check-all` in the `base` run (OpenRCX); runs/clock-tree.rst |
+| Global routing | no overflow | 0 overflow | `base` |
+| Detailed routing | no marker | 0 router markers (53 minutes at 8 threads) | `base`, sign-off routing check |
+| DRC, LVS | clean | DRC 0 violations (113,564 markers in rules that stock blocks also break, not judged); LVS passes | `base`, sign-off |
+| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes; fanout at most 32 in the flow | `base`, sign-off |
+| Project checks (`make check-all`) | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops) and SLVT pass; the clock report fails on the plan's targets (row above); `make check-all-fails` passes, each check failing on its broken input; the flow checks and the floorplan check's failure pass | `base` run |
+| Full sign-off of `leda_sic` | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), from `signoff run` on the `base` build once the stale pending row was out; the run inside `make signoff` read SIGNOFF FAIL on that row alone | `base` |
+| Kit-update ECO (R7) | no banned instance; setup at SS with OCV, hold at SS and FF, both modes, SLVT <= 35%, IR <= 3%, M1 to M7, DRC, LVS under the updated kit | 0 banned instances (113 replaced in place, 145 cells added, none moved); setup at SS +40.0 ps with OCV, hold +6.6 ps (FF), both modes; DRC, LVS, IR, routing, electrical and the frozen check (outline, ports, pins and order, placement, clock tree) pass; SLVT 13.0% of 120,948 cells, four-state and scan shift pass (`make eco-checks`); the clock report fails as on the frozen block, with `grid_h0` 20.9 ps off its designed offset; verdict: ECO_VERDICT_SHORT | `make eco ECO_FROM=ijkl` (6e088a3), `signoff run signoff/leda_sic_eco.toml`, `make eco-checks` |
 
-The fixes of the `ijkl` run came from measuring on `efgh` how each
-endpoint's slack and each large net's slew moved from the global route's
-estimate to the routed wires (runs/closure.rst): fanout is bounded at 32 and
-slew repaired 30% under its limit after the tree; the global-route repair
-takes 20 ps of hold margin and 35 ps of setup margin; and the ECO speeds an
-SRAM's own clock taps where the inputs of that SRAM miss hold with no data
-cell to swap. They took setup at SS from +37.3 to +57.9 ps, the worst slew
-from 324.8 ps to inside the limit, and FF hold from -2.5 ps on 6 endpoints
-to -0.9 ps on 1, for 7,977 more hold buffers (120,803 cells in the final
-layout against 112,931).
+The hold miss of the `ijkl` block (-0.9 ps at FF on `dec_data[42]`) had its
+cause in the global-route stage: its repair ended at its 20 ps margin, and
+the legalization and incremental route after it left 51 endpoints under the
+margin. `flow/global_route_post.tcl` repairs hold once more on the final
+global-route parasitics (54 buffers in the `base` run), and the clean build
+holds hold at every corner. Setup at SS went from +37.3 ps (`efgh`) to
++56.0 ps, and the slew miss of `efgh` closed with fanout bounded at 32 and
+slew repaired 30% under its limit (runs/closure.rst).
 
 LANES is 2, the smallest legal value, and still gives about twice the
 estimated cell count, because the datapath's sixteen 16-bit products per RE
 and the scale products dominate. doc/plan.rst gives the measured cell count
-of every unit (run `units`). The picture is the routed `ijkl` block, from
+of every unit (run `units`). The picture is the routed `base` block, from
 the flow's final report image of the routing (the power grid left out): the
 macro row stands along the north edge with `cb_int` four rows under
 `cb_nat` at the east end, the stream pins along the south edge, and the SRAM
 pin channels carry the densest wiring.
 
 Closed: the specification, reference model, RTL (frozen), testbench (bench,
-coverage and mutants pass), constraints, and the flow from synthesis to GDS
-with an ECO stage, which CI runs through placement on every landing; the
-hand-off views (`make views`) and the integration guide. Open: the FF hold
-miss above, the plan's clock-tree targets, the kit-update ECO on the frozen
-block and its sign-off, and a `make signoff` from a clean checkout.
+coverage and mutants pass), constraints, the flow from synthesis to GDS with
+its ECO stage (CI runs it through placement on every landing), the hand-off
+views (`make views`, built for `ijkl` and its ECO), the integration guide,
+and the kit-update ECO stage. Open: the plan's clock-tree targets, one
+clean-checkout `make signoff` of both levels at one commit, and the release.
 
 ## Using the repository
 
@@ -139,31 +146,36 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 
 ## Open items
 
-What fails stands in `signoff/pending`, a row each with its figure and
-cause: hold at FF of -0.9 ps on one port input, and the clock tree's
-register skew and insertion against the plan's 40 ps and 300 ps. Known
-weaknesses and work not done:
+What fails stands in `signoff/pending`, a row with its figure and cause: the
+clock tree's register skew and insertion against the plan's 40 ps and
+300 ps. Known weaknesses and work not done:
 
-- `make signoff` has not been run from a clean checkout. The `ijkl` stages
-  after placement ran by make from `efgh`'s placed database; CI rebuilds
-  synthesis and placement from a clean clone.
-- The remaining hold miss is the input `dec_data[42]` into its port
-  register, through the port buffer only: the global-route repair left it at
-  +10.7 ps against its 20 ps margin, and the ECO has no cell to swap there.
-  Hold buffers on the routed block need an incremental detailed route,
-  which the kit-update ECO stage now does in about 48 minutes at 5 threads
-  (runs/eco-kit-update.rst); the hold ECO does not use it yet.
-- The global-route hold repair took 1 h 30 min for 8,002 endpoints.
+- `make signoff` now builds both levels (the frozen block, then the
+  kit-update ECO on it, its sign-off, the own checks on both and the views of
+  both), but it has not yet run through in one clean checkout at one commit.
+  The `base` run covered the frozen level (its Makefile was that of
+  877b264); the ECO level was run on `ijkl`.
+- `make signoff` fails at the end as long as `make check-all` fails on the
+  clock report, which it does on both levels; under the updated kit the ECO
+  also reads `grid_h0` 20.9 ps off its designed SRAM offset (limit 20 ps).
+- The incremental detailed route of the kit ECO did not serve on `ijkl`
+  (four stops on DRT-1231 and 552 markers that 64 iterations did not clear),
+  so the stage routes every signal net again on the incremental global
+  route's guides: 76 minutes at 5 threads, with every cell kept in place
+  (runs/eco-kit-update.rst).
+- The global-route hold repair takes 1 h 30 min for 8,002 endpoints.
 - The clock tree: the tree builder's depth (11.7 cells a path), its own
-  balancing buffers and the spread of the gated groups set 460 ps of
-  insertion and 102 ps of register skew. Two hand-built trees (runs
-  `tree1`, `tree2`, local branch `trial/clock-tree2`) brought the register
-  skew to 31 to 39 ps on the flow's wire model but raised the insertion;
-  they were not routed. The SRAM taps near the clock root drive long wires
-  to a second buffer; on `ijkl` the one of `grid_h0` routed 31 ps slower
-  than on `efgh`.
-- The kit-update ECO has run only on `efgh`; on the frozen `ijkl` block it
-  and `signoff run signoff/leda_sic_eco.toml` have not finished.
+  balancing buffers and the spread of the gated groups set 457 ps of
+  insertion and 99 ps of register skew. Three hand-built trees were tried at
+  the tree stage (runs `tree1`, `tree2`, `tree3`, local branch
+  `trial/clock-tree2`); the best, `tree3` (gates cloned by region, an
+  equal-depth SLVT tree), read 334.7 ps and 37.3 ps on the flow's M5 wire
+  model and 2,863 hold buffers instead of 7,097, but none was routed, and
+  its gate clones have not been through equivalence or scan checks.
+- The hand-off models do not show the hold that sign-off requires at
+  `dec_data[42]` (about 30 ps more at FF than the model's arc), most likely
+  the 5% OCV derate on the two clock paths; not traced
+  (doc/integration.rst).
 - Scan chains run across gated groups, whose clocks differ by up to 80 ps,
   so the shift paths take hold buffers (runs/clock-tree.rst).
 - RTL assertions can still fire before the first reset from a random start.
