@@ -411,3 +411,51 @@ rules and Liberty.
 
 The routed result reads 5 ps more setup at SS than the edit step did on
 the frozen wires (+40.0 against +35.0 ps); the cause was not traced.
+
+Sign-off of the ECO (ijkl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/leda_sic_eco.toml -D variant=ijkl --record`` (6 jobs).
+The first run failed the frozen check only on its own configuration
+(``frozen.except names that match no change: FILLER_*``); the exception was
+taken out. The second run, 41 minutes::
+
+    FAIL  size         1 of 2 items passed, 82 s
+            fail mapped: 2 cell types with no Liberty and no [[macro]] entry: AOI221x1_ASAP7_75t_L, AOI221x1_ASAP7_75t_SL
+    ERROR equiv        0 of 1 items passed, 88 s
+    PASS  frozen       6 of 6 items passed, 390 s
+    PASS  slack        36 of 36 items passed, 575 s
+    PASS  corners      17 of 17 items passed, 576 s
+    PASS  lvs          7 of 7 items passed, 636 s
+    PASS  routing      7 of 7 items passed, 1432 s
+    PASS  ir           2 of 2 items passed, 1630 s
+    ERROR gatesim      11 of 12 items passed, 1655 s
+    PASS  drc          3 of 3 items passed, 2436 s
+    SIGNOFF FAIL leda_sic_eco-ijkl (not signed off): 26 passed; failed: gatesim, size, equiv
+
+Every other group passed, with setup +40.0 ps at SS and hold +6.6 ps at FF
+under the updated Liberty and extraction rules, 59.2 mW, and the updated
+cell LEF in the routing check. The three failures lie in the gate-level
+reference, ``files.synth``: the frozen synthesized netlist holds the 113
+AOI221x1 instances, which the updated Liberty no longer has.
+``scripts/eco_netlist.py`` now writes that netlist with the ECO's own
+replacements (the same rule and names as ``flow/eco_kit_edit.tcl``: the
+non-inverting twin on the instance's name, an INVx2 of the same Vt as
+``NAME_kit_inv``), ``make eco`` builds it as ``synth_eco.v``, and the
+configuration names it. It fails on a banned cell with no rule (seen with
+a list that bans NAND2x1). With it::
+
+    PASS  size         2 of 2 items passed, 39 s
+    PASS  equiv        6 of 6 items passed, 74 s
+    SIGNOFF PARTIAL leda_sic_eco-ijkl (not signed off): 2 passed; ...
+
+The project's own checks on the ECO database (``make eco-checks``): the
+four-state reset check on the RTL and both netlists, scan shift through all
+9 chains (10,560 flops) and the SLVT share (13.0% of 120,948 cells) pass,
+and the banned-cell count passes; the clock report fails at SS on the
+plan's targets as on the frozen block (insertion 470.2 ps, skew 104.2 ps
+with the updated rules), and reads ``grid_h0`` 20.9 ps off its designed
+offset (-139.1 against -160 ps), 0.9 ps over the 20 ps allowed. The views
+of the ECO database (``make -j2 views VIEWS_FROM=build/eco/ijkl
+VIEWS_KIT=build/kit_update/asap7``) took 6.5 minutes and passed the views
+check.
