@@ -75,9 +75,11 @@ it, and says where that test has not run yet.
      - Kit-update trial on the routed ``efgh`` block (runs/kit-trial.rst):
        the path classes lose 6 to 29 ps under the updated kit, and no
        endpoint fails before repair (worst +14.5 ps). The global route now
-       repairs setup to 35 ps, and the full sign-off of the routed ``ijkl``
-       block reads +57.9 ps at SS (runs/closure.rst); SLVT is 13.0% of its
-       final cells (``make check-all``). Met.
+       repairs setup to 35 ps, and the full sign-off of the ``base`` block
+       built from a clean checkout reads +56.0 ps at SS (runs/closure.rst);
+       SLVT is 13.0% of its final cells (``make check-all``). The ECO on
+       ``ijkl`` keeps +40.0 ps at SS under the updated kit in sign-off
+       (runs/eco-kit-update.rst). Met.
    * - R8
      - With the first macro order the clock entry lay near x = 184 um of 240,
        lengthening the trunk to the south-west sinks by about 64 um.
@@ -87,10 +89,12 @@ it, and says where that test has not run yet.
      - The project's clock-tree report at SS on the routed ``ijkl`` block
        (OpenRCX, runs/closure.rst), which counts register clock pins only and
        holds each SRAM to its designed offset: 457.3 ps of insertion and
-       100.0 ps of skew, against 300 ps and 40 ps. Not met; the depth of the
-       tree and the spread inside the gated groups set them
-       (runs/clock-tree.rst). Sign-off's clocks check passes (clock-pin slew
-       40.0 ps, port skew 36.2 ps).
+       100.0 ps of skew, against 300 ps and 40 ps (457.1 and 99.0 ps on the
+       clean-checkout ``base`` block). Not met; the depth of the tree and
+       the spread inside the gated groups set them, and the best of three
+       hand-built trees (``tree3``) reached 334.7 ps and 37.3 ps at the tree
+       stage only (runs/clock-tree.rst). Sign-off's clocks check passes
+       (clock-pin slew 41.7 ps, port skew 35.1 ps on ``base``).
    * - R9
      - A 1.4:1 core with a 5 um margin gave a 1.378:1 die, outside the locked
        1.386 to 1.414.
