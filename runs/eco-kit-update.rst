@@ -459,3 +459,12 @@ offset (-139.1 against -160 ps), 0.9 ps over the 20 ps allowed. The views
 of the ECO database (``make -j2 views VIEWS_FROM=build/eco/ijkl
 VIEWS_KIT=build/kit_update/asap7``) took 6.5 minutes and passed the views
 check.
+
+The full run with that reference (``-j 8``, 36 minutes) passed::
+
+    PASS  gatesim      22 of 22 items passed, 1592 s
+    PASS  drc          3 of 3 items passed, 2113 s
+    SIGNOFF PASS leda_sic_eco-ijkl: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv`` (``leda_sic_eco-ijkl``): setup
++40.0 ps at SS with OCV and hold +6.6 ps, both modes, 59.2 mW.

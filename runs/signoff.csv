@@ -28,6 +28,6 @@ leda_sic_eco-ijkl,max_delays_ns,1
 leda_sic_eco-ijkl,period_ns,1
 leda_sic_eco-ijkl,power_mw,59.2039
 leda_sic_eco-ijkl,setup_slack_ns,0.040032
-leda_sic_eco-ijkl,synth_cells,104131
+leda_sic_eco-ijkl,synth_cells,104244
 leda_sic_eco-ijkl,timed_endpoints,45180
 leda_sic_eco-ijkl,wire_length_um,526615

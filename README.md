@@ -24,14 +24,12 @@ Release 1.0 has **not** been made. Where things stand:
   passed, 44 minutes).
 - **The kit-update ECO** ran on the routed `ijkl` block (the frozen RTL with
   the same placement and tree as `base`), not yet on the `base` build:
-  0 banned instances, 0 router markers. Its last complete `signoff run
-  signoff/leda_sic_eco.toml` passed every group but three, size,
-  equivalence and gate simulation, which failed on the gate-level
-  reference: the frozen synthesized netlist holds AOI221x1, which the
-  updated Liberty lacks. The stage now writes a reference with the ECO's
-  replacements (`scripts/eco_netlist.py`), on which size and equivalence
-  pass (`--only` run); a full run with it has not completed
-  (runs/eco-kit-update.rst).
+  0 banned instances, 0 router markers, and `signoff run
+  signoff/leda_sic_eco.toml --record` (at commit f0c5a6b and later, with the
+  gate-level reference that `scripts/eco_netlist.py` writes) reads
+  **SIGNOFF PASS** under the updated kit (29 groups passed, 36 minutes;
+  runs/eco-kit-update.rst). The ECO of the `base` build itself has not
+  been run.
 - **Open:** the plan's own clock-tree targets (register insertion 457 ps and
   skew 99 ps at SS against 300 ps and 40 ps; three hand-built trees tried,
   runs/clock-tree.rst), which `make check-all` fails and
@@ -87,7 +85,7 @@ from its own sign-off on `ijkl` (ECO of 6e088a3).
 | Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes; fanout at most 32 in the flow | `base`, sign-off |
 | Project checks (`make check-all`) | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops) and SLVT pass; the clock report fails on the plan's targets (row above); `make check-all-fails` passes, each check failing on its broken input; the flow checks and the floorplan check's failure pass | `base` run |
 | Full sign-off of `leda_sic` | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), from `signoff run` on the `base` build once the stale pending row was out; the run inside `make signoff` read SIGNOFF FAIL on that row alone | `base` |
-| Kit-update ECO (R7) | no banned instance; setup at SS with OCV, hold at SS and FF, both modes, SLVT <= 35%, IR <= 3%, M1 to M7, DRC, LVS under the updated kit | 0 banned instances (113 replaced in place, 145 cells added, none moved); setup at SS +40.0 ps with OCV, hold +6.6 ps (FF), both modes; DRC, LVS, IR, routing, electrical and the frozen check (outline, ports, pins and order, placement, clock tree) pass; SLVT 13.0% of 120,948 cells, four-state and scan shift pass (`make eco-checks`); the clock report fails as on the frozen block, with `grid_h0` 20.9 ps off its designed offset; verdict: SIGNOFF FAIL on size, equivalence and gate simulation, all on the gate-level reference (see above) | `make eco ECO_FROM=ijkl` (6e088a3), `signoff run signoff/leda_sic_eco.toml`, `make eco-checks` |
+| Kit-update ECO (R7) | no banned instance; setup at SS with OCV, hold at SS and FF, both modes, SLVT <= 35%, IR <= 3%, M1 to M7, DRC, LVS under the updated kit | 0 banned instances (113 replaced in place, 145 cells added, none moved); setup at SS +40.0 ps with OCV, hold +6.6 ps (FF), both modes; DRC, LVS, IR, routing, electrical and the frozen check (outline, ports, pins and order, placement, clock tree) pass; SLVT 13.0% of 120,948 cells, four-state and scan shift pass (`make eco-checks`); the clock report fails as on the frozen block, with `grid_h0` 20.9 ps off its designed offset; verdict: **SIGNOFF PASS** (29 passed; not applicable: antenna, rebuilt, levels, faults, record) | `make eco ECO_FROM=ijkl` (6e088a3), `signoff run signoff/leda_sic_eco.toml` (f0c5a6b), `make eco-checks` |
 
 The hold miss of the `ijkl` block (-0.9 ps at FF on `dec_data[42]`) had its
 cause in the global-route stage: its repair ended at its 20 ps margin, and
