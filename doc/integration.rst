@@ -461,7 +461,9 @@ detail on the incremental global route's guides (no marker), filled and
 streamed. Under the updated kit its own timing (OpenRCX, OpenSTA) reads
 setup +40.0 ps at SS and hold +6.6 ps at FF in ``func``, and +523.1 ps and
 +10.6 ps in ``shift``; the frozen block read +57.9 ps and +0.8 ps under the
-installed kit. What changes for integration: the cell masters of 113
+installed kit, and its sign-off under the updated kit reads SIGNOFF PASS
+(``signoff run signoff/leda_sic_eco.toml``, runs/eco-kit-update.rst). What
+changes for integration: the cell masters of 113
 instances and 145 new instances in the netlist, the wires of every signal
 net in the GDS and SPEF, and the timing of the Liberty models; the outline,
 the pin map and the macros do not change.
