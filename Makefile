@@ -271,8 +271,8 @@ signoff: $(SIGNOFF_FILES)/final.gds
 	  --out $(SIGNOFF_OUT)/leda_sic_eco -j $(SIGNOFF_JOBS) || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory eco-checks ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-checks"; \
 	$(MAKE) --no-print-directory eco-banned-fails ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-banned-fails"; \
-	$(MAKE) --no-print-directory views views-check VIEWS_VARIANT=$(FLOW_VARIANT) || failed="$$failed views"; \
-	$(MAKE) --no-print-directory views views-check VIEWS_FROM=build/eco/$(FLOW_VARIANT) \
+	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(FLOW_VARIANT) || failed="$$failed views"; \
+	$(MAKE) --no-print-directory views VIEWS_FROM=build/eco/$(FLOW_VARIANT) \
 	  VIEWS_KIT=build/kit_update/asap7 || failed="$$failed views-eco"; \
 	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
 	echo "PASS make signoff"

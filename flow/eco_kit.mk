@@ -143,7 +143,7 @@ eco-checks: $(ECO_DIR)/6_final.odb $(ECO_DIR)/eco_updated.spef
 # The synthesized netlist with the ECO's replacements, the gate-level
 # reference of the ECO's sign-off (equivalence and gate simulation), which
 # must hold only cells of the updated kit
-$(ECO_DIR)/synth_eco.v: $(ECO_START)/1_2_yosys.v $(ECO_BANNED) scripts/eco_netlist.py
-	@mkdir -p $(ECO_DIR)
+# The edit step lists its replacements in replaced.txt beside eco_placed.odb.
+$(ECO_DIR)/synth_eco.v: $(ECO_START)/1_2_yosys.v $(ECO_DIR)/eco_placed.odb scripts/eco_netlist.py
 	cd $(ECO_KIT_ROOT) && $(PYTHON) scripts/eco_netlist.py --netlist $(ECO_START)/1_2_yosys.v \
-	  --banned $(ECO_BANNED) --out $@
+	  --replaced $(ECO_DIR)/replaced.txt --banned $(ECO_BANNED) --out $@

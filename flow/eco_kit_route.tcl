@@ -94,7 +94,9 @@ proc release_pin {block pin} {
 }
 set release_file $out/release_pins.txt
 set handled {}
-if {[file isfile $release_file]} {
+set incremental [expr {[info exists ::env(ECO_KIT_ROUTE_INCREMENTAL)] && $::env(ECO_KIT_ROUTE_INCREMENTAL) eq "1"}]
+# Only an incremental route keeps wires that an earlier attempt's pins need taken off
+if {$incremental && [file isfile $release_file]} {
   set stream [open $release_file]
   foreach pin [split [string trim [read $stream]] "\n"] {
     if {$pin ne ""} {
@@ -131,7 +133,6 @@ proc release_all {block} {
 # guides meets neither. With ECO_KIT_ROUTE_INCREMENTAL=1 the nets keep their
 # wires; a stop on DRT-1231 then adds the pin to release_pins.txt and the
 # next attempt routes every net.
-set incremental [expr {[info exists ::env(ECO_KIT_ROUTE_INCREMENTAL)] && $::env(ECO_KIT_ROUTE_INCREMENTAL) eq "1"}]
 set route_started [clock seconds]
 set full 0
 if {!$incremental} {

@@ -439,11 +439,15 @@ cell LEF in the routing check. The three failures lie in the gate-level
 reference, ``files.synth``: the frozen synthesized netlist holds the 113
 AOI221x1 instances, which the updated Liberty no longer has.
 ``scripts/eco_netlist.py`` now writes that netlist with the ECO's own
-replacements (the same rule and names as ``flow/eco_kit_edit.tcl``: the
-non-inverting twin on the instance's name, an INVx2 of the same Vt as
-``NAME_kit_inv``), ``make eco`` builds it as ``synth_eco.v``, and the
-configuration names it. It fails on a banned cell with no rule (seen with
-a list that bans NAND2x1). With it::
+replacements (the non-inverting twin on the instance's name, an INVx2 of
+the same Vt as ``NAME_kit_inv``), ``make eco`` builds it as
+``synth_eco.v``, and the configuration names it. The sign-off runs below
+read the version that applied the twin rule itself (seen failing on a list
+that bans NAND2x1, which it has no rule for); it was then changed to apply
+the edit step's own list, ``replaced.txt``, so that no rule is written
+twice. The new version writes the same netlist body on ``ijkl`` (compared
+with ``diff``, header line aside) and fails when the list leaves out a
+banned instance (seen with the list cut to four rows). With it::
 
     PASS  size         2 of 2 items passed, 39 s
     PASS  equiv        6 of 6 items passed, 74 s

@@ -1,22 +1,21 @@
 #!/usr/bin/env python3
-"""Apply the kit update's cell replacements to the synthesized netlist.
+"""Apply the kit-update ECO's cell replacements to the synthesized netlist.
 
-Usage: eco_netlist.py --netlist SYNTH.v --banned banned_cells.txt --out OUT.v
+Usage: eco_netlist.py --netlist SYNTH.v --replaced replaced.txt --banned banned_cells.txt --out OUT.v
 
 The kit-update ECO (flow/eco_kit_edit.tcl) replaces every banned instance of
-the frozen block. The ECO's sign-off compares its routed netlist with a
-gate-level reference and simulates both, and that reference must hold only
-cells of the updated kit, so this script writes the frozen synthesized
-netlist with the same replacements, by the same rules and names:
+the frozen block and lists each replacement in replaced.txt (instance,
+banned master, new master, added inverter). The ECO's sign-off compares its
+routed netlist with a gate-level reference and simulates both, and that
+reference must hold only cells of the updated kit, so this script writes the
+frozen synthesized netlist with the replacements of that list, as the ECO
+made them: the new master on the instance's own name, and where the list
+names an inverter, the old output net driven by that INVx2 of the same Vt
+from a new net INSTANCE_kit_net.
 
-- an inverting AND-OR or OR-AND cell (AOI..., OAI...) becomes its
-  non-inverting twin (AO..., OA...) of the same Vt on the instance's own
-  name, whose output drives a new net INSTANCE_kit_net, and an INVx2 of the
-  same Vt, INSTANCE_kit_inv, drives the old output net from it;
-- an x1-drive SLVT flip-flop becomes its LVT flavour.
-
-It fails on a banned cell that neither rule covers, on an instance it
-cannot parse, and if any banned instance is left in what it writes.
+It fails on a list line it cannot read, on a listed instance that the
+netlist lacks or whose master differs, on a banned instance that the list
+leaves out, and if any banned instance is left in what it writes.
 """
 import argparse
 import re
@@ -39,43 +38,50 @@ def read_banned(path):
     return banned
 
 
-def replacement(cell):
-    """The rule for a banned cell: ('twin', new_cell, inverter) or ('flop', new_cell)."""
-    match = re.match(r"^(AOI|OAI)(\w+)_ASAP7_75t_(SL|L|R)$", cell)
-    if match:
-        kind, rest, vt = match.groups()
-        return ("twin", f"{kind[:-1]}{rest}_ASAP7_75t_{vt}", f"INVx2_ASAP7_75t_{vt}")
-    match = re.match(r"^(\w*DF\w*x1)_ASAP7_75t_SL$", cell)
-    if match:
-        return ("flop", f"{match.group(1)}_ASAP7_75t_L")
-    return None
+def read_replaced(path):
+    """Instance -> (banned master, new master, inverter name or None)."""
+    replaced = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) < 4:
+                sys.exit(f"eco_netlist: {path}:{number}: cannot read: {line.rstrip()}")
+            inverter = fields[3] if fields[3].endswith("_kit_inv") else None
+            replaced[fields[0]] = (fields[1], fields[2], inverter)
+    return replaced
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--replaced", required=True)
     parser.add_argument("--banned", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     banned = read_banned(args.banned)
+    replaced = read_replaced(args.replaced)
     with open(args.netlist) as stream:
         lines = stream.read().split("\n")
 
     out = []
     wires = []
-    counts = {}
+    done = set()
     index = 0
     while index < len(lines):
         line = lines[index]
         match = INSTANCE.match(line)
-        if not match or match.group(2) not in banned:
+        if not match or (match.group(2) not in banned and match.group(3) not in replaced):
             out.append(line)
             index += 1
             continue
         indent, cell, name = match.groups()
-        rule = replacement(cell)
-        if rule is None:
-            sys.exit(f"eco_netlist: no replacement rule for the banned cell {cell} ({name})")
+        if name not in replaced:
+            sys.exit(f"eco_netlist: the banned instance {name} ({cell}) is not in {args.replaced}")
+        old_master, new_cell, inverter = replaced[name]
+        if old_master != cell:
+            sys.exit(f"eco_netlist: {name} is {cell} in the netlist, {old_master} in {args.replaced}")
         # The instance's pin lines, up to its closing ");"
         pins = []
         index += 1
@@ -88,33 +94,33 @@ def main():
         if index >= len(lines):
             sys.exit(f"eco_netlist: instance {name} has no end")
         index += 1
-        counts[cell] = counts.get(cell, 0) + 1
-        if rule[0] == "flop":
-            body = [(pin, net) for pin, net in pins]
-            new_cell = rule[1]
-            extra = []
-        else:
+        done.add(name)
+        extra = []
+        if inverter:
             outputs = [net for pin, net in pins if pin == "Y"]
             if len(outputs) != 1:
                 sys.exit(f"eco_netlist: {name} ({cell}) has no single Y pin")
-            bare = name[1:].rstrip() if name.startswith("\\") else name
-            new_net = f"{bare}_kit_net"
-            inverter = f"{bare}_kit_inv"
+            vt = re.search(r"_ASAP7_75t_(SL|L|R)$", new_cell)
+            if not vt:
+                sys.exit(f"eco_netlist: no Vt in {new_cell}")
+            new_net = inverter[: -len("_kit_inv")] + "_kit_net"
             wires.append(new_net)
-            body = [(pin, new_net if pin == "Y" else net) for pin, net in pins]
-            new_cell = rule[1]
-            extra = [f"{indent}{rule[2]} {inverter} (",
+            pins = [(pin, new_net if pin == "Y" else net) for pin, net in pins]
+            extra = [f"{indent}INVx2_ASAP7_75t_{vt.group(1)} {inverter} (",
                      f"{indent}  .A({new_net}),",
                      f"{indent}  .Y({outputs[0]})",
                      f"{indent});"]
         out.append(f"{indent}{new_cell} {name} (")
-        for position, (pin, net) in enumerate(body):
-            comma = "," if position < len(body) - 1 else ""
+        for position, (pin, net) in enumerate(pins):
+            comma = "," if position < len(pins) - 1 else ""
             out.append(f"{indent}  .{pin}({net}){comma}")
         out.append(f"{indent});")
         out.extend(extra)
 
-    # Declare the new nets after the module header's first wire
+    missing = sorted(set(replaced) - done)
+    if missing:
+        sys.exit(f"eco_netlist: {len(missing)} listed instances are not in the netlist, the first {missing[0]}")
+    # Declare the new nets ahead of the module's first wire
     if wires:
         for position, line in enumerate(out):
             if re.match(r"^\s*wire\s", line):
@@ -127,13 +133,11 @@ def main():
     left = [cell for cell in banned if re.search(rf"^\s*{re.escape(cell)}\s", text, re.M)]
     if left:
         sys.exit(f"eco_netlist: banned cells left: {' '.join(sorted(left))}")
-    header = f"// Written by scripts/eco_netlist.py from {args.netlist}: the kit update's replacements\n"
+    header = (f"// Written by scripts/eco_netlist.py from {args.netlist} "
+              f"with the replacements of {args.replaced}\n")
     with open(args.out, "w") as stream:
         stream.write(header + text)
-    total = sum(counts.values())
-    for cell in sorted(counts):
-        print(f"eco_netlist: {counts[cell]:6d} {cell}")
-    print(f"eco_netlist: {total} instances replaced, {len(wires)} inverters added, wrote {args.out}")
+    print(f"eco_netlist: {len(done)} instances replaced, {len(wires)} inverters added, wrote {args.out}")
 
 
 if __name__ == "__main__":
