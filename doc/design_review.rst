@@ -57,15 +57,18 @@ it, and says where that test has not run yet.
      - The synchronized reset forces every clock-gate enable, and each minimum
        reset length covers its synchronizer and one gated edge.
      - Bench run ``reset_core`` (minimum length, pipeline full and stalled, half
-       word) passes; gate-level simulation of the same run has not run yet.
+       word) passes, and sign-off's gate-level simulation passes it on the
+       synthesized and final netlists of the clean-checkout ``base`` block,
+       from three random starts and from all ones (runs/closure.rst).
    * - R6
      - Sign-off extracts with the installed rules unless a corner names its own,
        so the 12% capacitance rise would never be timed in the ECO.
      - serious
      - ``leda_sic_eco`` names the updated Liberty, extraction rules and cell LEF.
-     - ``signoff validate signoff/leda_sic_eco.toml`` passes, and the ECO
-       stage ran on ``efgh`` under the updated kit (runs/eco-kit-update.rst);
-       ``signoff run`` of ``leda_sic_eco`` has not run yet.
+     - ``signoff run signoff/leda_sic_eco.toml`` on the ECO of ``ijkl``
+       times SS, TT and FF with the updated Liberty and rules and routes
+       against the updated cell LEF, and reads SIGNOFF PASS
+       (runs/eco-kit-update.rst).
    * - R7
      - A 25 ps margin on the pin-field buses left the lanes and demapper,
        repaired to near 0 ps, to lose 30 ps to the capacitance rise and 10 to

@@ -270,13 +270,13 @@ Area is the standard-cell area without macros.
      - 0
      - +3.6 at FF, +22.0 at SS, both modes; 7,102 + 7,977 + 54 hold buffers
      - 0 at global routing
-     - 0 violations; 0 router violations; LVS passes
+     - 0 violations; 0 router violations; LVS passes; SIGNOFF PASS once the stale hold row was out (judged at 7734c1c)
      - 120,857 placed
      - 15,278
 
    * - ``eco`` on ``ijkl``, kit-update ECO (eco-kit-update.rst)
-     - ca6288d, ``ijkl`` block, ECO stage of 6e088a3
-     - routed, streamed ECO database
+     - ca6288d, ``ijkl`` block, ECO stage of 6e088a3, sign-off at f0c5a6b
+     - sign-off under the updated kit: SIGNOFF PASS
      - +40.0 (SS, updated kit, own OpenRCX timing)
      - 0
      - +6.6 at FF after 32 hold buffers

@@ -61,30 +61,30 @@ from its own sign-off on `ijkl` (ECO of 6e088a3).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +56.0 ps in `func` | `base`, sign-off |
-| Setup margin for the kit update (plan) | >= 40 ps at SS | +56.0 ps | `base`, sign-off |
-| Setup, other corners and modes | >= 0 | `func` TT +224.3, FF +295.1; `shift` SS +546.0, TT +659.3, FF +720.5 ps | `base`, sign-off |
-| Hold at SS, TT and FF | >= 0 | SS +22.0, TT +15.0, FF +3.6 ps, both modes | `base`, sign-off |
-| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `base`, sign-off |
-| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 35.1 ps at SS against 50 ps | `base`, sign-off |
-| Throughput `alloc_cycles` | <= 7,300 | 7,180 | `base`, sign-off bench group |
-| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | `base`, sign-off bench group |
-| Coverage of lines and branches | >= 90% | 99.7% and 98.75% | `base`, sign-off coverage group |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 18 of 20 of control (90%) | `base`, sign-off mutants group |
-| SLVT share | <= 35% (plan 30%) | 13.0% of 120,857 cells in the final layout; 15.1% placed | `make check-all` in the `base` run |
-| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `base`, sign-off goals |
-| Die area (frozen outline) | <= 52,100 um2 | 52,030 um2 | `base`, sign-off goals |
-| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,131 synthesized, 120,857 in the final layout | `base`, sign-off |
-| Static IR drop | <= 3% per rail | at most 1.17% (8.2 mV), static, at the 165 VDD and 180 VSS bump feed points | `base`, sign-off |
-| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `base`, sign-off |
-| Clock-pin slew | <= 60 ps at TT (sign-off) | 41.7 ps at worst | `base`, sign-off |
-| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.1 ps, register skew 99.0 ps; SRAMs within 20 ps; **not met** (pending) | `make check-all` in the `base` run (OpenRCX); runs/clock-tree.rst |
-| Global routing | no overflow | 0 overflow | `base` |
-| Detailed routing | no marker | 0 router markers (53 minutes at 8 threads) | `base`, sign-off routing check |
-| DRC, LVS | clean | DRC 0 violations (113,564 markers in rules that stock blocks also break, not judged); LVS passes | `base`, sign-off |
-| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes; fanout at most 32 in the flow | `base`, sign-off |
-| Project checks (`make check-all`) | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops) and SLVT pass; the clock report fails on the plan's targets (row above); `make check-all-fails` passes, each check failing on its broken input; the flow checks and the floorplan check's failure pass | `base` run |
-| Full sign-off of `leda_sic` | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), from `signoff run` on the `base` build once the stale pending row was out; the run inside `make signoff` read SIGNOFF FAIL on that row alone | `base` |
+| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +56.0 ps in `func` | `base` (81de38a), sign-off |
+| Setup margin for the kit update (plan) | >= 40 ps at SS | +56.0 ps | `base` (81de38a), sign-off |
+| Setup, other corners and modes | >= 0 | `func` TT +224.3, FF +295.1; `shift` SS +546.0, TT +659.3, FF +720.5 ps | `base` (81de38a), sign-off |
+| Hold at SS, TT and FF | >= 0 | SS +22.0, TT +15.0, FF +3.6 ps, both modes | `base` (81de38a), sign-off |
+| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `base` (81de38a), sign-off |
+| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 35.1 ps at SS against 50 ps | `base` (81de38a), sign-off |
+| Throughput `alloc_cycles` | <= 7,300 | 7,180 | `base` (81de38a), sign-off bench group |
+| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | `base` (81de38a), sign-off bench group |
+| Coverage of lines and branches | >= 90% | 99.7% and 98.75% | `base` (81de38a), sign-off coverage group |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 18 of 20 of control (90%) | `base` (81de38a), sign-off mutants group |
+| SLVT share | <= 35% (plan 30%) | 13.0% of 120,857 cells in the final layout; 15.1% placed | `make check-all` in the `base` run (81de38a) |
+| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `base` (81de38a), sign-off goals |
+| Die area (frozen outline) | <= 52,100 um2 | 52,030 um2 | `base` (81de38a), sign-off goals |
+| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,131 synthesized, 120,857 in the final layout | `base` (81de38a), sign-off |
+| Static IR drop | <= 3% per rail | at most 1.17% (8.2 mV), static, at the 165 VDD and 180 VSS bump feed points | `base` (81de38a), sign-off |
+| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `base` (81de38a), sign-off |
+| Clock-pin slew | <= 60 ps at TT (sign-off) | 41.7 ps at worst | `base` (81de38a), sign-off |
+| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.1 ps, register skew 99.0 ps; SRAMs within 20 ps; **not met** (pending) | `make check-all` in the `base` run (81de38a) (OpenRCX); runs/clock-tree.rst |
+| Global routing | no overflow | 0 overflow | `base` (81de38a) |
+| Detailed routing | no marker | 0 router markers (53 minutes at 8 threads) | `base` (81de38a), sign-off routing check |
+| DRC, LVS | clean | DRC 0 violations (113,564 markers in rules that stock blocks also break, not judged); LVS passes | `base` (81de38a), sign-off |
+| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes; fanout at most 32 in the flow | `base` (81de38a), sign-off |
+| Project checks (`make check-all`) | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops) and SLVT pass; the clock report fails on the plan's targets (row above); `make check-all-fails` passes, each check failing on its broken input; the flow checks and the floorplan check's failure pass | `base` (81de38a) run |
+| Full sign-off of `leda_sic` | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), from `signoff run` on the `base` build once the stale pending row was out; the run inside `make signoff` read SIGNOFF FAIL on that row alone | `base` (81de38a) |
 | Kit-update ECO (R7) | no banned instance; setup at SS with OCV, hold at SS and FF, both modes, SLVT <= 35%, IR <= 3%, M1 to M7, DRC, LVS under the updated kit | 0 banned instances (113 replaced in place, 145 cells added, none moved); setup at SS +40.0 ps with OCV, hold +6.6 ps (FF), both modes; DRC, LVS, IR, routing, electrical and the frozen check (outline, ports, pins and order, placement, clock tree) pass; SLVT 13.0% of 120,948 cells, four-state and scan shift pass (`make eco-checks`); the clock report fails as on the frozen block, with `grid_h0` 20.9 ps off its designed offset; verdict: **SIGNOFF PASS** (29 passed; not applicable: antenna, rebuilt, levels, faults, record) | `make eco ECO_FROM=ijkl` (6e088a3), `signoff run signoff/leda_sic_eco.toml` (f0c5a6b), `make eco-checks` |
 
 The hold miss of the `ijkl` block (-0.9 ps at FF on `dec_data[42]`) had its
