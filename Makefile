@@ -253,29 +253,63 @@ signoff-early: $(RESULTS)/3_3_place_gp.odb
 	  --out $(SIGNOFF_OUT)/early -j $(SIGNOFF_JOBS)
 
 # Full sign-off of both levels, then the project's own checks
-# The frozen block (leda_sic) is signed off and checked; the kit-update ECO
-# then runs on it (flow/eco_kit.mk), is signed off under the updated kit
-# (leda_sic_eco) and checked the same way, and the hand-off views of both are
-# written and checked. Every part runs, and the target fails at the end if
-# any part failed.
-.PHONY: signoff release
+# Two branches run side by side once the frozen block is streamed, each with
+# its own log under $(SIGNOFF_OUT)/logs:
+# - frozen: the frozen block (leda_sic) is signed off, checked by the
+#   project's own scripts, and its hand-off views are written and checked;
+# - eco: the kit-update ECO runs on the frozen block (flow/eco_kit.mk), is
+#   signed off under the updated kit (leda_sic_eco), checked the same way,
+#   and its hand-off views are written and checked.
+# The two share no output folder. Threads: the frozen branch's sign-off takes
+# SIGNOFF_SIDE_JOBS and the ECO's OpenROAD steps ECO_SIDE_THREADS, 14 of the
+# machine's 15 cores between them. Every part runs, and the target fails at
+# the end if any part failed, or if a branch ended without writing its verdict.
+SIGNOFF_SIDE_JOBS ?= 6
+ECO_SIDE_THREADS  ?= 8
+SIGNOFF_LOGS      := $(SIGNOFF_OUT)/logs
+
+.PHONY: signoff release signoff-frozen-branch signoff-eco-branch
 signoff: $(SIGNOFF_FILES)/final.gds
+	@mkdir -p $(SIGNOFF_LOGS)
+	@for branch in frozen eco; do echo " $$branch-branch-did-not-finish" > $(SIGNOFF_LOGS)/$$branch.failed; done
+	@echo "make signoff: frozen and ECO branches side by side, logs $(SIGNOFF_LOGS)/frozen.log and eco.log"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-frozen-branch > $(SIGNOFF_LOGS)/frozen.log 2>&1 & \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) signoff-eco-branch > $(SIGNOFF_LOGS)/eco.log 2>&1 & \
+	wait; \
+	for branch in frozen eco; do \
+	  echo "== $$branch branch"; \
+	  grep -E "^(SIGNOFF |PASS|FAIL)" $(SIGNOFF_LOGS)/$$branch.log || echo "FAIL $$branch: no verdict in its log"; \
+	done; \
+	failed="$$(cat $(SIGNOFF_LOGS)/frozen.failed $(SIGNOFF_LOGS)/eco.failed | tr -s ' \n' ' ')"; \
+	if [ -n "$${failed// /}" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
+	echo "PASS make signoff"
+
+# The frozen branch; its failures go to $(SIGNOFF_LOGS)/frozen.failed
+signoff-frozen-branch:
 	@failed=""; \
-	signoff run signoff/leda_sic.toml --record --out $(SIGNOFF_OUT)/leda_sic -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	signoff run signoff/leda_sic.toml --record --out $(SIGNOFF_OUT)/leda_sic -j $(SIGNOFF_SIDE_JOBS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check CHECK_STAGE=3_place || failed="$$failed check"; \
 	$(MAKE) --no-print-directory check_floorplan_fails CHECK_STAGE=3_place || failed="$$failed check_floorplan_fails"; \
 	$(MAKE) --no-print-directory check-all || failed="$$failed check-all"; \
 	$(MAKE) --no-print-directory check-all-fails || failed="$$failed check-all-fails"; \
-	$(MAKE) --no-print-directory eco ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco"; \
+	$(MAKE) --no-print-directory -j3 views VIEWS_VARIANT=$(FLOW_VARIANT) || failed="$$failed views"; \
+	echo "$$failed" > $(SIGNOFF_LOGS)/frozen.failed; \
+	if [ -n "$$failed" ]; then echo "FAIL frozen branch:$$failed"; exit 1; fi; \
+	echo "PASS frozen branch"
+
+# The ECO branch; its failures go to $(SIGNOFF_LOGS)/eco.failed
+signoff-eco-branch:
+	@failed=""; \
+	$(MAKE) --no-print-directory eco ECO_FROM=$(FLOW_VARIANT) ECO_THREADS=$(ECO_SIDE_THREADS) || failed="$$failed eco"; \
 	signoff run signoff/leda_sic_eco.toml -D variant=$(FLOW_VARIANT) --record \
 	  --out $(SIGNOFF_OUT)/leda_sic_eco -j $(SIGNOFF_JOBS) || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory eco-checks ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-checks"; \
 	$(MAKE) --no-print-directory eco-banned-fails ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-banned-fails"; \
-	$(MAKE) --no-print-directory views VIEWS_VARIANT=$(FLOW_VARIANT) || failed="$$failed views"; \
-	$(MAKE) --no-print-directory views VIEWS_FROM=build/eco/$(FLOW_VARIANT) \
+	$(MAKE) --no-print-directory -j3 views VIEWS_FROM=build/eco/$(FLOW_VARIANT) \
 	  VIEWS_KIT=build/kit_update/asap7 || failed="$$failed views-eco"; \
-	if [ -n "$$failed" ]; then echo "FAIL make signoff:$$failed"; exit 1; fi; \
-	echo "PASS make signoff"
+	echo "$$failed" > $(SIGNOFF_LOGS)/eco.failed; \
+	if [ -n "$$failed" ]; then echo "FAIL eco branch:$$failed"; exit 1; fi; \
+	echo "PASS eco branch"
 
 # The release bars on both levels, after make signoff
 release:
