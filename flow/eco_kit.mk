@@ -147,3 +147,13 @@ eco-checks: $(ECO_DIR)/6_final.odb $(ECO_DIR)/eco_updated.spef
 $(ECO_DIR)/synth_eco.v: $(ECO_START)/1_2_yosys.v $(ECO_DIR)/eco_placed.odb scripts/eco_netlist.py
 	cd $(ECO_KIT_ROOT) && $(PYTHON) scripts/eco_netlist.py --netlist $(ECO_START)/1_2_yosys.v \
 	  --replaced $(ECO_DIR)/replaced.txt --banned $(ECO_BANNED) --out $@
+
+# Picture of the ECO block for the README: cells and signal routing, drawn
+# by OpenROAD's offscreen viewer as the flow's final report draws its own
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/6_final.odb flow/picture.tcl
+	cd $(ECO_KIT_ROOT) && QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(ECO_DIR)/6_final.odb \
+	  PICTURE_OUT=$(ECO_DIR)/picture.png openroad -no_init -no_splash -threads 1 -exit flow/picture.tcl \
+	  > $(ECO_DIR)/picture.log 2>&1 || true
+	@grep -q "^PICTURE DONE" $(ECO_DIR)/picture.log || { tail -n 5 $(ECO_DIR)/picture.log; echo "FAIL eco-picture"; exit 1; }
+	convert $(ECO_DIR)/picture.png -resize 900x -colors 128 runs/eco.png

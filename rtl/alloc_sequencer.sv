@@ -69,6 +69,18 @@ module alloc_sequencer #(
   input  logic                  alloc_done
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   typedef enum logic [1:0] {
     LOAD_OPEN  = 2'd0,
     LOAD_START = 2'd1,
@@ -162,8 +174,10 @@ module alloc_sequencer #(
   );
 
   // Check that the port register stops while dec_ready is low
-  port_clk_idle : assert property (@(posedge port_clk) disable iff (rst) scan_en || dec_ready)
+`ifndef SYNTHESIS
+  port_clk_idle : assert property (@(posedge port_clk) disable iff (rst || !checks_on) scan_en || dec_ready)
     else $error("alloc_sequencer: port clock ran with dec_ready low");
+`endif
 
   always_ff @(posedge port_clk) begin
     beat_last <= dec_last;
@@ -222,8 +236,10 @@ module alloc_sequencer #(
   );
 
   // Check that the first descriptor register takes only a first descriptor beat
-  first_beat_clk_idle : assert property (@(posedge first_beat_clk) disable iff (rst) scan_en || take_first)
+`ifndef SYNTHESIS
+  first_beat_clk_idle : assert property (@(posedge first_beat_clk) disable iff (rst || !checks_on) scan_en || take_first)
     else $error("alloc_sequencer: first descriptor clock ran with no first beat");
+`endif
 
   always_ff @(posedge first_beat_clk) begin
     load_k        <= beat_data[12:0];
@@ -246,8 +262,10 @@ module alloc_sequencer #(
   );
 
   // Check that the second descriptor register takes only a second descriptor beat
-  second_beat_clk_idle : assert property (@(posedge second_beat_clk) disable iff (rst) scan_en || take_second)
+`ifndef SYNTHESIS
+  second_beat_clk_idle : assert property (@(posedge second_beat_clk) disable iff (rst || !checks_on) scan_en || take_second)
     else $error("alloc_sequencer: second descriptor clock ran with no second beat");
+`endif
 
   always_ff @(posedge second_beat_clk) begin
     load_ncb   <= beat_data[14:0];

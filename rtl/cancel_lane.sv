@@ -18,6 +18,18 @@ module cancel_lane (
   output logic [2:0]  tag_out
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   // Track the group on the free-running clock
   logic captured;
   logic multiplied;
@@ -51,8 +63,10 @@ module cancel_lane (
   );
 
   // Check that the stages stop while no group is issued or in flight
-  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst) scan_en || issue || captured || multiplied || joined)
+`ifndef SYNTHESIS
+  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst || !checks_on) scan_en || issue || captured || multiplied || joined)
     else $error("cancel_lane: stage clock ran with no group in the lane");
+`endif
 
   // Capture the issued sample
   logic [31:0] y_capture;

@@ -21,6 +21,18 @@ module cb_readout #(
   input  logic                   far_pop
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   localparam int GROUP    = 2 * LANES;
   localparam int CAPACITY = (LANES == 3) ? 36 : 28;
   localparam int SLOTS    = CAPACITY / GROUP;
@@ -523,12 +535,14 @@ module cb_readout #(
   // Check the sequencer's side of the protocol
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(far_pop && !far_valid))
+`ifndef SYNTHESIS
+      assert (!checks_on || !(far_pop && !far_valid))
         else $error("cb_readout: far_pop without far_valid");
-      assert (!(enc_start && walk_active && !final_read))
+      assert (!checks_on || !(enc_start && walk_active && !final_read))
         else $error("cb_readout: enc_start before the final rm_buffer read");
-      assert (fill <= 6'(CAPACITY))
+      assert (!checks_on || fill <= 6'(CAPACITY))
         else $error("cb_readout: bit buffer overflow");
+`endif
     end
   end
 

@@ -14,6 +14,18 @@ module cb_store (
   output logic [31:0] int_rdata
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   logic [63:0] beat;
   logic [6:0]  beat_index;
   logic        low_pending;
@@ -76,10 +88,12 @@ module cb_store (
   // Check the port sharing
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(writing && read))
+`ifndef SYNTHESIS
+      assert (!checks_on || !(writing && read))
         else $error("cb_store: read during a code-block write");
-      assert (!(cb_beat_valid && low_pending))
+      assert (!checks_on || !(cb_beat_valid && low_pending))
         else $error("cb_store: beats closer than two cycles");
+`endif
     end
   end
 

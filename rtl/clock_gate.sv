@@ -30,7 +30,16 @@ module clock_gate (
     gated_edges = gated_edges + 1;
   end
 
-  open_in_reset : assert property (@(posedge clk) gated_edges == 0 || !$past(reset) || gated_edges != $past(gated_edges))
+`ifndef SYNTHESIS
+  // Simulation only: the check starts once the gate has seen its reset on an
+  // edge of clk, since from a random start, before the first reset, the
+  // latch's state means nothing. The guard was added after the RTL freeze for
+  // that reason; the synthesized netlist is unchanged.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (reset) checks_on = 1'b1;
+
+  open_in_reset : assert property (@(posedge clk) disable iff (!checks_on) gated_edges == 0 || !$past(reset) || gated_edges != $past(gated_edges))
     else $error("clock_gate: gated clock missed an edge in reset");
+`endif
 
 endmodule

@@ -18,6 +18,18 @@ module combiner (
   output logic [16:0] energy
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   // Track the group on the free-running clock
   logic multiplied;
 
@@ -45,8 +57,10 @@ module combiner (
   );
 
   // Check that the stages stop while no group arrives or is in flight
-  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst) scan_en || in_valid || multiplied)
+`ifndef SYNTHESIS
+  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst || !checks_on) scan_en || in_valid || multiplied)
     else $error("combiner: stage clock ran with no group in the combiner");
+`endif
 
   // Split the channel at its low byte, h = 256 H + L
   logic signed [15:0] r_i [2];

@@ -31,6 +31,18 @@ module grid_store #(
   output logic [10:0]           gs_chan_beats
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   // Stream 0 is the grid (y), stream 1 the channel (h)
   logic         in_valid   [2];
   logic         in_last    [2];
@@ -111,8 +123,10 @@ module grid_store #(
     );
 
     // Check that the port register stops while its ready is low
-    port_clk_idle : assert property (@(posedge port_clk) disable iff (rst) scan_en || ready[s])
+`ifndef SYNTHESIS
+    port_clk_idle : assert property (@(posedge port_clk) disable iff (rst || !checks_on) scan_en || ready[s])
       else $error("grid_store: port clock ran with ready low");
+`endif
 
     always_ff @(posedge port_clk) begin
       port_last_q <= in_last[s];
@@ -171,8 +185,10 @@ module grid_store #(
       );
 
       // Check that the assembly register takes only a beat of its own position
-      assembly_clk_idle : assert property (@(posedge assembly_clk) disable iff (rst) scan_en || (consume[s] && !beats[s][10] && beats[s][1:0] == p[1:0]))
+`ifndef SYNTHESIS
+      assembly_clk_idle : assert property (@(posedge assembly_clk) disable iff (rst || !checks_on) scan_en || (consume[s] && !beats[s][10] && beats[s][1:0] == p[1:0]))
         else $error("grid_store: assembly clock ran with no beat for its position");
+`endif
 
       always_ff @(posedge assembly_clk) begin
         assembly_q <= port_data[s];
@@ -305,8 +321,10 @@ module grid_store #(
     );
 
     // Check that the read buffer takes only captured read data
-    buffer_clk_idle : assert property (@(posedge buffer_clk) disable iff (rst) scan_en || read_capture)
+`ifndef SYNTHESIS
+    buffer_clk_idle : assert property (@(posedge buffer_clk) disable iff (rst || !checks_on) scan_en || read_capture)
       else $error("grid_store: buffer clock ran with no read to capture");
+`endif
 
     always_ff @(posedge buffer_clk) begin
       buffer[0] <= mem_rdata[0][0];
@@ -374,8 +392,10 @@ module grid_store #(
     );
 
     // Check that the low word loads only when it is refilled
-    low_clk_idle : assert property (@(posedge low_clk) disable iff (rst) scan_en || low_load)
+`ifndef SYNTHESIS
+    low_clk_idle : assert property (@(posedge low_clk) disable iff (rst || !checks_on) scan_en || low_load)
       else $error("grid_store: low word clock ran with no load");
+`endif
 
     clock_gate u_high_gate (
       .clk         (clk),
@@ -386,8 +406,10 @@ module grid_store #(
     );
 
     // Check that the high word loads only with captured read data
-    high_clk_idle : assert property (@(posedge high_clk) disable iff (rst) scan_en || high_load)
+`ifndef SYNTHESIS
+    high_clk_idle : assert property (@(posedge high_clk) disable iff (rst || !checks_on) scan_en || high_load)
       else $error("grid_store: high word clock ran with no load");
+`endif
 
     // Move the second word down as the first is used up
     always_ff @(posedge low_clk) begin

@@ -22,6 +22,18 @@ module llr_packer #(
   output logic                alloc_done
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   // LLRs move in pairs, because Q is even and a pair is one RE's b(2k), b(2k+1)
   localparam int GROUP_PAIRS = 3 * LANES;
   localparam int HELD_PAIRS = 5;
@@ -187,8 +199,10 @@ module llr_packer #(
     );
 
     // Check that the entry clock runs only when a beat is written into the entry
-    entry_clock_idle : assert property (@(posedge entry_clk) disable iff (rst) scan_en || first || second)
+`ifndef SYNTHESIS
+    entry_clock_idle : assert property (@(posedge entry_clk) disable iff (rst || !checks_on) scan_en || first || second)
       else $error("llr_packer: entry clock ran with no beat for the entry");
+`endif
 
     logic [72:0] data;
 
@@ -285,9 +299,11 @@ module llr_packer #(
   end
 
   // Check the credit loop
-  no_overflow : assert property (@(posedge clk) disable iff (rst) int'(stored) + int'(write_count) - int'(read) <= DEPTH);
-  no_group_in_flush : assert property (@(posedge clk) disable iff (rst) !(flush && group_valid));
-  issue_with_room : assert property (@(posedge clk) disable iff (rst) !dp_issue || dp_room);
-  mask_from_lane0 : assert property (@(posedge clk) disable iff (rst) !dp_issue || (dp_mask[0] && (dp_mask & (dp_mask + 1'b1)) == '0));
+`ifndef SYNTHESIS
+  no_overflow : assert property (@(posedge clk) disable iff (rst || !checks_on) int'(stored) + int'(write_count) - int'(read) <= DEPTH);
+  no_group_in_flush : assert property (@(posedge clk) disable iff (rst || !checks_on) !(flush && group_valid));
+  issue_with_room : assert property (@(posedge clk) disable iff (rst || !checks_on) !dp_issue || dp_room);
+  mask_from_lane0 : assert property (@(posedge clk) disable iff (rst || !checks_on) !dp_issue || (dp_mask[0] && (dp_mask & (dp_mask + 1'b1)) == '0));
+`endif
 
 endmodule

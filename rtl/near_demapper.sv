@@ -19,6 +19,18 @@ module near_demapper (
   output logic [35:0] llr
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   localparam int STAGES = 7;
 
   // Track the group on the free-running clock
@@ -47,8 +59,10 @@ module near_demapper (
   );
 
   // Check that the stages stop while no group arrives or is in flight
-  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst) scan_en || in_valid || stage_valid[STAGES-2:0] != '0)
+`ifndef SYNTHESIS
+  stage_clock_idle : assert property (@(posedge stage_clk) disable iff (rst || !checks_on) scan_en || in_valid || stage_valid[STAGES-2:0] != '0)
     else $error("near_demapper: stage clock ran with no group in the demapper");
+`endif
 
   // Carry the flip flags and the last mark along
   logic [2:0] tag [STAGES];

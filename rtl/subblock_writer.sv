@@ -18,6 +18,18 @@ module subblock_writer (
   output logic [127:0] read_data
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   // Follow the matrix position of the incoming bits.
   // The row phase counts the padding rows above row 0, so that the last
   // row of the matrix always closes a word.
@@ -84,8 +96,10 @@ module subblock_writer (
   );
 
   // Check that the low y0 and y1 columns shift only with an encoded bit for them
-  clk_low01_idle : assert property (@(posedge clk_low01) disable iff (rst) scan_en || shift_low01)
+`ifndef SYNTHESIS
+  clk_low01_idle : assert property (@(posedge clk_low01) disable iff (rst || !checks_on) scan_en || shift_low01)
     else $error("subblock_writer: clk_low01 ran with no bit for its columns");
+`endif
 
   clock_gate gate_high01 (
     .clk         (clk),
@@ -96,8 +110,10 @@ module subblock_writer (
   );
 
   // Check that the high y0 and y1 columns shift only with an encoded bit for them
-  clk_high01_idle : assert property (@(posedge clk_high01) disable iff (rst) scan_en || shift_high01)
+`ifndef SYNTHESIS
+  clk_high01_idle : assert property (@(posedge clk_high01) disable iff (rst || !checks_on) scan_en || shift_high01)
     else $error("subblock_writer: clk_high01 ran with no bit for its columns");
+`endif
 
   clock_gate gate_low2 (
     .clk         (clk),
@@ -108,8 +124,10 @@ module subblock_writer (
   );
 
   // Check that the low y2 columns shift only with an encoded bit for them
-  clk_low2_idle : assert property (@(posedge clk_low2) disable iff (rst) scan_en || shift_low2)
+`ifndef SYNTHESIS
+  clk_low2_idle : assert property (@(posedge clk_low2) disable iff (rst || !checks_on) scan_en || shift_low2)
     else $error("subblock_writer: clk_low2 ran with no bit for its columns");
+`endif
 
   clock_gate gate_high2 (
     .clk         (clk),
@@ -120,8 +138,10 @@ module subblock_writer (
   );
 
   // Check that the high y2 columns shift only with an encoded bit for them or the shift after the last bit
-  clk_high2_idle : assert property (@(posedge clk_high2) disable iff (rst) scan_en || shift_high2)
+`ifndef SYNTHESIS
+  clk_high2_idle : assert property (@(posedge clk_high2) disable iff (rst || !checks_on) scan_en || shift_high2)
     else $error("subblock_writer: clk_high2 ran with no shift due in its columns");
+`endif
 
   logic [127:0] y0_low;
   logic [127:0] y0_high;
@@ -224,10 +244,12 @@ module subblock_writer (
   // Check the port sharing
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(writing && read))
+`ifndef SYNTHESIS
+      assert (!checks_on || !(writing && read))
         else $error("subblock_writer: readout read during a write");
-      assert (!(y0_write && y12_write))
+      assert (!checks_on || !(y0_write && y12_write))
         else $error("subblock_writer: two writes in one cycle");
+`endif
     end
   end
 

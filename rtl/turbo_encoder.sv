@@ -18,6 +18,18 @@ module turbo_encoder (
   output logic [127:0] rm_rdata
 );
 
+`ifndef SYNTHESIS
+  // Simulation only; synthesis defines SYNTHESIS and reads none of the
+  // checks. The checks of this unit start once it has been in reset on an
+  // edge of its clock: from a random start, before the first reset, its state
+  // means nothing and a check could fire on it. The guard was added after the
+  // RTL freeze for that reason; the synthesized netlist is unchanged. The pass
+  // action of an always-true assertion sets the flag, so that no code outside
+  // the checks differs between the tools.
+  bit checks_on = 1'b0;
+  checks_start : assert property (@(posedge clk) 1'b1) if (rst) checks_on = 1'b1;
+`endif
+
   logic        write_next;
   logic        reading;
   logic        launch_pending;
@@ -243,10 +255,12 @@ module turbo_encoder (
   // Check the sequencer's side of the protocol
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(enc_start && enc_busy))
+`ifndef SYNTHESIS
+      assert (!checks_on || !(enc_start && enc_busy))
         else $error("turbo_encoder: enc_start while busy");
-      assert (!(cb_beat_valid && (reading || launch_pending)))
+      assert (!checks_on || !(cb_beat_valid && (reading || launch_pending)))
         else $error("turbo_encoder: code-block beat during the encode reads");
+`endif
     end
   end
 

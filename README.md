@@ -38,13 +38,21 @@ Release 1.0 has **not** been made. Where things stand:
 
 ## RTL freeze
 
-The RTL was frozen at commit ca6288d. Since then `rtl/` changed once, in
-assertions only (commit c4d3845): each clock gate got an assertion that its
-gated clock runs only with work for its unit, because the bench could not
-see a gate held open at the ports, and two such mutants survived. The flow's
-synthesis of the changed RTL gives the same 104,131 cells as the frozen RTL
-(sign-off's count on `ijkl` and on `base`). The `base` run was built from
-the changed RTL, the `ijkl` run from the frozen RTL itself. The frozen
+The RTL was frozen at commit ca6288d. Since then `rtl/` changed twice, in
+checks only. Commit c4d3845 gave each clock gate an assertion that its gated
+clock runs only with work for its unit, because the bench could not see a
+gate held open at the ports, and two such mutants survived. The next change
+guards every assertion: each unit's checks start only once it has been in
+reset on an edge of its clock, since from a random start, before the first
+reset, a check could fire on state that means nothing (found by reasoning;
+no run has shown such a firing). The guard is read by
+simulation only (inside `ifndef SYNTHESIS`, the flag set by the pass action
+of an always-true assertion), so that sign-off's design check finds no code
+outside the checks that one tool reads and another does not. The flow's
+synthesis of the guarded RTL (variant `guard2`) gives a netlist identical to
+that of the `base` run once the source-line attributes are stripped (same
+MD5; the frozen RTL of ca6288d itself was not compared); sign-off's design, bench
+and coverage groups pass on it (lines 99.7%, branches 98.8%). The frozen
 outline is:
 
 | Item | Value |
@@ -181,10 +189,6 @@ clock tree's register skew and insertion against the plan's 40 ps and
   (doc/integration.rst).
 - Scan chains run across gated groups, whose clocks differ by up to 80 ps,
   so the shift paths take hold buffers (runs/clock-tree.rst).
-- RTL assertions can still fire before the first reset from a random start.
-  Every guard tried changed the synthesized netlist (a flag register: 95,792
-  cells against 93,506; a flag set in an assertion's action: 93,694), so
-  none was kept.
 - Sign-off's mutants simulate netlists without assertions, so the two
   clock-gate mutants that the new assertions catch in RTL runs still count
   as survivors there; four mutants survive in all (7, 10, 15, 30), and two
