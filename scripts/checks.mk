@@ -27,14 +27,14 @@ CHECKS_CORNERS       ?= SS TT FF
 CHECKS_SPEF          ?= $(firstword $(wildcard $(CHECKS_INPUTS)/*.spef))
 CHECKS_PARASITICS    ?= $(or $(CHECKS_SPEF),extract)
 
-.PHONY: check-all check-xprop check-scan-shift check-clock check-slvt
+.PHONY: check-all check-xprop check-scan-shift check-clock check-slvt check-gate-idle
 .PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails
-.PHONY: check-slvt-fails
+.PHONY: check-slvt-fails check-gate-idle-fails
 
 # Run every check, and fail at the end if any failed
 check-all:
 	@failed=""; \
-	for check in check-xprop check-scan-shift check-clock check-slvt; do \
+	for check in check-xprop check-scan-shift check-clock check-slvt check-gate-idle; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-all:$$failed"; exit 1; fi; \
@@ -80,11 +80,17 @@ check-clock: $(CHECKS_CLOCK_ODB)
 check-slvt: $(CHECKS_SLVT_DESIGN)
 	$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_SLVT_DESIGN) --build $(CHECKS_DIR)/slvt
 
+# Gated clock edges in the bench's idle windows, with a watcher bound to every clock gate
+# Sign-off's bench may not reach inside the design, so this check adds the
+# watchers to the bench and builds it on its own.
+check-gate-idle:
+	$(CHECKS_PYTHON) scripts/gate_idle.py --build $(CHECKS_DIR)/gate_idle
+
 # Show each check failing on a broken input
 check-all-fails:
 	@failed=""; \
 	for check in check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails \
-	  check-slvt-fails; do \
+	  check-slvt-fails check-gate-idle-fails; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-all-fails:$$failed"; exit 1; fi; \
@@ -138,3 +144,8 @@ check-slvt-fails: $(CHECKS_SYNTH_V)
 	sed -E 's/_ASAP7_75t_(L|R) /_ASAP7_75t_SL /' $(CHECKS_SYNTH_V) > $(CHECKS_DIR)/slvt_fails/all_slvt.v
 	$(call expect_failure,slvt_fails,$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_DIR)/slvt_fails/all_slvt.v,\
 	  above the 35% limit)
+
+# Every clock gate held open in a copy of the RTL
+# The script exits 0 only when the idle check failed in every run.
+check-gate-idle-fails:
+	$(CHECKS_PYTHON) scripts/gate_idle.py --mutate --build $(CHECKS_DIR)/gate_idle_fails

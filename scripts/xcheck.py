@@ -69,10 +69,17 @@ def write_models(folder):
             text += body + "\n"
         path.write_text(text)
         paths.append(path)
+    return paths + write_macro_models(folder)
 
-    # Remove the OR-on-write of the fakeram models
+
+def write_macro_models(folder):
+    """Write the fakeram models without their OR-on-write and specify blocks; return their paths."""
+    folder.mkdir(parents=True, exist_ok=True)
+    paths = []
     for macro in MACROS:
         source = KIT / "verilog" / f"{macro}.v"
+        if not source.is_file():
+            raise CheckError(f"macro model {source} missing")
         text, replaced = re.subn(r"\(wd_in\)\s*\|\s*\(mem\[addr_in\]\)", "wd_in", source.read_text())
         text = zero_delay(text)
         if replaced != 1:

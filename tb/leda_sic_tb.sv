@@ -2,6 +2,19 @@
 
 `timescale 1ns / 1ps
 
+// Gated clock edges
+// Sign-off's bench may not reach inside the design, so under sign-off no
+// watcher registers here and the idle windows only hold the block idle. The
+// project's check `make check-gate-idle` binds a watcher to every clock gate
+// cell (tests/gate_idle_watch.sv), and the windows then fail on any gated edge.
+package gate_watch;
+  int     gates = 0;
+  int     live = 0;
+  bit     watching = 1'b0;
+  longint idle_edges = 0;
+  string  first_gate = "";
+endpackage
+
 module leda_sic_tb;
 
   // Table sizes
@@ -45,6 +58,19 @@ module leda_sic_tb;
   localparam int REG_TIMEOUT = 300;
   localparam int STALL_LIMIT = 30000;
   localparam int SETTLE_EDGES = 3;
+
+  // Idle windows, in clk cycles
+  // Measured in the eleven runs: every gate passed its last edge 2 cycles
+  // after a reset ended (the reset synchronizer), 22 to 23 cycles after
+  // reg_req rose for the write that clears run (the port registers' gates
+  // follow ready), and otherwise no later than the last LLR transfer. A
+  // window opens once that write's handshake has ended, at least 76 cycles
+  // after the last gated edge, because the acknowledge has to cross back to
+  // cfg_clk first. The first window opens 20 cycles after the resets end.
+  // GATE_SETTLE adds a margin of 8 cycles.
+  localparam int GATE_SETTLE = 8;
+  localparam int IDLE_CYCLES = 256;
+  localparam int CLOCK_GATES = 65;
   localparam real REG_DRIVE_NS = 1.0;
 
   // Clocks and resets
@@ -1373,6 +1399,60 @@ module leda_sic_tb;
     fold_items();
   endtask
 
+  // Hold the block idle, and check that no gated clock runs while it has no work
+  // Run is cleared first, so that the readies and with them the port
+  // registers' gates drop. Every allocation must have finished, and the task
+  // holds the register port for the window. The edges are counted only where
+  // watchers have registered in gate_watch.
+  int idle_windows;
+
+  function automatic bit ports_quiet();
+    if (grid_valid || chan_valid || dec_valid || llr_valid || reg_req || reg_ack) return 0;
+    return rst_n && cfg_rst_n;
+  endfunction
+
+  task automatic idle_window(input string where);
+    bit     run_was;
+    bit     busy_seen;
+    longint edges;
+
+    run_was = model_run;
+    if (run_was) write_reg(A_CONTROL, 32'h0);
+    while (reg_busy) @(posedge cfg_clk);
+    reg_busy = 1'b1;
+    for (int n = epoch_first; n < items; n++) begin
+      if (!item_complete(n)) fail($sformatf("%s: idle window with %s unfinished", where, item_name(n)));
+    end
+
+    // settle, then watch
+    busy_seen = 1'b0;
+    repeat (GATE_SETTLE) begin
+      @(negedge clk);
+      if (!ports_quiet()) busy_seen = 1'b1;
+    end
+    gate_watch::idle_edges = 0;
+    gate_watch::watching = 1'b1;
+    repeat (IDLE_CYCLES) begin
+      @(negedge clk);
+      if (!ports_quiet()) busy_seen = 1'b1;
+    end
+    gate_watch::watching = 1'b0;
+    edges = gate_watch::idle_edges;
+    idle_windows++;
+
+    if (busy_seen) fail($sformatf("%s: a stream, the register port or a reset was active in the idle window", where));
+    if (gate_watch::gates == 0) begin
+      $display("[%0d] idle window %s: %0d cycles", cycle, where, IDLE_CYCLES);
+    end else if (edges != 0) begin
+      fail($sformatf("%s: %0d gated clock edges in %0d idle cycles, the first from %s", where, edges, IDLE_CYCLES,
+                     gate_watch::first_gate));
+    end else begin
+      $display("[%0d] idle window %s: no gated clock edge in %0d cycles", cycle, where, IDLE_CYCLES);
+    end
+    reg_busy = 1'b0;
+    if (run_was) write_reg(A_CONTROL, 32'h1);
+  endtask
+
   // Have the agent program the first set of each carrier, release the allocations and set run
   task automatic start_traffic(input int first, input int last);
     bit done [CARRIERS];
@@ -1434,6 +1514,7 @@ module leda_sic_tb;
     if (seen != 32'h1357_9BDF) fail($sformatf("STAGE_AMP[7] written right after a core reset reads 0x%08h", seen));
     check_registers(1'b0);
     write_reg(stage_amp_addr(7), DEFAULT_AMP);
+    idle_window("after the core reset");
 
     // the next allocation, exact
     n = add_item(next_case);
@@ -1469,6 +1550,7 @@ module leda_sic_tb;
     llr_mode = 2;
     for (int s = 0; s < 3; s++) set_gaps(s, 5, 1, 4);
     run_cases('{"k40", "k144", "rand1", "krand0", "nre_odd", "rand3", "rand0", "wl2"});
+    idle_window("after mixed allocations");
 
     // long trains of one short shape, so that any credit lost or gained per allocation adds up
     $display("[%0d] 24 allocations of k40, then 24 of k144", cycle);
@@ -1476,6 +1558,7 @@ module leda_sic_tb;
     for (int i = 0; i < 48; i++) void'(add_item(i < 24 ? "k40" : "k144"));
     start_traffic(first, items);
     wait_complete(first, items);
+    idle_window("after the trains");
 
     // a slow drain keeps the output FIFO full, where one credit too many overwrites a beat
     $display("[%0d] 40 short allocations against a slow drain", cycle);
@@ -1551,6 +1634,7 @@ module leda_sic_tb;
         read_reg(A_ERROR, seen);
         if (seen[3:0] != 4'h0) fail($sformatf("ERROR reads 0x%0h after clearing 0x%0h", seen[3:0], flags));
       end
+      idle_window($sformatf("after %s", bad[i]));
     end
   endtask
 
@@ -1869,6 +1953,7 @@ module leda_sic_tb;
           fail($sformatf("STAGE_AMP[4] reads 0x%08h after a core reset during an access", seen));
         check_reg(A_CONTROL);
         check_reg(commit_addr(4));
+        idle_window("after a core reset during an access");
       end
     end
     check_registers(1'b0);
@@ -1960,6 +2045,7 @@ module leda_sic_tb;
     check_reg(commit_addr(3));
     check_reg(active_amp_addr(3));
     check_reg(A_STATUS);
+    idle_window("after the register writes");
 
     // run bit
     write_reg(A_CONTROL, 32'hFFFF_FFFF);
@@ -1988,6 +2074,7 @@ module leda_sic_tb;
     check_reg(A_ERROR);
     write_reg(A_ERROR, 32'h4);
     check_reg(A_ERROR);
+    idle_window("after errors and counters");
 
     // read-only registers ignore writes
     write_reg(A_STATUS, 32'hFFFF_FFFF);
@@ -2063,6 +2150,20 @@ module leda_sic_tb;
       if (latency > worst) worst = latency;
     end
     $display("FIGURE far_to_llr_cycles %0d", worst);
+
+    // every clock gate watched, and seen to run
+    if (gate_watch::gates == 0) begin
+      $display("%0d idle windows, no clock gate watched", idle_windows);
+    end else begin
+      $display("%0d clock gates watched, %0d idle windows", gate_watch::gates, idle_windows);
+      if (gate_watch::gates != CLOCK_GATES)
+        fail($sformatf("%0d clock gate cells watched, the design has %0d", gate_watch::gates, CLOCK_GATES));
+      if (gate_watch::live != gate_watch::gates)
+        fail($sformatf("%0d of %0d watched clock gates never ran", gate_watch::gates - gate_watch::live,
+                       gate_watch::gates));
+      if (idle_windows == 0) fail("no idle window in the run");
+    end
+
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d failures", errors);
     $finish(0);
@@ -2070,6 +2171,7 @@ module leda_sic_tb;
 
   task automatic final_checks();
     wait_complete(epoch_first, items);
+    idle_window("at the end of the run");
     wait_cycles(20);
     check_reg(A_ERROR);
     check_reg(A_DISCARD_COUNT);
@@ -2092,6 +2194,7 @@ module leda_sic_tb;
     errors = 0;
     cycle = 0;
     progress_cycle = 0;
+    idle_windows = 0;
     items = 0;
     released = 0;
     restart_item = 0;
@@ -2148,6 +2251,7 @@ module leda_sic_tb;
     cfg_rst_n = 1'b1;
     rst_n = 1'b1;
     repeat (3) @(posedge cfg_clk);
+    idle_window("after the first reset");
 
     case (test_name)
       "workload": test_workload();
