@@ -189,11 +189,21 @@ clock tree's register skew and insertion against the plan's 40 ps and
   (doc/integration.rst).
 - Scan chains run across gated groups, whose clocks differ by up to 80 ps,
   so the shift paths take hold buffers (runs/clock-tree.rst).
-- Sign-off's mutants simulate netlists without assertions, so the two
-  clock-gate mutants that the new assertions catch in RTL runs still count
-  as survivors there; four mutants survive in all (7, 10, 15, 30), and two
-  of control (94, 108), which by reasoning act only when two beats are
-  written in one cycle, which LANES = 2 never does (not proved).
+- Sign-off's mutants simulate the RTL without assertions, and its bench may
+  not reach inside the design (a `bind` is refused), so the clock-gate
+  mutants 15 and 30, which hold a gate open and change nothing at the ports,
+  still survive there. The bench now holds the block idle in windows in
+  every test, and the project's check `make check-gate-idle` builds the
+  bench with a watcher bound to every one of the 65 clock gates and fails on
+  any gated edge in a window; it caught mutant-15-like and mutant-30-like
+  copies of the RTL in all 11 runs (`make check-gate-idle-fails` shows the
+  failure on a copy with every gate held open). With the windows, sign-off's
+  mutant 7 is caught by a watchdog hang under backpressure. Survivors at
+  commit 19b05a7 (`signoff run --only design,bench,coverage,mutants`, all
+  four groups pass; lines 99.7%, branches 98.8%): 10, 15, 30 of all (27 of
+  30), and 94, 108 of control (18 of 20), which by reasoning act only when
+  two beats are written in one cycle, which LANES = 2 never does (not
+  proved).
 - `flow/config.mk` says ABC_AREA = 1 selects a delay-driven script; the
   synthesis log names it ORFS's area script. The comment was left, since
   editing it reruns the floorplan (the placement stamps read that part of
