@@ -12,17 +12,34 @@ north edge. This guide gives what you need to place, power, time and test the
 block in the chip. What the block does at its ports is specified in the
 interface guide (``doc/interface.rst``).
 
-The figures in this guide come from the ``ijkl`` run, the frozen block's
-latest routed build, and from its full sign-off (runs/closure.rst). That run
-is the RTL of ca6288d on the placed database of the ``efgh`` run (flow of
-620ecc3), with the clock tree, global route and detailed route of the flow
-of commit 9970e7e and the ECO stage of bd31924. The block that
-``make signoff`` builds from a clean checkout (``base``) differs from it by
-the hold pass after global routing; see Known limits. The outline, the pins and the bump feed points are frozen
-with the RTL. Timing, clock, power and drop figures, and the views
-themselves, will change with the next frozen run. Each of them is marked
-(ijkl) below. The few that the ``ijkl`` run's reports do not give again are
-kept from ``efgh``, marked (efgh), with the reason.
+The figures in this guide come from the release build of the block: the
+frozen block ``base``, which ``make signoff`` builds from a clean checkout,
+and the kit-update ECO of ``base``, which is the block that ships. The clean
+two-level run of ``make signoff`` is at commit 95b5e44. Between the clean
+build of 81de38a (runs/closure.rst) and that commit only the Makefile, the
+ECO's scripts and the views' make file changed, so both build the frozen
+RTL (ca6288d) with the same constraints and flow scripts. The frozen block's
+figures come from the routed database of the build of 81de38a, from its
+full sign-off (SIGNOFF PASS, judged at 7734c1c) and from the project's own
+checks on it. Its views and its ECO were written from the same database.
+Figures of the frozen block are marked (base), those of the ECO (ECO of
+base). The outline, the pins and the bump feed points are frozen with the
+RTL. The few figures that these runs' reports do not give are kept from
+earlier runs, marked (efgh), with the reason.
+
+``scripts/integration_figures.py`` prints each figure of this guide that a
+build gives (all but those marked (efgh)), one a line with the file that it
+was read from, and fails on a missing file or a figure that it cannot read. To hold the guide to your own build after
+``make signoff``, run it there and compare its output with the figures
+below, or run it on two builds and compare the two outputs with ``diff``::
+
+    python3 scripts/integration_figures.py --views build/views/base \
+      --signoff build/signoff/leda_sic/report.json --checks build/checks \
+      --scan-chains build/leda_sic/scan_chains.txt \
+      --flow-reports build/flow/reports/asap7/leda_sic/base \
+      --gate-idle build/checks/gate_idle --eco build/eco/base \
+      --eco-signoff build/signoff/leda_sic_eco/report.json \
+      --eco-views build/views/eco_base
 
 
 Hand-off views
@@ -30,10 +47,11 @@ Hand-off views
 
 ``make views`` writes the views of one routed database into
 ``build/views/NAME/``. By default it reads the results of the flow variant
-being built (``build/flow/results/asap7/leda_sic/base/``, which
-``make signoff`` builds from a clean checkout); the views that this guide
-describes were written by ``make views VIEWS_VARIANT=ijkl`` into
-``build/views/ijkl/``.
+being built (``build/flow/results/asap7/leda_sic/base/``). ``make signoff``
+writes the views of both databases: those of the frozen block into
+``build/views/base/`` and those of its kit-update ECO into
+``build/views/eco_base/``. Integrate the ECO's views, since the ECO is the
+block that ships (Kit-update ECO below).
 
 .. list-table::
    :header-rows: 1
@@ -87,9 +105,9 @@ project, and give times in ps and capacitances in fF.
    * - ``make views``
      - writes the views of ``VIEWS_VARIANT`` (the flow variant, ``base`` unless set), then
        runs the views check; ``make -j2 views`` runs two sessions at once
-   * - ``make views VIEWS_FROM=build/eco/ijkl VIEWS_KIT=build/kit_update/asap7``
+   * - ``make views VIEWS_FROM=build/eco/base VIEWS_KIT=build/kit_update/asap7``
      - the views of the kit-update ECO's database, under
-       ``build/views/eco_ijkl/``, with the updated Liberty and extraction
+       ``build/views/eco_base/``, with the updated Liberty and extraction
        rules (the fakeram views still come from the installed kit)
    * - ``make views-check``
      - the views check alone
@@ -108,10 +126,12 @@ analysis on ``scan_en``, and name only existing ports. The GDS must run from
 its header to its end record and hold the ``leda_sic`` structure. A missing or
 unparsable file fails the check. It does not compare any timing figure.
 
-On the ``ijkl`` database, ``make views VIEWS_VARIANT=ijkl`` took
-6.8 minutes with two sessions at once, and the check passed (ijkl). ``make
+The views of the frozen block took 8.3 minutes with two sessions at once
+(base), and those of the ECO database 7.0 minutes (ECO of base), each from
+the start of its first session to its record ``views.txt``. The views check
+passed on both. ``make signoff`` runs three sessions at once. ``make
 views-check-fails`` was run on the ``efgh`` views only, where each broken
-input failed the check as it should.
+input failed the check as it should (efgh).
 
 
 Pin map
@@ -119,9 +139,10 @@ Pin map
 
 The pins stand on two edges. Coordinates are the pin centres in um from the
 die's lower-left corner. They are those of the floorplan report
-(``pins.rpt``), which the ``ijkl`` run took over with the ``efgh`` placement,
-and the ``ijkl`` LEF abstract puts all 502 signal pins at the same places and
-layers (ijkl). Pins alternate between M3 and M5 along each edge.
+(``pins.rpt``) of the ``base`` run, and the LEF abstract of ``base`` puts all
+502 signal pins at the same places and layers (base). The ECO keeps the pins,
+and its LEF abstract is the same file (equal checksums). Pins alternate
+between M3 and M5 along each edge.
 
 South edge (y = 0), west to east, about 0.58 um apart:
 
@@ -169,7 +190,7 @@ North edge (y = 192.780), west to east, in the gap of the macro row between
        ``scan_out[8]``
      - 113.292 to 115.884
 
-The north pins stand about 0.15 um apart. The seven macros stand in one row
+The north pins stand about 0.14 um apart. The seven macros stand in one row
 along the north core edge (y = 105.0 to 190.1 um), and the north pins enter
 through the gap in that row. The block uses M1 to M7 for signals and M8 and
 M9 for power.
@@ -184,26 +205,32 @@ Clocks and resets
    * - Clock
      - ``func``
      - ``shift``
-     - Mean arrival at the registers, SS / TT / FF (ijkl)
+     - Mean arrival at the registers, SS / TT / FF (base)
+     - The same (ECO of base)
    * - ``clk``
      - 1.0 ns
      - 10 ns
-     - 377 / 287 / 236 ps
+     - 378 / 287 / 236 ps
+     - 387 / 294 / 242 ps
    * - ``cfg_clk``
      - 10 ns, asynchronous to ``clk``
      - 10 ns
      - 76 / 56 / 46 ps
+     - 77 / 57 / 46 ps
 
 The constraints add 30 ps of setup and 8 ps of hold uncertainty to both
 clocks and derate cells and wires by 5% for on-chip variation. The mean
 arrivals are sign-off's. The models give the clock tree's spread as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` on the clock pins: for
 ``clk`` 219 to 450 ps at SS and 153 to 277 ps at FF, for ``cfg_clk`` 54 to
-68 ps at SS and 35 to 41 ps at FF (ijkl views). The SRAMs are clocked ahead
-of the registers on purpose, by the offsets that the specification gives
-(``doc/plan.rst``, Clocks and test). The port budgets below count from the
-mean arrival, so your tree should deliver ``clk`` to the block's pin one
-insertion delay ahead of your own registers on the stream paths.
+67 ps at SS and 35 to 41 ps at FF (base views). The ECO's models give 228
+to 457 ps at SS and 157 to 285 ps at FF for ``clk``, and 54 to 68 ps at SS
+and 35 to 41 ps at FF for ``cfg_clk`` (ECO of base views). The SRAMs are
+clocked ahead of the registers on purpose, by the offsets that the
+specification gives (``doc/plan.rst``, Clocks and test). The port budgets
+below count from the mean arrival, so your tree should deliver ``clk`` to
+the block's pin one insertion delay ahead of your own registers on the
+stream paths.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
 in its own clock domain and then acts synchronously. A reset acts from the
@@ -278,14 +305,14 @@ block's own sign-off.
 Your logic therefore gets 450 ps of each 1.0 ns cycle for a grid or channel
 beat to reach the pins, and the block takes the rest less the uncertainty.
 Every stream input is registered in a port register, and every output comes
-straight from a register. Sign-off held these budgets on the ``base`` block
-built from a clean checkout; on the ``ijkl`` block the input
-``dec_data[42]`` missed hold at FF by 0.9 ps at the minimum input delay of
-0 ps (Known limits). The port registers of
-``clk`` lie within 36.2 ps of the mean arrival at SS (ijkl).
+straight from a register. Sign-off held these budgets on the frozen block
+(base) and on its ECO under the updated kit (ECO of base). The port
+registers of ``clk`` lie within 35.1 ps of the mean arrival at SS (base),
+and within 37.2 ps on the ECO (ECO of base).
 
 The models turn the budgets into arcs at the pins, counted from the edge at
-the block's clock pin (ijkl views, 10 fF on outputs):
+the block's clock pin. The ECO's models, which ship, give (ECO of base
+views, 10 fF on outputs):
 
 .. list-table::
    :header-rows: 1
@@ -295,39 +322,77 @@ the block's clock pin (ijkl views, 10 fF on outputs):
      - Hold, worst at SS / FF
      - Clock to output, SS / FF
    * - ``grid_*`` inputs
-     - -135 / -91 ps
-     - 249 / 176 ps
-     - ``grid_ready`` 609 to 616 / 378 to 382 ps
+     - -131 / -90 ps
+     - 249 / 178 ps
+     - ``grid_ready`` 623 to 630 / 387 to 392 ps
    * - ``chan_*`` inputs
      - -174 / -121 ps
-     - 261 / 178 ps
-     - ``chan_ready`` 561 to 570 / 360 to 361 ps
+     - 270 / 183 ps
+     - ``chan_ready`` 570 to 579 / 367 to 368 ps
    * - ``dec_*`` inputs
-     - -185 / -126 ps
-     - 301 / 193 ps
-     - ``dec_ready`` 615 to 627 / 373 to 376 ps
+     - -186 / -127 ps
+     - 307 / 196 ps
+     - ``dec_ready`` 630 to 643 / 384 to 387 ps
    * - ``llr_ready``
-     - 53 / 6 ps
+     - 57 / 10 ps
+     - 243 / 175 ps
+     - ``llr_*`` 526 to 592 / 323 to 352 ps
+   * - ``reg_*`` inputs
+     - 69 / 30 ps
+     - -6 / 6 ps
+     - ``reg_ack``, ``reg_rdata`` 200 to 229 / 113 to 122 ps
+
+The frozen block's models give (base views, 10 fF on outputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup, worst at SS / FF
+     - Hold, worst at SS / FF
+     - Clock to output, SS / FF
+   * - ``grid_*`` inputs
+     - -137 / -93 ps
+     - 243 / 174 ps
+     - ``grid_ready`` 607 to 614 / 376 to 380 ps
+   * - ``chan_*`` inputs
+     - -176 / -123 ps
+     - 265 / 181 ps
+     - ``chan_ready`` 560 to 568 / 359 to 360 ps
+   * - ``dec_*`` inputs
+     - -184 / -125 ps
+     - 301 / 192 ps
+     - ``dec_ready`` 617 to 629 / 376 to 379 ps
+   * - ``llr_ready``
+     - 52 / 6 ps
      - 239 / 172 ps
      - ``llr_*`` 519 to 582 / 318 to 345 ps
    * - ``reg_*`` inputs
-     - 66 / 29 ps
-     - -3 / 8 ps
-     - ``reg_ack``, ``reg_rdata`` 199 to 228 / 112 to 122 ps
+     - 67 / 29 ps
+     - -2 / 8 ps
+     - ``reg_ack``, ``reg_rdata`` 199 to 227 / 112 to 121 ps
+
+No arc of the ECO's models differs from the frozen block's by more than
+16 ps. That largest change is the clock to output of ``grid_ready`` at SS.
 
 A negative setup means that the input may change after the clock edge at the
 pin, because the block's registers see that edge some 200 to 450 ps later.
 The holds are large for the same reason. If your registers on a stream are
 clocked at the block's mean register arrival, these arcs leave your logic at
-least the port budgets above. They do not show the hold miss of sign-off at
-``dec_data[42]``: the FF model asks for at most 190 ps of hold there, well
-under the mean arrival of 236 ps. Take the hold budget of that input from
-the block's sign-off, not from the model. Sign-off times that input
-against a reference register's clock pin, with the 5% on-chip-variation
-derate of the constraints on both clock paths (the reference edge early,
-the capturing register's late); that derate on clock arrivals of about
-220 to 250 ps would account for most of the difference, but it has not
-been traced path by path.
+least the port budgets above.
+
+The models show more hold room at the inputs than sign-off does. At FF the
+smallest hold slack of an input in sign-off is 6.2 ps, at ``chan_data[89]``
+(base), while the FF model asks for 181 ps of hold at that pin, 55 ps under
+the mean arrival of 236 ps. On the ECO the same input has the smallest
+slack, 8.2 ps, and its FF model asks for 183 ps against a mean arrival of
+242 ps (ECO of base). Sign-off times each input against a reference
+register's clock pin, with the 5% on-chip-variation derate of the
+constraints on both clock paths (the reference edge early, the capturing
+register's late). On clock arrivals of about 220 to 250 ps that derate
+accounts for up to about 25 ps of the difference, and the rest has not been
+traced. Take the hold budget of the inputs from the block's sign-off, not
+from the models.
 
 
 Scan and test mode
@@ -366,14 +431,17 @@ chain crosses between the clocks, so none needs a lockup latch, and none ends
 on the first stage of a synchronizer. A full load takes 1,310 shift cycles.
 The chain order, flop by flop, is in the scan chain report
 (``build/leda_sic/scan_chains.txt``, copied from the flow's report at
-``make gds``). The lengths and polarities above were read from the ``ijkl``
-chain report and traced in the ``ijkl`` netlist of the views, and the
-project's scan shift simulation passed through all nine chains (10,560
-flops) on that netlist (ijkl). The chains are stitched after global
-placement, and the ``ijkl`` run kept those of the ``efgh`` placement, so
-their order may change with the next frozen run that places again. Note
-that the reset synchronizers are scan flops too (``u_rst_sync`` ends chain 1
-and ``u_cfg_rst_sync`` starts chain 8), so a loaded pattern sets the
+``make gds``). The lengths above were read from the chain report of
+``base``, and the polarities follow from them. A trace of the chains through
+the netlist of the ``base`` views gives the same lengths and polarities, and
+the project's scan shift simulation shifted a pattern through all nine
+chains (10,560 flops) of the final netlist (base). The chains are stitched
+after global placement, so a frozen run that places again may change their
+order. The ECO places nothing again and keeps every flop. A trace of the
+chains through the netlist of the ECO's views gives the same chains, flop by
+flop, with the same polarities (ECO of base). Note that the reset
+synchronizers are scan flops too (``u_rst_sync`` ends chain 1 and
+``u_cfg_rst_sync`` starts chain 8), so a loaded pattern sets the
 synchronized resets for capture.
 
 
@@ -406,8 +474,8 @@ sign-off's drop analysis: 165 on VDD and 180 on VSS.
      - 20
 
 The specification allows a static drop of 3% (21 mV at TT) on each rail.
-Sign-off computed the drop of the ``ijkl`` block with ideal supplies at the
-feed points, from the workload's power at TT (ijkl):
+Sign-off computed the drop of the frozen block with ideal supplies at the
+feed points, from the workload's power at TT (base):
 
 .. list-table::
    :header-rows: 1
@@ -422,12 +490,17 @@ feed points, from the workload's power at TT (ijkl):
      - 5.88 mV (0.84%)
      - at the clock buffer beside ``rm_buffer`` (235.062, 189.540)
 
-The block drew 59.0 mW in the workload at TT, 1.2 mW of it leakage (ijkl).
-For the macros, sign-off took the specification's figures of 5 mW for each
-256x256, 3 mW for the 256x128 and 1.5 mW for each 256x32 macro, together
-with what their Liberty states, and counted 45.8 mW for the seven macros
-(ijkl). These macro figures are estimates, since the fakeram macros have no
-power model of their own. The drop inside the block adds to the chip's drop
+On the ECO, under the updated kit, sign-off read 7.50 mV (1.07%) on VDD at
+``cb_nat`` (263.714, 169.248) and 5.81 mV (0.83%) on VSS at the clock
+buffer ``clkbuf_2_3_0_clk_regs`` (179.982, 115.560) (ECO of base).
+
+The block drew 59.0 mW in the workload at TT, 1.2 mW of it leakage (base),
+and the ECO 59.2 mW, 1.2 mW of it leakage (ECO of base). For the macros,
+sign-off took the specification's figures of 5 mW for each 256x256, 3 mW
+for the 256x128 and 1.5 mW for each 256x32 macro, together with what their
+Liberty states, and counted 45.8 mW for the seven macros in both (base, ECO
+of base). These macro figures are estimates, since the fakeram macros have
+no power model of their own. The drop inside the block adds to the chip's drop
 up to the bumps, so the chip's share and the block's share must together
 stay within the chip's budget.
 
@@ -441,53 +514,93 @@ bans every x1-drive SLVT flip-flop and every AOI and OAI
 cell of five or more inputs at every Vt, and raises the M2 to M7 capacitance
 per unit length by 12% in placement RC and extraction. The ECO starts from
 the frozen routed database and keeps the outline, the pins and the macros. It
-replaces each banned instance, repairs timing under the new RC, reroutes
-incrementally and ends with no banned instance. It is signed off under its
+replaces each banned instance, repairs timing under the new RC, routes the
+signal nets again and ends with no banned instance. It is signed off under its
 own configuration, ``leda_sic_eco``, which times SS, TT and FF with the
 updated Liberty and extraction rules.
 
 For integration, the LEF outline and pin map above therefore stay, and the
-GDS, netlist, Liberty, SPEF and SDC views change. Build the ECO's views with
-``make views VIEWS_FROM=build/eco/ijkl VIEWS_KIT=build/kit_update/asap7``
-(for the block that ``make signoff`` builds, ``build/eco/base``); on the
-``ijkl`` ECO they took 6.5 minutes with two sessions at once and passed the
-views check.
+GDS, netlist, Liberty, SPEF and SDC views change. ``make signoff`` writes the
+ECO's views into ``build/views/eco_base/`` (``make views
+VIEWS_FROM=build/eco/base VIEWS_KIT=build/kit_update/asap7``).
 
-The ECO on the frozen routed ``ijkl`` block (``make eco ECO_FROM=ijkl``,
-runs/eco-kit-update.rst) replaced the block's 113 banned instances, all
-AOI221x1, each by an AO221x1 and an inverter in its own place, added 32 hold
-buffers, moved no cell and no macro, routed every signal net again in
-detail on the incremental global route's guides (no marker), filled and
-streamed. Under the updated kit its own timing (OpenRCX, OpenSTA) reads
-setup +40.0 ps at SS and hold +6.6 ps at FF in ``func``, and +523.1 ps and
-+10.6 ps in ``shift``; the frozen block read +57.9 ps and +0.8 ps under the
-installed kit, and its sign-off under the updated kit reads SIGNOFF PASS
-(``signoff run signoff/leda_sic_eco.toml``, runs/eco-kit-update.rst). What
-changes for integration: the cell masters of 113
-instances and 145 new instances in the netlist, the wires of every signal
-net in the GDS and SPEF, and the timing of the Liberty models; the outline,
-the pin map and the macros do not change.
+The ECO of ``base`` (``make eco ECO_FROM=base``, run by ``make signoff``;
+the stage is described in runs/eco-kit-update.rst) found the 113 banned
+instances of the frozen block, 112 AOI221x1 in LVT and one in SLVT, and no
+x1 SLVT flip-flop. It replaced each AOI221x1 by the AO221x1 of the same Vt
+under the old instance's name and an inverter, both in the old cell's place,
+and added 21 hold buffers. It moved no cell and no macro. The 691 nets
+that the edit changed were routed globally again, and then all 121,426
+signal nets were routed again in detail on that global route's guides, in
+68.3 minutes and with no router marker. The rows were filled and the block
+streamed. No banned instance is left (ECO of base).
+
+The table gives the worst slack in ps. The first column is the frozen
+block's sign-off under the installed kit (base). The second is the frozen
+block extracted with the updated rules and timed with the installed
+Liberty, before the edit, and the third is the ECO's own timing of its
+result under the updated kit (OpenRCX, OpenSTA). The last is the ECO's
+sign-off under the updated kit (ECO of base):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Frozen block, sign-off (base)
+     - Frozen block, updated rules (ECO of base)
+     - ECO, own timing (ECO of base)
+     - ECO, sign-off (ECO of base)
+   * - Setup at SS / TT / FF, ``func``
+     - +56.0 / +224.3 / +295.1
+     - +36.1 / +215.4 / +287.8
+     - +27.7 / +212.6 / +285.4
+     - +27.7 / +212.7 / +285.6
+   * - Hold at SS / TT / FF, ``func``
+     - +22.0 / +15.0 / +3.6
+     - +23.2 / +17.9 / +5.5
+     - +24.8 / +17.3 / +7.2
+     - +25.1 / +17.3 / +7.2
+   * - Setup at SS / TT / FF, ``shift``
+     - +546.0 / +659.3 / +720.5
+     - not timed
+     - +522.7 / +639.5 / +703.4
+     - +535.1 / +651.9 / +714.9
+   * - Hold at SS / TT / FF, ``shift``
+     - +22.0 / +15.0 / +3.6
+     - not timed
+     - +43.2 / +24.6 / +10.8
+     - +25.1 / +17.3 / +7.2
+
+The routed result reads 8.4 ps less setup at SS than the edit step did on
+the frozen wires (+27.7 against +36.1 ps). The cause was not traced.
+
+The ECO's sign-off (``signoff run signoff/leda_sic_eco.toml``, the same
+limits with the updated Liberty, extraction rules and cell LEF) passed 29
+groups, among them timing in both modes at every corner, the frozen check
+(outline, ports, pins and their order, placement, clock tree), equivalence
+with the gate-level reference, DRC, LVS, routing, IR drop and the
+electrical limits. Its verdict read SIGNOFF FAIL on the record group alone,
+which found no row for the run in ``runs/signoff.csv`` and asks for a run
+with ``--record`` (ECO of base).
+
+What changes for integration: the cell masters of 113 instances and 134
+new instances in the netlist, the wires of every signal net in the GDS and
+SPEF, and the timing of the Liberty models. The outline, the pin map, the
+macros and the scan chains do not change.
 
 Known limits
 ------------
 
-- The block that ``make signoff`` builds from a clean checkout (the ``base``
-  run, runs/closure.rst) meets hold at SS, TT and FF in both modes (+3.6 ps
-  at FF), and every slew and capacitance is within its limit. The
-  per-interface figures of this guide come from ``ijkl``, which differs
-  from it by the 54 hold buffers of the hold pass after global routing and
-  by its detailed route; ``ijkl`` missed hold at FF by 0.9 ps at
-  ``dec_data[42]``. In sign-off the mean clock arrivals of the two blocks
-  at SS, TT and FF differ by at most 0.44 ps, their port skews are 35.1 and
-  36.2 ps, and their power 59.0 mW each.
 - The plan's own clock-tree targets are not met: at SS the register
-  insertion is 457.3 ps against 300 ps, and the register skew 100.0 ps
-  against 40 ps, from the project's clock report on ``ijkl`` (OpenRCX). Each
-  SRAM lies within 20 ps of its designed offset (``grid_h0`` 19.9 ps off).
-  With the early-clocked SRAMs counted, the clock pins of ``clk`` spread
-  194 ps at SS (ijkl).
-- The final layout holds 120,803 cells (ijkl), about 2.4 times the
-  requirements' estimate of 50,000.
+  insertion is 457.1 ps against 300 ps, and the register skew 99.0 ps
+  against 40 ps, from the project's clock report on the frozen block
+  (base, OpenRCX). Each SRAM lies within 20 ps of its designed offset
+  (``grid_h0`` 19.5 ps off). With the early-clocked SRAMs counted, the clock
+  pins of ``clk`` spread 194 ps at SS (base). The project's clock report
+  was not run on the ECO database for this guide. The miss stands in
+  ``signoff/pending`` with its cause (runs/clock-tree.rst).
+- The final layout holds 120,857 cells (base), and the ECO's 120,991 (ECO
+  of base), about 2.4 times the requirements' estimate of 50,000.
 - The fakeram macros have a typical Liberty view only. Sign-off derates it by
   10%, and the SS and FF models use it at every corner, so their arcs through
   the macros are estimates. The macros have no layout, so the stream holds
@@ -501,16 +614,28 @@ Known limits
 - OpenSTA passes no clock edge through a clock gate whose test enable is held
   at 1, so a timer of that kind leaves the gated registers untimed with the
   ``shift`` constraints. Sign-off times them.
-- The DRC deck ran on 108 of 540 windows of ``ijkl`` with no violation. It
-  left 113,502 markers in 16 rules that stock blocks also break, which were
-  not judged (ijkl).
+- The DRC deck ran on 108 of 540 windows of the frozen block with no
+  violation. It left 113,564 markers in 16 rules that stock blocks also
+  break, which were not judged (base). On the ECO it ran on 108 of 540
+  windows with no violation and left 113,474 such markers (ECO of base).
 - The flow's ECO stage on the routed database adds no cell. It swaps data
   cells from SLVT to LVT and an SRAM's own clock taps from LVT to SLVT, so it
-  cannot repair a hold miss on a path with no such cell, as at
-  ``dec_data[42]`` on ``ijkl``; the hold pass after global routing now
-  brings such paths to the 20 ps margin before detailed routing. The SRAM clock taps near the clock root drive up
-  to about 130 um of wire, and scan chains run across clock-gated groups,
-  whose clocks differ by up to 80 ps at FF, so the shift paths carry hold
-  buffers. Both figures were traced on the ``efgh`` tree (efgh). The
-  ``ijkl`` run rebuilt the tree, but its reports give neither wire lengths
+  cannot repair a hold miss on a path with no such cell. The hold pass after
+  global routing brings such paths to the 20 ps margin before detailed
+  routing. The SRAM clock taps near the clock root drive up to about 130 um
+  of wire, and scan chains run across clock-gated groups, whose clocks
+  differ by up to 80 ps at FF, so the shift paths carry hold buffers. Both
+  figures were traced on the ``efgh`` tree (efgh). The ``base`` run built
+  its tree with the same scripts, but its reports give neither wire lengths
   nor the arrival of each gated group, so they were not measured again.
+- Sign-off does not check that the clock gates stop their units when idle.
+  Its bench cannot reach inside the design (it refuses a ``bind``), so a
+  gate held open changes nothing that it sees, and sign-off's two clock-gate
+  mutants (15 and 30) survive there (base). The project's own check,
+  ``make check-gate-idle``, binds a watcher to each of the 65 clock gates,
+  holds the block idle in windows in every test, and fails on any gated
+  clock edge in a window. At commit 19b05a7 it passed in all 11 runs (65
+  idle windows), and ``make check-gate-idle-fails`` showed it failing in all
+  11 runs on a copy of the RTL with every gate held open. It checks the
+  RTL, and ``make check-all`` runs it from commit 19b05a7 on, so the clean
+  two-level run at 95b5e44 does not.
