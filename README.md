@@ -135,14 +135,15 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make place` | synthesis, floorplan, scan flops, placement and chain stitching |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees with repair, global routing with repair, detailed routing and fill followed by the ECO on the routed database (`flow/eco.tcl`: hold and setup with the extracted wires, incremental routing), the final netlist and reports |
 | `make gds` | the stream, and the copies under `build/leda_sic` that sign-off reads |
-| `make signoff` | both levels from a clean checkout: the frozen block to GDS, `signoff run signoff/leda_sic.toml --record` in full and the project's own checks; then the kit-update ECO on it, `signoff run signoff/leda_sic_eco.toml --record`, the own checks on the ECO database (`make eco-checks`) and the banned-cell check failing on the frozen block; then the views of both; fails if any part fails |
+| `make signoff` | both levels from a clean checkout: the frozen block to GDS, then two branches side by side: `signoff run signoff/leda_sic.toml --record` in full, the project's own checks and the views of the frozen block; and the kit-update ECO on it, `signoff run signoff/leda_sic_eco.toml --record`, the own checks on the ECO database (`make eco-checks`), the banned-cell check failing on the frozen block and the ECO's views; fails if any part fails (logs in `build/signoff/logs`) |
 | `make release` | `signoff run --release` on both levels, after `make signoff` |
 | `make check` | constraints, macros, supplies and legality on the placed database |
 | `make ir` | static drop at the bump feed points on the placed database |
 | `make kit-update`, `make kit-trial` | the updated copy of the kit for the ECO under build/kit_update, and a routed database timed under it by unit |
-| `make check-all`, `make check-all-fails` | the project's own scripts (four-state reset, scan shift, clock tree against the plan's definition, SLVT share), and each of them failing on a broken input |
+| `make check-all`, `make check-all-fails` | the project's own scripts (four-state reset, scan shift, clock tree against the plan's definition, SLVT share, gated clocks idle in the bench's idle windows), and each of them failing on a broken input |
 | `make views`, `make views-check-fails` | the hand-off views of a routed block (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) under build/views, held to each other by `scripts/check_views.py` |
 | `make eco ECO_FROM=VARIANT`, `make eco-banned-fails` | the kit-update ECO of a routed block under build/eco, and the banned-cell count failing on the frozen block |
+| `make eco-picture ECO_FROM=VARIANT` | the picture of the ECO block at the top of this file (`runs/eco.png`), drawn by OpenROAD's offscreen viewer |
 
 ## Documents
 
@@ -183,10 +184,11 @@ clock tree's register skew and insertion against the plan's 40 ps and
   equal-depth SLVT tree), read 334.7 ps and 37.3 ps on the flow's M5 wire
   model and 2,863 hold buffers instead of 7,097, but none was routed, and
   its gate clones have not been through equivalence or scan checks.
-- The hand-off models do not show the hold that sign-off requires at
-  `dec_data[42]` (about 30 ps more at FF than the model's arc), most likely
-  the 5% OCV derate on the two clock paths; not traced
-  (doc/integration.rst).
+- The hand-off models ask for less input hold than sign-off holds the block
+  to: sign-off's smallest FF input hold slack on the frozen block is 6.2 ps
+  at `chan_data[89]`, where the FF model leaves 55 ps of room (ECO: 8.2 ps
+  and 59 ps). The 5% OCV derate on the two clock paths accounts for at most
+  about 25 ps of that; the rest is not traced (doc/integration.rst).
 - Scan chains run across gated groups, whose clocks differ by up to 80 ps,
   so the shift paths take hold buffers (runs/clock-tree.rst).
 - Sign-off's mutants simulate the RTL without assertions, and its bench may
