@@ -15,6 +15,22 @@ leda_sic,setup_slack_ns,0.056019
 leda_sic,synth_cells,104131
 leda_sic,timed_endpoints,45180
 leda_sic,wire_length_um,526650
+leda_sic_eco-base,bench_alloc_cycles,7180
+leda_sic_eco-base,bench_far_to_llr_cycles,6176
+leda_sic_eco-base,cell_area_um2,15279.2
+leda_sic_eco-base,core_area_um2,50254.3
+leda_sic_eco-base,die_area_um2,52029.8
+leda_sic_eco-base,die_aspect,1.4
+leda_sic_eco-base,excepted_endpoints,308
+leda_sic_eco-base,exceptions,26
+leda_sic_eco-base,hold_slack_ns,0.007163
+leda_sic_eco-base,max_delays_ns,1
+leda_sic_eco-base,period_ns,1
+leda_sic_eco-base,power_mw,59.2057
+leda_sic_eco-base,setup_slack_ns,0.027741
+leda_sic_eco-base,synth_cells,104244
+leda_sic_eco-base,timed_endpoints,45180
+leda_sic_eco-base,wire_length_um,526674
 leda_sic_eco-ijkl,bench_alloc_cycles,7180
 leda_sic_eco-ijkl,bench_far_to_llr_cycles,6176
 leda_sic_eco-ijkl,cell_area_um2,15276
