@@ -285,11 +285,34 @@ Area is the standard-cell area without macros.
      - 113 replaced, 145 added
      - not read
 
+   * - ``base`` (release run), ``make signoff`` of both levels from a clean checkout (release-1.0.rst)
+     - 95b5e44 (RTL of c4d3845)
+     - sign-off of both levels: ``leda_sic`` SIGNOFF PASS, ``leda_sic_eco-base`` SIGNOFF PASS
+     - +56.0 (func, SS); ECO +27.7 under the updated kit
+     - 0
+     - +3.6 at FF, +22.0 at SS, both modes; ECO +7.2 at FF after 21 hold buffers
+     - 0 at global routing
+     - 0 violations; 0 router violations; LVS passes; ECO 0 banned instances, 0 router markers
+     - 120,857 placed; ECO 120,991 (113 replaced, 134 added, none moved)
+     - 15,278; ECO 15,279
+
+   * - ``basepre``, the kit-update ECO on the ``base`` build beside the release run (release-1.0.rst)
+     - ``base`` block, ECO of 51e34eb at 6 threads
+     - sign-off under the updated kit: every group but ``record`` (no row for that name) passed
+     - +27.7 (SS, updated kit)
+     - 0
+     - +7.2 at FF
+     - not read
+     - 0 router markers; 0 banned instances
+     - as the release run
+     - not read
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.
 
-The picture placed.png is the ``abcd`` placement, drawn by
+The picture eco.png at the top of the README is the routed ECO block of the
+release run (``make eco-picture``, ``flow/picture.tcl``). The picture placed.png is the ``abcd`` placement, drawn by
 ``scripts/layout_picture.py``, and routed.png the routed ``base`` block of the clean-checkout run, from
 the flow's final report image of the routing (``make runs/routed.png``: macros, cells and signal wires, without the power grid). The early sign-off run on the ``trial`` global placement, and again on the ``base`` one in the CI run of commit ba378d5 (``signoff run
 --early``), passed lock, placement taps, sdc, constrained and exceptions in
