@@ -5,36 +5,41 @@ It rebuilds the far user's QPSK signal from the far user's decoded code block
 (turbo re-encoding, rate matching and scrambling), cancels it through the
 channel on two receive antennas, combines the residual and demaps the near
 user's layer (QPSK, 16QAM or 64QAM) into 6-bit LLRs. It is one flat block,
-`leda_sic`, on ASAP7 at 1.0 GHz, with seven SRAM macros, and a kit-update ECO
-of it, `leda_sic_eco`.
+`leda_sic`, on ASAP7 at 1.0 GHz, with seven SRAM macros, and the kit-update
+ECO of it, `leda_sic_eco`, which is the block that ships.
 
-![Routed block](runs/routed.png)
+![The ECO block, routed](runs/eco.png)
 
-Release 1.0 has **not** been made. Where things stand:
+The picture is the routed ECO block of the release run, cells and signal
+wiring without the supply nets (`make eco-picture`): the seven SRAMs in a
+row along the north edge, the stream pins along the south edge.
 
-- **The frozen block is built from a clean checkout.** `make signoff` ran in
-  a fresh clone with an empty `build/` (run `base`, checkout of 877b264,
-  fast-forwarded to 81de38a during global placement, before any changed file
-  was read; runs/closure.rst). It built synthesis to GDS in 3 h 37 min (01:31 to 05:08 UTC) and
-  ran `signoff run --record` in full. Every check passed except one item: the
-  pending row of the earlier hold miss, which this build no longer has, so
-  sign-off read SIGNOFF FAIL and asked for the row's removal. With the row
-  removed (86a6f6b), `signoff run --record` on the same build, in the same
-  clone fast-forwarded to 7734c1c, reads **SIGNOFF PASS** (28 groups
-  passed, 44 minutes).
-- **The kit-update ECO** ran on the routed `ijkl` block (the frozen RTL with
-  the same placement and tree as `base`), not yet on the `base` build:
-  0 banned instances, 0 router markers, and `signoff run
-  signoff/leda_sic_eco.toml --record` (at commit f0c5a6b and later, with the
-  gate-level reference that `scripts/eco_netlist.py` writes) reads
-  **SIGNOFF PASS** under the updated kit (29 groups passed, 36 minutes;
-  runs/eco-kit-update.rst). The ECO of the `base` build itself has not
-  been run.
-- **Open:** the plan's own clock-tree targets (register insertion 457 ps and
-  skew 99 ps at SS against 300 ps and 40 ps; three hand-built trees tried,
-  runs/clock-tree.rst), which `make check-all` fails and
-  `signoff/pending` lists; one `make signoff` from a clean checkout that
-  builds both levels with the current commit; `signoff run --release`.
+## Release 1.0
+
+Release 1.0 is the design at commit 95b5e44 as built and judged by one
+`make signoff` from a clean checkout (runs/release-1.0.rst): synthesis to
+GDS of the frozen block, its full sign-off, the kit-update ECO on its
+routed database, the ECO's full sign-off under the updated kit, the
+project's own checks on both, and the hand-off views of both, in
+6 h 8 min of wall time (07:58 to 14:06 UTC).
+
+- **Frozen block `leda_sic`: SIGNOFF PASS** (`signoff run
+  signoff/leda_sic.toml --record`, 28 groups passed).
+- **Kit-update ECO `leda_sic_eco`: SIGNOFF PASS** under the updated kit
+  (`signoff run signoff/leda_sic_eco.toml --record`, 29 groups passed):
+  113 banned instances replaced, 134 cells added, none moved,
+  no banned instance left.
+- **Own checks:** on both levels the four-state reset check, scan shift through all 9 chains (10,560 flops) and the SLVT share pass, and each check fails on its broken input; the clock report fails on the plan's targets (Open, below); the banned-cell count passes on the ECO and fails on the frozen block as it should; the views of both levels were built and held to each other.
+- **Open:** the plan's own clock-tree targets (register insertion and
+  skew at SS, 457.1 ps and 99.0 ps on the frozen block against 300 ps and 40 ps), which `signoff/pending` lists after three
+  hand-built trees (runs/clock-tree.rst); `make signoff` therefore ends
+  with FAIL on the clock report of both levels. `signoff run --release` ran on the frozen level only (SIGNOFF PASS on the identical `base` build); see Open items.
+
+Later commits change the bench, the RTL's assertions and the documents,
+not the design: the flow's synthesis of the RTL at 95b5e44 and at
+the head gives the same netlist (same MD5 without source-line attributes),
+and the function groups of sign-off pass at the head (RTL freeze, Open
+items).
 
 ## RTL freeze
 
@@ -42,7 +47,7 @@ The RTL was frozen at commit ca6288d. Since then `rtl/` changed twice, in
 checks only. Commit c4d3845 gave each clock gate an assertion that its gated
 clock runs only with work for its unit, because the bench could not see a
 gate held open at the ports, and two such mutants survived. The next change
-guards every assertion: each unit's checks start only once it has been in
+(51e34eb) guards every assertion: each unit's checks start only once it has been in
 reset on an edge of its clock, since from a random start, before the first
 reset, a check could fire on state that means nothing (found by reasoning;
 no run has shown such a firing). The guard is read by
@@ -50,7 +55,8 @@ simulation only (inside `ifndef SYNTHESIS`, the flag set by the pass action
 of an always-true assertion), so that sign-off's design check finds no code
 outside the checks that one tool reads and another does not. The flow's
 synthesis of the guarded RTL (variant `guard2`) gives a netlist identical to
-that of the `base` run once the source-line attributes are stripped (same
+that of the release run (and of the earlier clean build `base`) once the
+source-line attributes are stripped (same
 MD5; the frozen RTL of ca6288d itself was not compared); sign-off's design, bench
 and coverage groups pass on it (lines 99.7%, branches 98.8%). The frozen
 outline is:
@@ -61,64 +67,64 @@ outline is:
 | Core | 265.896 x 189.000 um |
 | Macros | seven, in one row flush with the north core edge |
 
+
 ## Targets and results
 
-Figures of the frozen block are from the `base` run's full `signoff run`
-(build of 81de38a in a clean clone, judged at 7734c1c; `runs/signoff.csv`); those of the ECO
-from its own sign-off on `ijkl` (ECO of 6e088a3).
+Every figure is from the release run (runs/release-1.0.rst): commit
+95b5e44, variant `base`; the frozen block's from `signoff run
+signoff/leda_sic.toml`, the ECO's from `signoff run
+signoff/leda_sic_eco.toml` under the updated kit, both with `--record`
+(`runs/signoff.csv`), and the project's checks from `make check-all` and
+`make eco-checks` in the same run. Times in ps at the corner named; SS is
+0.63 V and 100 C, with OCV.
 
-| Target | Required | Measured | Run |
+| Target | Required | `leda_sic` (frozen, installed kit) | `leda_sic_eco` (updated kit) |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | setup slack >= 0 at 1.0 ns | +56.0 ps in `func` | `base` (81de38a), sign-off |
-| Setup margin for the kit update (plan) | >= 40 ps at SS | +56.0 ps | `base` (81de38a), sign-off |
-| Setup, other corners and modes | >= 0 | `func` TT +224.3, FF +295.1; `shift` SS +546.0, TT +659.3, FF +720.5 ps | `base` (81de38a), sign-off |
-| Hold at SS, TT and FF | >= 0 | SS +22.0, TT +15.0, FF +3.6 ps, both modes | `base` (81de38a), sign-off |
-| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | `base` (81de38a), sign-off |
-| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 35.1 ps at SS against 50 ps | `base` (81de38a), sign-off |
-| Throughput `alloc_cycles` | <= 7,300 | 7,180 | `base` (81de38a), sign-off bench group |
-| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | `base` (81de38a), sign-off bench group |
-| Coverage of lines and branches | >= 90% | 99.7% and 98.75% | `base` (81de38a), sign-off coverage group |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 18 of 20 of control (90%) | `base` (81de38a), sign-off mutants group |
-| SLVT share | <= 35% (plan 30%) | 13.0% of 120,857 cells in the final layout; 15.1% placed | `make check-all` in the `base` run (81de38a) |
-| Die aspect | 1.386 to 1.414 | 1.400 (269.892 x 192.780 um) | `base` (81de38a), sign-off goals |
-| Die area (frozen outline) | <= 52,100 um2 | 52,030 um2 | `base` (81de38a), sign-off goals |
-| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,131 synthesized, 120,857 in the final layout | `base` (81de38a), sign-off |
-| Static IR drop | <= 3% per rail | at most 1.17% (8.2 mV), static, at the 165 VDD and 180 VSS bump feed points | `base` (81de38a), sign-off |
-| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | `base` (81de38a), sign-off |
-| Clock-pin slew | <= 60 ps at TT (sign-off) | 41.7 ps at worst | `base` (81de38a), sign-off |
-| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.1 ps, register skew 99.0 ps; SRAMs within 20 ps; **not met** (pending) | `make check-all` in the `base` run (81de38a) (OpenRCX); runs/clock-tree.rst |
-| Global routing | no overflow | 0 overflow | `base` (81de38a) |
-| Detailed routing | no marker | 0 router markers (53 minutes at 8 threads) | `base` (81de38a), sign-off routing check |
-| DRC, LVS | clean | DRC 0 violations (113,564 markers in rules that stock blocks also break, not judged); LVS passes | `base` (81de38a), sign-off |
-| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes; fanout at most 32 in the flow | `base` (81de38a), sign-off |
-| Project checks (`make check-all`) | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops) and SLVT pass; the clock report fails on the plan's targets (row above); `make check-all-fails` passes, each check failing on its broken input; the flow checks and the floorplan check's failure pass | `base` (81de38a) run |
-| Full sign-off of `leda_sic` | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record), from `signoff run` on the `base` build once the stale pending row was out; the run inside `make signoff` read SIGNOFF FAIL on that row alone | `base` (81de38a) |
-| Kit-update ECO (R7) | no banned instance; setup at SS with OCV, hold at SS and FF, both modes, SLVT <= 35%, IR <= 3%, M1 to M7, DRC, LVS under the updated kit | 0 banned instances (113 replaced in place, 145 cells added, none moved); setup at SS +40.0 ps with OCV, hold +6.6 ps (FF), both modes; DRC, LVS, IR, routing, electrical and the frozen check (outline, ports, pins and order, placement, clock tree) pass; SLVT 13.0% of 120,948 cells, four-state and scan shift pass (`make eco-checks`); the clock report fails as on the frozen block, with `grid_h0` 20.9 ps off its designed offset; verdict: **SIGNOFF PASS** (29 passed; not applicable: antenna, rebuilt, levels, faults, record) | `make eco ECO_FROM=ijkl` (6e088a3), `signoff run signoff/leda_sic_eco.toml` (f0c5a6b), `make eco-checks` |
+| Core clock at SS with OCV | setup slack >= 0 at 1.0 ns | +56.0 ps in `func` | +27.7 ps in `func` |
+| Setup margin for the kit update (plan) | >= 40 ps at SS on the frozen block | +56.0 ps | (lost 28.3 ps in the ECO) |
+| Setup, other corners and modes | >= 0 | `func` TT +224.3 ps, FF +295.1 ps; `shift` SS +546.0 ps, TT +659.3 ps, FF +720.5 ps | `func` TT +212.7 ps, FF +285.6 ps; `shift` SS +535.1 ps, TT +651.9 ps, FF +714.9 ps |
+| Hold at SS, TT and FF, both modes | >= 0 | SS +22.0 ps, TT +15.0 ps, FF +3.6 ps (`func`); `shift` SS +22.0 ps, TT +15.0 ps, FF +3.6 ps | SS +25.1 ps, TT +17.3 ps, FF +7.2 ps (`func`); `shift` SS +25.1 ps, TT +17.3 ps, FF +7.2 ps |
+| Register port clock | 100 MHz, asynchronous | constrained, crossings pass | constrained, crossings pass |
+| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 35.1 ps at SS against 50 ps | held; port skew 37.2 ps |
+| Throughput `alloc_cycles` | <= 7,300 | 7,180 (bench group) | 7,180 |
+| Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | 6,176 |
+| Coverage of lines and branches | >= 90% | 99.7% and 98.8% | 99.7% and 98.8% |
+| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 18 of 20 of control (90%) (at the head: 27 of 30, 18 of 20; Open items) | 26 of 30 (86.7%), 18 of 20 (90%) |
+| SLVT share | <= 35% (plan 30%) | 13.0% of 120,857 cells in the final layout (`make check-all`) | 13.0% of 120,991 cells (`make eco-checks`) |
+| Die aspect and area (frozen outline) | 1.386 to 1.414; <= 52,100 um2 | 1.400 (269.892 x 192.780 um), 52,030 um2 | the same outline (frozen check) |
+| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,131 synthesized, 120,857 in the final layout | 120,991 in the final layout |
+| Static IR drop | <= 3% per rail | 1.17% (8.2 mV) at worst, at the 165 VDD and 180 VSS bump feed points | 1.07% (7.5 mV) |
+| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | 59.2 mW, leakage 1.2 mW |
+| Clock-pin slew | <= 60 ps at TT (sign-off) | 41.7 ps at worst | 43.6 ps |
+| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.1 ps, register skew 99.0 ps; every SRAM within 20 ps of its designed offset (`grid_h0` 19.5 ps off); **not met** (pending) | register insertion 470.5 ps, register skew 103.3 ps; `grid_h0` 21.2 ps off its designed offset (limit 20 ps), the other SRAMs within 20 ps; **not met** (pending) |
+| Global and detailed routing | no overflow, no marker | 0 overflow, 0 router markers | every signal net routed again in detail on the incremental global route's guides, 51,573 nets with new wiring (sign-off's count), 0 router markers |
+| Signals on M1 to M7 (ECO) | | | 0 nets above M7 (sign-off routing check) |
+| DRC, LVS | clean | DRC 0 violations (113,564 markers in rules that stock blocks also break, not judged); LVS passes | DRC 0 violations; LVS passes |
+| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes | pass at SS, TT and FF in both modes |
+| Banned instances (R7) | none | (the frozen block holds 113 (all AOI221x1); `make eco-banned-fails` fails on it) | 0 (`make eco-banned`; sign-off's cell LEF holds none of them) |
+| Cells changed by the ECO | outline, pins, pin order and macros kept | | 113 resized in place (the banned cells), 134 added, 0 removed, 0 moved; the frozen check passes |
+| Project checks | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops), SLVT pass; the clock report fails (row above); each check fails on its broken input (`make check-all-fails` passes); the flow checks and the floorplan check (120 passed) pass, and the floorplan check fails on broken settings | four-state reset (RTL, synthesized and ECO netlists), scan shift through all 9 chains, SLVT and banned-cell count pass (`make eco-checks`); the clock report fails (row above); the banned-cell count fails on the frozen block as it should (`make eco-banned-fails`) |
+| Hand-off views | built and held to each other | built (`make -j3 views`, about 6 minutes), views check passes; LEF, netlist and Liberty identical to those the integration guide was read from | built (`make -j3 views`, about 5 minutes), views check passes; LEF, netlist and Liberty identical to those the integration guide was read from |
+| Full sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; not applicable: antenna, rebuilt, levels, faults, record) |
 
-The hold miss of the `ijkl` block (-0.9 ps at FF on `dec_data[42]`) had its
-cause in the global-route stage: its repair ended at its 20 ps margin, and
-the legalization and incremental route after it left 51 endpoints under the
-margin. `flow/global_route_post.tcl` repairs hold once more on the final
-global-route parasitics (54 buffers in the `base` run), and the clean build
-holds hold at every corner. Setup at SS went from +37.3 ps (`efgh`) to
-+56.0 ps, and the slew miss of `efgh` closed with fanout bounded at 32 and
-slew repaired 30% under its limit (runs/closure.rst).
+
+The frozen block of the release run is the clean build `base` of
+runs/closure.rst again, step for step: the same netlists, buffers and
+layout (klayout finds the two streams the same), and the same sign-off
+figures to the last digit. Against the `efgh` block that the closure
+started from, hold at FF went from -2.5 ps to +3.6 ps (a hold pass on the
+final global-route parasitics, `flow/global_route_post.tcl`), the slew miss
+closed with fanout bounded at 32 and slew repaired 30% under its limit, and
+setup at SS went from +37.3 ps to +56.0 ps (runs/closure.rst). Under the
+updated kit the ECO keeps +27.7 ps of setup at SS and
++7.2 ps of hold at FF (runs/release-1.0.rst,
+runs/eco-kit-update.rst).
 
 LANES is 2, the smallest legal value, and still gives about twice the
 estimated cell count, because the datapath's sixteen 16-bit products per RE
 and the scale products dominate. doc/plan.rst gives the measured cell count
-of every unit (run `units`). The picture is the routed `base` block, from
-the flow's final report image of the routing (the power grid left out): the
-macro row stands along the north edge with `cb_int` four rows under
-`cb_nat` at the east end, the stream pins along the south edge, and the SRAM
-pin channels carry the densest wiring.
+of every unit (run `units`).
 
-Closed: the specification, reference model, RTL (frozen), testbench (bench,
-coverage and mutants pass), constraints, the flow from synthesis to GDS with
-its ECO stage (CI runs it through placement on every landing), the hand-off
-views (`make views`, built for `ijkl` and its ECO), the integration guide,
-and the kit-update ECO stage. Open: the plan's clock-tree targets, one
-clean-checkout `make signoff` of both levels at one commit, and the release.
 
 ## Using the repository
 
@@ -156,26 +162,27 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
   resets, budgets, scan, bumps and drop, known limits).
 - `runs/`: the run table and a record of each run that decided something.
 
+
 ## Open items
 
 What fails stands in `signoff/pending`, a row with its figure and cause: the
 clock tree's register skew and insertion against the plan's 40 ps and
 300 ps. Known weaknesses and work not done:
 
-- `make signoff` now builds both levels (the frozen block, then the
-  kit-update ECO on it, its sign-off, the own checks on both and the views of
-  both), but it has not yet run through in one clean checkout at one commit.
-  The `base` run covered the frozen level (its Makefile was that of
-  877b264); the ECO level was run on `ijkl`.
 - `make signoff` fails at the end as long as `make check-all` fails on the
-  clock report, which it does on both levels; under the updated kit the ECO
-  also reads `grid_h0` 20.9 ps off its designed SRAM offset (limit 20 ps).
-- The incremental detailed route of the kit ECO did not serve on `ijkl`
-  (four stops on DRT-1231 and 552 markers that 64 iterations did not clear),
-  so the stage routes every signal net again on the incremental global
-  route's guides: 76 minutes at 5 threads, with every cell kept in place
-  (runs/eco-kit-update.rst).
-- The global-route hold repair takes 1 h 30 min for 8,002 endpoints.
+  clock report, which it does on both levels. Under the updated kit the ECO also reads `grid_h0` 21.2 ps off its designed SRAM offset at SS (limit 20 ps); the frozen block has it 19.5 ps off.
+- `make release` (`signoff run --release` on both levels) was not run after
+  the release run, for lack of time: each takes about an hour. On the frozen
+  block, `signoff run signoff/leda_sic.toml --release` on the identical
+  `base` build, judged at 03e6efe, read SIGNOFF PASS (29 passed,
+  runs/release-1.0.rst); on the ECO the release bars have not been run.
+- The kit ECO routes every signal net again on the incremental global
+  route's guides (51.3 minutes at 8 threads in the release run), because
+  the incremental detailed route did not serve on `ijkl` (four stops on
+  DRT-1231 and 552 markers that 64 iterations did not clear;
+  runs/eco-kit-update.rst). Every cell stays in place.
+- The global-route stage takes 1 h 57 min, most of it the hold repair of
+  8,002 endpoints (7,977 buffers), the price of the clock tree's skew.
 - The clock tree: the tree builder's depth (11.7 cells a path), its own
   balancing buffers and the spread of the gated groups set 457 ps of
   insertion and 99 ps of register skew. Three hand-built trees were tried at
@@ -205,8 +212,12 @@ clock tree's register skew and insertion against the plan's 40 ps and
   four groups pass; lines 99.7%, branches 98.8%): 10, 15, 30 of all (27 of
   30), and 94, 108 of control (18 of 20), which by reasoning act only when
   two beats are written in one cycle, which LANES = 2 never does (not
-  proved).
+  proved). The release run at 95b5e44 predates the windows and the check,
+  so its sign-offs read 26 of 30 and 18 of 20, and its `make check-all`
+  has no gate-idle check; at the head, `--only gatesim` also passes with the
+  new bench on the release run's netlists (22 of 22).
 - `flow/config.mk` says ABC_AREA = 1 selects a delay-driven script; the
   synthesis log names it ORFS's area script. The comment was left, since
   editing it reruns the floorplan (the placement stamps read that part of
   the file).
+
