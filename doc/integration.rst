@@ -12,20 +12,21 @@ north edge. This guide gives what you need to place, power, time and test the
 block in the chip. What the block does at its ports is specified in the
 interface guide (``doc/interface.rst``).
 
-The figures in this guide come from the release build of the block: the
-frozen block ``base``, which ``make signoff`` builds from a clean checkout,
-and the kit-update ECO of ``base``, which is the block that ships. The clean
-two-level run of ``make signoff`` is at commit 95b5e44. Between the clean
-build of 81de38a (runs/closure.rst) and that commit only the Makefile, the
-ECO's scripts and the views' make file changed, so both build the frozen
-RTL (ca6288d) with the same constraints and flow scripts. The frozen block's
-figures come from the routed database of the build of 81de38a, from its
-full sign-off (SIGNOFF PASS, judged at 7734c1c) and from the project's own
-checks on it. Its views and its ECO were written from the same database.
-Figures of the frozen block are marked (base), those of the ECO (ECO of
-base). The outline, the pins and the bump feed points are frozen with the
-RTL. The few figures that these runs' reports do not give are kept from
-earlier runs, marked (efgh), with the reason.
+The figures in this guide come from release 1.0: the frozen block
+``base`` and its kit-update ECO, which is the block that ships, as one
+``make signoff`` from a clean checkout at commit 95b5e44 built and signed
+off both (runs/release-1.0.rst). The guide's figures were read from views,
+sign-offs and checks written beside that run from the same routed database
+(the earlier clean build ``base`` of runs/closure.rst, which the release run
+repeats: the same netlists and a layout that klayout finds the same), and
+the release run's own views have the same SHA-256 for the LEF, the netlist
+and the three Liberty models, for the frozen block and for the ECO alike;
+its sign-off figures equal them to the last digit for the frozen block and
+the ECO's own timing equals them line for line. Figures of the frozen block
+are marked (base), those of the ECO (ECO of base). The outline, the pins
+and the bump feed points are frozen with the RTL. The few figures that
+these runs' reports do not give are kept from earlier runs, marked (efgh),
+with the reason.
 
 ``scripts/integration_figures.py`` prints each figure of this guide that a
 build gives (all but those marked (efgh)), one a line with the file that it
