@@ -21,8 +21,9 @@ sign-offs and checks written beside that run from the same routed database
 repeats: the same netlists and a layout that klayout finds the same), and
 the release run's own views have the same SHA-256 for the LEF, the netlist
 and the three Liberty models, for the frozen block and for the ECO alike;
-its sign-off figures equal them to the last digit for the frozen block and
-the ECO's own timing equals them line for line. Figures of the frozen block
+its sign-off figures equal theirs to the last digit, for the frozen block
+and for the ECO (the ECO's coverage aside, which the run beside it read
+from the RTL of a later commit). Figures of the frozen block
 are marked (base), those of the ECO (ECO of base). The outline, the pins
 and the bump feed points are frozen with the RTL. The few figures that
 these runs' reports do not give are kept from earlier runs, marked (efgh),
