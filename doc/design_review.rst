@@ -65,9 +65,10 @@ it, and says where that test has not run yet.
        so the 12% capacitance rise would never be timed in the ECO.
      - serious
      - ``leda_sic_eco`` names the updated Liberty, extraction rules and cell LEF.
-     - ``signoff run signoff/leda_sic_eco.toml`` on the ECO of ``ijkl``
-       times SS, TT and FF with the updated Liberty and rules and routes
-       against the updated cell LEF, and reads SIGNOFF PASS
+     - ``signoff run signoff/leda_sic_eco.toml`` times SS, TT and FF with
+       the updated Liberty and rules and routes against the updated cell
+       LEF; it reads SIGNOFF PASS on the ECO of the release run ``base`` at
+       95b5e44 (runs/release-1.0.rst), as it did on the ECO of ``ijkl``
        (runs/eco-kit-update.rst).
    * - R7
      - A 25 ps margin on the pin-field buses left the lanes and demapper,
@@ -82,7 +83,8 @@ it, and says where that test has not run yet.
        built from a clean checkout reads +56.0 ps at SS (runs/closure.rst);
        SLVT is 13.0% of its final cells (``make check-all``). The ECO on
        ``ijkl`` keeps +40.0 ps at SS under the updated kit in sign-off
-       (runs/eco-kit-update.rst). Met.
+       (runs/eco-kit-update.rst), and the ECO of the release run at 95b5e44
+       keeps +27.7 ps (runs/release-1.0.rst). Met.
    * - R8
      - With the first macro order the clock entry lay near x = 184 um of 240,
        lengthening the trunk to the south-west sinks by about 64 um.
@@ -96,7 +98,9 @@ it, and says where that test has not run yet.
        clean-checkout ``base`` block). Not met; the depth of the tree and
        the spread inside the gated groups set them, and the best of three
        hand-built trees (``tree3``) reached 334.7 ps and 37.3 ps at the tree
-       stage only (runs/clock-tree.rst). Sign-off's clocks check passes
+       stage only (runs/clock-tree.rst). The release run at 95b5e44 reads
+       457.1 and 99.0 ps on the frozen block and 470.5 and 103.3 ps on its
+       ECO (runs/release-1.0.rst). Sign-off's clocks check passes
        (clock-pin slew 41.7 ps, port skew 35.1 ps on ``base``).
    * - R9
      - A 1.4:1 core with a 5 um margin gave a 1.378:1 die, outside the locked
@@ -104,8 +108,8 @@ it, and says where that test has not run yet.
      - minor
      - The die is sized at 1.4:1 and the core derived from it.
      - ``scripts/check_floorplan.py`` on the placed database (1.400), and
-       the ``die_aspect`` goal in the full sign-off of ``ijkl`` (1.400).
-       Both pass.
+       the ``die_aspect`` goal in the full sign-offs of ``ijkl`` and of the
+       release run at 95b5e44 (1.400). Both pass.
    * - R10
      - If the composite constellation carries the legacy labelling, the near
        sign-bit LLR must flip where the far bit is 0, not 1.
@@ -121,8 +125,9 @@ it, and says where that test has not run yet.
        the corrected planned size of about 105,000 synthesized cells.
      - Sign-off's ``size`` check passes in the full sign-off of the ``ijkl``
        block (1.0005e+05 cells by its own count, buffers and ties aside); the
-       README gives 102,529 placed cells and 120,803 in the final layout,
-       against both the estimate of about 50,000 and the planned 105,000.
+       release run at 95b5e44 reads 104,131 synthesized cells and 120,857 in
+       the final layout (README), against both the estimate of about 50,000
+       and the planned 105,000.
    * - S1
      - A core reset in mid-traffic dropped every ready while the sources held
        their current beats, so after the reset the grid, channel and ``dec``
