@@ -581,9 +581,9 @@ limits with the updated Liberty, extraction rules and cell LEF) passed 29
 groups, among them timing in both modes at every corner, the frozen check
 (outline, ports, pins and their order, placement, clock tree), equivalence
 with the gate-level reference, DRC, LVS, routing, IR drop and the
-electrical limits. Its verdict read SIGNOFF FAIL on the record group alone,
-which found no row for the run in ``runs/signoff.csv`` and asks for a run
-with ``--record`` (ECO of base).
+electrical limits. The run beside the release run had no ``--record`` and
+so failed the record group alone; the release run's own sign-off of the ECO,
+with ``--record``, reads SIGNOFF PASS (29 passed; runs/release-1.0.rst).
 
 What changes for integration: the cell masters of 113 instances and 134
 new instances in the netlist, the wires of every signal net in the GDS and
@@ -598,8 +598,10 @@ Known limits
   against 40 ps, from the project's clock report on the frozen block
   (base, OpenRCX). Each SRAM lies within 20 ps of its designed offset
   (``grid_h0`` 19.5 ps off). With the early-clocked SRAMs counted, the clock
-  pins of ``clk`` spread 194 ps at SS (base). The project's clock report
-  was not run on the ECO database for this guide. The miss stands in
+  pins of ``clk`` spread 194 ps at SS (base). On the ECO database under
+  the updated kit the report reads 470.5 ps and 103.3 ps, with ``grid_h0``
+  21.2 ps off its designed offset against the 20 ps allowed, and a spread
+  of 196 ps (``make eco-checks`` in the release run). The miss stands in
   ``signoff/pending`` with its cause (runs/clock-tree.rst).
 - The final layout holds 120,857 cells (base), and the ECO's 120,991 (ECO
   of base), about 2.4 times the requirements' estimate of 50,000.
