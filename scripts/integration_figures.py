@@ -13,6 +13,8 @@ import re
 import sys
 from pathlib import Path
 
+import check_views
+
 PREFIX = "integration_figures"
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
@@ -96,40 +98,50 @@ def whole(value):
 
 # Liberty model: pins with their arcs
 def read_liberty(text, source):
+    """Pins of a model with their arcs, from the Liberty parser of scripts/check_views.py."""
+    try:
+        _, body = check_views.parse_liberty(text)
+    except check_views.Unparsable as error:
+        raise Unreadable(f"{source} is cut short or unparsable ({error})")
+
+    def pin_groups(items):
+        for item in items:
+            if item[0] == "group":
+                if item[1] == "pin":
+                    yield item
+                yield from pin_groups(item[3])
+
     pins = {}
-    for match in re.finditer(r'\bpin\("?([^")]+)"?\)\s*\{', text):
-        depth = 1
-        index = match.end()
-        while depth:
-            if index >= len(text):
-                raise Unreadable(f"pin {match.group(1)} of {source} does not end")
-            depth += {"{": 1, "}": -1}.get(text[index], 0)
-            index += 1
-        body = text[match.end():index]
-        direction = need(re.search(r"direction\s*:\s*(\w+)", body), f"direction of {match.group(1)}", source)
+    for pin in pin_groups(body):
+        name = pin[2][0] if pin[2] else "?"
+        direction = check_views.attribute(pin[3], "direction")
+        if direction is None:
+            raise Unreadable(f"no direction of {name} in {source}")
         arcs = []
-        for block in re.split(r"\btiming\s*\(\s*\)\s*\{", body)[1:]:
-            kind = need(re.search(r"timing_type\s*:\s*(\w+)", block), f"timing_type at {match.group(1)}", source)
-            related = re.search(r'related_pin\s*:\s*"([^"]+)"', block)
+        for timing in check_views.groups(pin[3], "timing"):
+            kind = check_views.attribute(timing[3], "timing_type")
+            if kind is None:
+                raise Unreadable(f"no timing_type at {name} in {source}")
             tables = {}
-            for table in re.finditer(r"(\w+)\((\w+)\)\s*\{(.*?)\}", block, re.S):
-                values = need(re.search(r'values\("([^"]+)"\)', table.group(3)),
-                              f"values of {table.group(1)} at {match.group(1)}", source)
-                index_1 = re.search(r'index_1\("([^"]+)"\)', table.group(3))
+            for table in timing[3]:
+                if table[0] != "group":
+                    continue
+                values = [item[2] for item in table[3] if item[0] == "complex" and item[1] == "values"]
+                index_1 = [item[2] for item in table[3] if item[0] == "complex" and item[1] == "index_1"]
+                if not values:
+                    raise Unreadable(f"no values of {table[1]} at {name} in {source}")
                 try:
-                    numbers = [float(v) for v in values.group(1).split(",")]
-                    axis = [float(v) for v in index_1.group(1).split(",")] if index_1 else None
+                    numbers = [float(v) for v in ",".join(values[0]).split(",")]
+                    axis = [float(v) for v in ",".join(index_1[0]).split(",")] if index_1 else None
                 except ValueError:
-                    raise Unreadable(f"unparsed table {table.group(1)} at {match.group(1)} in {source}")
-                tables[table.group(1)] = (axis, numbers)
+                    raise Unreadable(f"unparsed table {table[1]} at {name} in {source}")
+                tables[table[1]] = (axis, numbers)
             if not tables:
-                raise Unreadable(f"an arc of {match.group(1)} in {source} has no table")
-            arcs.append((related.group(1) if related else None, kind.group(1), tables))
-        pins[match.group(1)] = (direction.group(1), arcs)
+                raise Unreadable(f"an arc of {name} in {source} has no table")
+            arcs.append((check_views.attribute(timing[3], "related_pin"), kind, tables))
+        pins[name] = (direction, arcs)
     if not pins:
         raise Unreadable(f"no pin in {source}")
-    if text.count("{") != text.count("}") or not text.rstrip().endswith("}"):
-        raise Unreadable(f"{source} is cut short (its groups do not close)")
     return pins
 
 
