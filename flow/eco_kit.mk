@@ -94,9 +94,10 @@ $(ECO_DIR)/eco_shift.txt: $(ECO_DIR)/eco_updated.spef
 eco-timing: $(ECO_DIR)/eco_func.txt $(ECO_DIR)/eco_shift.txt
 	@cat $^
 
-# Stream the result with the flow's own merge
+# Stream the result with the flow's own merge, under the settings of the
+# block's own clock tree (CLOCK_TREE), which name the same stream settings
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(ECO_KIT_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(ECO_KIT_ROOT)/$(FLOW_CONFIG) \
   WORK_HOME=$(ECO_KIT_ROOT)/$(ECO_DIR)/orfs FLOW_VARIANT=$(ECO_FROM) \
   RESULTS_DIR=$(ECO_KIT_ROOT)/$(ECO_DIR) OBJECTS_DIR=$(ECO_KIT_ROOT)/$(ECO_DIR)/objects \
   LOG_DIR=$(ECO_KIT_ROOT)/$(ECO_DIR)/logs REPORTS_DIR=$(ECO_KIT_ROOT)/$(ECO_DIR)/reports
