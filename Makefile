@@ -37,16 +37,28 @@ LAYOUT_DONT_USE   := $(PLATFORM_DONT_USE) DFFHQN* SDFH*_SL
 # stage inputs only of its own variants, so that the stamps of a builder
 # variant stay as they were.
 CLOCK_TREE ?= builder
+# The designed tree's variants also end the routed ECO with hold buffers
+# (flow/eco_hold.tcl), since their global route repairs hold to a lower margin.
 ifeq ($(CLOCK_TREE),builder)
 FLOW_CONFIG := flow/config.mk
 TREE_INPUTS :=
 TREE_CONFIG :=
+TREE_ECO    :=
 else ifeq ($(CLOCK_TREE),designed)
 FLOW_CONFIG := flow/config_tree.mk
 TREE_INPUTS := flow/config_tree.mk flow/tree_cts.tcl flow/tree_post.tcl flow/tree_procs.tcl
 TREE_CONFIG := flow/config_tree.mk
+TREE_ECO    := flow/eco_hold.tcl
 else
 $(error CLOCK_TREE is builder or designed, not $(CLOCK_TREE))
+endif
+
+# The designed tree's checks read the clock-path limit after each mode's
+# constraints, and its own table of SRAM clock offsets (doc/plan.rst)
+ifeq ($(CLOCK_TREE),designed)
+CHECKS_FUNC_SDC       := constraints/leda_sic_func.sdc constraints/leda_sic_tree.sdc
+CHECKS_SHIFT_SDC      := constraints/leda_sic_shift.sdc constraints/leda_sic_tree.sdc
+CHECKS_OFFSETS_MARKER := sram-clock-offsets-1.1:
 endif
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -77,7 +89,7 @@ CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl
 GRT_INPUTS       := flow/config.mk flow/repair_limits.tcl flow/global_route.tcl flow/global_route_post.tcl \
                     $(TREE_CONFIG)
 DRT_INPUTS       := flow/detail_route.tcl
-ECO_INPUTS       := flow/eco.tcl flow/eco_apply.tcl
+ECO_INPUTS       := flow/eco.tcl flow/eco_apply.tcl $(TREE_ECO) $(TREE_CONFIG)
 FINAL_INPUTS     := flow/final_report.tcl
 
 # Floorplan and placement take the settings ahead of the clock tree's, so
@@ -186,6 +198,11 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco.inputs
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco_apply run
 	test -f $@
+	$(if $(TREE_ECO),rm -f $(RESULTS)/5_6_eco_hold.odb)
+	$(if $(TREE_ECO),$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' RUN_SCRIPT=$(CURDIR)/$(TREE_ECO) \
+	  RUN_LOG_NAME_STEM=5_6_eco_hold run || { rm -f $@; exit 1; })
+	$(if $(TREE_ECO),test -f $(RESULTS)/5_6_eco_hold.odb || { rm -f $@; exit 1; })
+	$(if $(TREE_ECO),mv $(RESULTS)/5_6_eco_hold.odb $@)
 	$(ORFS) DONT_USE_CELLS='$(LAYOUT_DONT_USE)' do-5_route.sdc
 
 # Final report, netlist and stream

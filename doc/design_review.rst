@@ -202,7 +202,9 @@ the M5 wire model unless named.
        still 60.1 ps at a level 3 input, 0.1 ps over the 60 ps limit; 44 pins
        over 45 ps. Not met at the root's edges (plan, Insertion and skew). One
        root driver per level 3 input (planning run p14) gives 52.2 ps there but
-       298.2 ps of insertion. Routed slew: not measured yet.
+       298.2 ps of insertion. Routed (attempt B, OpenRCX): every pin of both
+       trees at most 55.3 ps at SS, 52.1 ps at TT and 53.4 ps at FF, against
+       59.3 ps on the M5 model; under the updated kit: not run yet.
    * - C2
      - The stage table summed to 252 to 266 ps while the text said 255 to 285,
        no rule bounded the insertion below 300 ps when every stage sits at its
@@ -213,9 +215,9 @@ the M5 wire model unless named.
        the 300 ps holds for the placement, not the rules, gives the rule bound
        (about 375 ps for attempt C's rules), takes no routing margin, and adds
        the kit update's 12 to 15 ps.
-     - Attempt B 285.1 ps, attempt C 292.2 ps at the tree stage. Attempt B has
-       been through global routing (runs/clock-tree-1.1.rst), but the clock
-       report on routed parasitics and under the updated kit: not run yet.
+     - Attempt B 285.1 ps, attempt C 292.2 ps at the tree stage. Attempt B
+       routed: 266.6 ps and 30.9 ps at SS (runs/clock-tree-1.1.rst). Under the
+       updated kit: not run yet.
    * - C3
      - A tree built to 45 ps on the M5 model and read up to 1.3 times that once
        routed sits at 58.5 ps; the kit update's 12% on the wire adds about 7%,
@@ -226,7 +228,9 @@ the M5 wire model unless named.
        tree is checked under the updated kit before it is frozen.
      - Attempt C: 14 of 1,218 tree nets over 43 ps (attempt B: 25 by the same
        count), worst 60.1 ps at a root edge; insertion 292.2 ps, about 305 ps
-       under the update (est.). Under the updated kit: not run yet (the
+       under the update (est.). Attempt B routed: at most 55.3 ps at SS where
+       the M5 model read 59.3 ps, so the routed factor is at most 1.0 on the
+       worst pins, not 1.3. Under the updated kit: not run yet (the
        kit-update script on a copy of the kit, the routed block extracted with
        its rules, ``scripts/clock_report.tcl`` at SS, TT and FF).
    * - C4
@@ -261,7 +265,10 @@ the M5 wire model unless named.
      - Attempt B: ``grid_h0`` read capture +10.1 ps at SS after 12 hold
        buffers, the only macro path repaired; windows in the plan. Attempt C
        (``grid_h0`` at -159 ps, register skew 19.1 ps): 197 hold buffers on its
-       read data. The proposed offsets: not built yet.
+       read data. Attempt B routed: ``grid_h0`` at -137.5 ps with no pad, 22.5
+       ps off -160, out of its branch's reach. Release 1.1 designs the offsets
+       at the windows' middles within the branch's routed reach (plan, SRAM
+       clock branch); attempt E builds them.
    * - C7
      - Pads balance at SS, but pads and tree cells speed up at FF while wire
        does not, so FF skew is wider than SS skew, and a direct path between
@@ -272,8 +279,9 @@ the M5 wire model unless named.
        reported), the hold allowance, and that hold is repaired after the tree
        at both corners; pads are SLVT only.
      - Attempt B: 24.9 / 25.1 / 29.7 ps at SS / TT / FF, 4,098 hold buffers.
-       Attempt C: 19.1 / 22.8 / 26.7 ps, 3,931 hold buffers. Sign-off hold on a
-       routed 1.1 block: not run yet.
+       Attempt C: 19.1 / 22.8 / 26.7 ps, 3,931 hold buffers. Attempt B routed:
+       30.9 / 29.6 / 34.4 ps; sign-off hold +7.5 / +2.4 / -4.9 ps at SS / TT /
+       FF, the one miss a scan input port path.
    * - C8
      - Chains are stitched before the clones exist and change gated group every
        3.3 flops, so most shift links join two leaves; a hold repair in
@@ -284,8 +292,9 @@ the M5 wire model unless named.
        reason.
      - Attempt B: 2,722 ``SI`` pins protected by the tree stage's hold buffers,
        and ``scripts/scan_shift.py`` shifts all 9 chains of its tree-stage
-       database. Attempt C: 2,470. Sign-off hold in ``shift`` at FF on a
-       routed 1.1 block: not run yet.
+       database. Attempt C: 2,470. Attempt B routed, sign-off in ``shift`` at
+       FF: -4.9 ps on ``scan_in[7]`` to the first flop of its chain, every
+       flop-to-flop shift path met.
    * - C9
      - With 497 clones that the RTL does not have, a clone wired to another
        gate's registers, a clone on the wrong enable, or a clone with ``SE``
@@ -297,7 +306,9 @@ the M5 wire model unless named.
        three broken netlists it must fail on, and a scan shift run with every
        enable held low.
      - Sign-off's ``equiv`` group passes on attempt B's tree-stage database
-       (``scan_en`` at 0), and the scan shift passes on it. The structural
+       (``scan_en`` at 0), and the scan shift passes on it; on B's routed
+       block sign-off's ``equiv``, ``structure``, ``rtl`` and ``gatesim``
+       pass. The structural
        check of the clones and the three broken netlists: not written yet.
    * - C10
      - If the original gate stayed where the placer put it, its group's wire
@@ -323,15 +334,17 @@ the M5 wire model unless named.
      - The plan gives the enable budget (about 770 ps before fanout, at least
        600 ps after the widest one).
      - Attempt B: worst clock-gating setup +20.7 ps at SS (the flow's 20 ps
-       margin), +379.0 ps at FF. Routed: not run yet.
+       margin), +379.0 ps at FF. Routed, sign-off: setup +51.8 ps at SS over
+       every check, clock gating included.
    * - C13
      - Every level above the 562 gates now toggles every cycle, and the placed
        IR estimate was taken before any clock tree.
      - minor
      - The plan gives the tree's switched capacitance and power.
      - Attempt B: 6.69 pF always switching (about 3.3 mW at TT voltage before
-       internal energy), 7.23 pF gated. Sign-off's power and IR runs with a 1.1
-       tree: not run yet.
+       internal energy), 7.23 pF gated. Attempt B routed, sign-off: 63.39 mW
+       at TT, clock part 7.91 mW (release 1.0: 59.00 and 3.32 mW); static
+       drop 1.18% (1.17%).
    * - C14
      - ``scan_en`` drives 11,038 pins and is constant by case analysis in both
        modes, so its delay after a shift-to-capture switch is never timed.
@@ -347,4 +360,6 @@ the M5 wire model unless named.
      - minor
      - Pads SLVT only; SDFHx1 LVT figures (71.5 and 77.5 ps); the port at 17.3
        ps; the views' clock-tree paths and the new median arrival.
-     - Attempt C uses SLVT pads only. Views of a 1.1 block: not built yet.
+     - Attempt C uses SLVT pads only; attempts B, D and E keep B's hooks,
+       whose pads include BUFx4 LVT (plan, Release 1.1 tree). Views of a 1.1
+       block: not built yet.

@@ -753,7 +753,9 @@ register clock pins of ``clk`` at SS, is a designed value: the offset of the
 tree level at which step 5 hangs it. The values below are those levels as
 the routed ``efgh`` block gives them (``scripts/clock_report.tcl``, OpenRCX
 parasitics, flow of a575a95). The clock report holds every later build to
-them within 20 ps, and does not count the SRAMs in the register skew.
+them within 20 ps, and does not count the SRAMs in the register skew. The
+designed tree of release 1.1 has a table of its own (SRAM clock branch,
+below), which its checks read.
 
 .. sram-clock-offsets: offset, macro instance word, ps at SS; read by scripts/clock_report.tcl
 
@@ -774,7 +776,7 @@ Release 1.1 builds the ``clk`` tree itself, as an equal-depth tree laid out
 from the placement (``flow/tree_cts.tcl``, ``flow/tree_post.tcl``, settings in
 ``flow/config_tree.mk``). The tree builder then builds only the small
 ``cfg_clk`` tree, which it is given by name. Every cell of the ``clk`` tree is
-SLVT, and every leaf of it sits at the same depth below the clock pin. From
+SLVT but the slowest balancing pad (BUFx4 LVT), and every leaf of it sits at the same depth below the clock pin. From
 the pin down, a leaf's path has these levels:
 
 .. list-table::
@@ -1130,8 +1132,23 @@ same pass repairs the ``D`` paths of ``func`` and the ``SI`` paths of
 protecting 2,722 ``SI`` pins, 520 ``D`` pins and 987 other pins, with a worst
 hold slack of +9.91 ps after the stage; attempt C inserted 3,931 (2,470 ``SI``
 pins, 628 ``D`` pins, 895 other pins and 2 SRAM inputs), with +9.92 ps.
-Sign-off then checks hold in both modes at SS and FF on the routed block,
-which no 1.1 tree has reached yet.
+
+After the tree, the global-route stage repairs hold to the tree stage's
+10 ps, not to release 1.0's 20 ps (``LEDA_GRT_HOLD_MARGIN`` in
+``flow/config_tree.mk``). A shift path inside one leaf has about 18 ps of
+hold slack at FF before any repair, so a 20 ps margin buffers nearly every
+one of the 10,560 shift paths whatever the tree: attempt B, repaired to 20 ps,
+ended with 11,711 hold buffers, 8,854 of them on ``SI`` pins. Routing then
+takes up to 18 ps of hold from the global route's estimate, on about 1% of
+the endpoints (attempt B), so a few endpoints can end under 0 once routed.
+The routed ECO therefore ends, in the designed tree's variants, with a stage
+of its own (``flow/eco_hold.tcl``): it reads the routed database with its
+extracted parasitics and the project's SDC, as sign-off reads them, inserts
+hold buffers where an endpoint is under 3 ps at either corner, legalizes the
+new cells with every other cell locked, and routes every signal net again
+on the guides. Attempt D (B's tree, these margins) ended its global route
+with 4,393 hold buffers in all, and 7 endpoints under 3 ps once routed
+(runs/clock-tree-1.1.rst).
 
 SRAM clock branch
 ^^^^^^^^^^^^^^^^^
@@ -1149,8 +1166,8 @@ reads at most 40.6 ps. Once the register tree is balanced, pad cells in front
 of each macro's own buffer bring its arrival to the median register arrival
 plus its designed offset, and that buffer then takes the size (BUFx12f,
 BUFx12, BUFx10 or BUFx8, 0 to about 11 ps slower) whose arrival lands nearest.
-The designed offsets stay those of release 1.0 (table above), which release
-1.0's clock report reads.
+Release 1.1 designs each macro's offset anew (below, from the hold
+windows); release 1.0's table above stays with release 1.0's tree.
 
 Those offsets do not keep release 1.0's timing at every macro. In release 1.0
 the registers spread over 99 ps around their median, in release 1.1 over
@@ -1167,7 +1184,7 @@ only):
      - Offset built at SS / at FF (ps)
      - Hold at the inputs, SS / FF (ps)
      - Hold of the read capture, SS / FF (ps)
-     - Proposed offset (ps)
+     - Window middle (ps)
    * - ``grid_y0``
      - -142 / -108
      - 121.6 / 69.6
@@ -1211,13 +1228,42 @@ needed 197. A later clock at a macro moves hold slack from its inputs to its
 read capture one for one, so the middle of a macro's window lies at its built
 offset plus half the difference between its smaller input slack and its
 smaller read-capture slack. The last column gives that middle, rounded to 5
-ps, as the proposal for release 1.1. Each value is later than the earliest
-arrival that the branch reached (``grid_h0`` at -154 ps in attempt B). The
-proposal is not yet in the table above and has not been built. The offsets at
+ps (the window's middle). The setup windows are no constraint: on attempt
+B's routed block every macro keeps at least 224.6 ps of setup at SS at its
+inputs and 384.3 ps at its read capture. The offsets at
 FF are 30 to 40 ps smaller for the grid macros, because the branch is mostly
 cells, which speed up at FF, and the register path carries about 83 ps of
 wire, which does not. The clock report checks them at SS only, and the table's
 FF columns come from the same tree stage.
+
+The routed block of attempt B (runs/clock-tree-1.1.rst) settles two more
+figures. Routing moved every macro's offset later than the tree stage had
+built it, by 13.4 to 17.7 ps for the grid macros and ``rm_buffer`` and by
+3.3 ps for ``cb_int`` and ``cb_nat``, because the registers' paths, which
+carry more wire, came out 23.7 ps faster than the M5 model at the median and
+the branch less so. And a macro's branch cannot clock it earlier than its
+cells and wire allow: routed, ``grid_h0`` with no pad arrived at -137.5 ps,
+the group of ``grid_y1``, ``grid_h1`` and ``rm_buffer`` reaches about
+-128 ps and that of ``cb_int`` and ``cb_nat`` about -103 ps. Release 1.1
+therefore designs each offset at its window's middle, moved later to the
+branch's routed reach where the middle lies beyond it (``rm_buffer`` and
+``cb_int``) and rounded to 5 ps. The tree stage aims at the designed offset
+less the routing shift of attempt B (``LEDA_TREE_SRAM_OFFSETS`` in
+``flow/config_tree.mk``). The designed tree's checks read this table
+(``CLOCK_OFFSETS_MARKER``); release 1.0's checks read the one above.
+
+.. sram-clock-offsets-1.1: offset, macro instance word, ps at SS; read by scripts/clock_report.tcl for the designed tree
+
+::
+
+   offset grid_y0   -115
+   offset grid_h0   -120
+   offset grid_y1   -115
+   offset grid_h1   -105
+   offset rm_buffer -125
+   offset cb_int    -100
+   offset cb_nat     -85
+
 
 Kit update and the frozen tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1226,7 +1272,7 @@ The kit-update ECO keeps the tree as built. Its cells, their places and the
 clock routing are frozen, and the ECO only extracts them again with the
 updated rules. No cell of either tree is banned. The ``clk`` tree uses BUFx3,
 BUFx4, BUFx4f, BUFx5, BUFx6f, BUFx8, BUFx10, BUFx12, BUFx12f, BUFx16f and
-BUFx24 and the gate ICGx8DC, all SLVT, and the ``cfg_clk`` tree builder is
+BUFx24 and the gate ICGx8DC, all SLVT but the BUFx4 LVT pads, and the ``cfg_clk`` tree builder is
 given BUFx4, BUFx8, BUFx12 and BUFx24 (LVT). None of them is a flip-flop or an
 AOI or OAI cell. The registers are LVT SDFH flops, because the layout keeps
 every SLVT scan flop out, so no clock sink is an x1 SLVT flip-flop and the ECO
@@ -1311,15 +1357,21 @@ You build the release 1.1 tree as a flow variant of its own, for example::
     make cts FLOW_VARIANT=tree11 CLOCK_TREE=designed
 
 ``CLOCK_TREE=designed`` reads ``flow/config_tree.mk``, which includes
-``flow/config.mk`` and replaces only the tree stage's hooks and the tree
-builder's arguments. Run ``tree11`` B (runs/clock-tree-1.1.rst) meets the
-insertion, skew, SRAM offset and clock-path limits at the tree stage on the M5
-model, but not the 45 ps aim on 69 of its 12,739 tree pins. Attempt C (variant
-``tree11c``) builds the rules above and meets the insertion, skew and SRAM
-offset targets at the tree stage on the M5 model (292.2 ps, 19.1 ps, every
-SRAM within 1.9 ps), with 44 tree pins over 45 ps against 69, but one root
-edge reads 60.1 ps at SS, 0.1 ps over the clock-path limit. Neither has been
-routed. The tree's own files join the stage inputs of such a variant only, so
+``flow/config.mk`` and replaces the tree stage's hooks, the tree builder's
+arguments and the hold margins after the tree, and adds the routed hold
+stage. The hooks build the tree of run ``tree11`` B (runs/clock-tree-1.1.rst),
+which meets the insertion, skew, SRAM offset and clock-path limits at the
+tree stage on the M5 model, but not the 45 ps aim on 69 of its 12,739 tree
+pins, and whose routed block reads 266.6 ps, 30.9 ps and at most 55.3 ps of
+clock-path slew at SS. Attempt C (variant ``tree11c``, the hooks of commits
+1cdc79c to 062cae3) builds the rules above with SLVT pads only and meets the
+insertion, skew and SRAM offset targets at the tree stage on the M5 model
+(292.2 ps, 19.1 ps, every SRAM within 1.9 ps), with 44 tree pins over 45 ps
+against 69, but one root edge reads 60.1 ps at SS, 0.1 ps over the
+clock-path limit, and it has not been routed; B's routed figures made B's
+tree the one carried on, with the 1.1 SRAM offsets (attempt E). B's pads
+include BUFx4 LVT, the slowest pad, so not every cell of the tree is SLVT.
+The tree's own files join the stage inputs of such a variant only, so
 the stamps of a ``CLOCK_TREE=builder`` variant (the default) are those of
 release 1.0 and ``make`` rebuilds nothing of it. After balancing and the SRAM
 offsets, the tree's cells are held in place, the trunk gets the rule below,

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] tree_procs.tcl]
 
 set block [ord::get_db_block]
 set clock_net [$block findNet clk]
-lassign $::env(LEDA_TREE_LEAF) leaf_registers leaf_span leaf_cap
+lassign $::env(LEDA_TREE_LEAF) leaf_registers leaf_span
 set spine_spacing $::env(LEDA_TREE_SPINE_SPACING)
 
 # Input capacitance of the tree's cells at SS (fF, Liberty)
@@ -54,7 +54,7 @@ foreach gate $gates {
     lassign [leda::tree_centre [$iterm getInst]] x y
     lappend registers [list $iterm $x $y]
   }
-  set groups [leda::tree_split_load [leda::tree_partition_regions $registers $leaf_registers $leaf_span] $leaf_cap]
+  set groups [leda::tree_partition_regions $registers $leaf_registers $leaf_span]
   set index 0
   foreach group $groups {
     lassign [leda::tree_box $group] x_low y_low x_high y_high
@@ -89,7 +89,7 @@ puts "leda: [llength $gates] clock gates serve [llength $leaves] groups with $cl
 
 # Group the free registers under leaf buffers
 set index 0
-foreach group [leda::tree_split_load [leda::tree_partition_regions $free $leaf_registers $leaf_span] $leaf_cap] {
+foreach group [leda::tree_partition_regions $free $leaf_registers $leaf_span] {
   lassign [leda::tree_box $group] x_low y_low x_high y_high
   set x [expr {($x_low + $x_high) / 2.0}]
   set y [expr {($y_low + $y_high) / 2.0}]
@@ -106,11 +106,8 @@ set spans [lsort -real [lmap leaf $leaves {
   lassign $leaf inst x y iterms x_low y_low x_high y_high
   expr {($x_high - $x_low) + ($y_high - $y_low)}
 }]]
-set estimates [lsort -real [lmap leaf $leaves {
-  leda::tree_leaf_load [lmap iterm [lindex $leaf 3] {concat [list $iterm] [leda::tree_centre [$iterm getInst]]}]
-}]]
-puts [format "leda: %d leaves of %d to %d registers, box half-perimeter %.1f to %.1f um, estimated load up to %.1f fF (cap %s)" \
-  [llength $leaves] [lindex $sizes 0] [lindex $sizes end] [lindex $spans 0] [lindex $spans end] [lindex $estimates end] $leaf_cap]
+puts [format "leda: %d leaves of %d to %d registers, box half-perimeter %.1f to %.1f um" \
+  [llength $leaves] [lindex $sizes 0] [lindex $sizes end] [lindex $spans 0] [lindex $spans end]]
 
 # Build the levels above the leaves, bottom up
 # Every node of a level is grouped into the next, so every leaf has the same
@@ -235,26 +232,21 @@ proc leda::tree_chain {driver from_x from_y to_x to_y spacing master prefix end}
   set input [dict get $::leda::tree_input_cap $master]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set steps [expr {max(1, int(ceil($length / $spacing)))}]
-  while {1} {
-    set last $length
-    if {$steps > 1} {
-      set low 0.0
-      set high [expr {$length / $steps}]
-      for {set k 0} {$k < 40} {incr k} {
-        set last [expr {($low + $high) / 2.0}]
-        set other [expr {($length - $last) / ($steps - 1)}]
-        if {$r * $last * ($c * $last / 2.0 + $end) > $r * $other * ($c * $other / 2.0 + $input)} {
-          set high $last
-        } else {
-          set low $last
-        }
+  set last $length
+  if {$steps > 1} {
+    set low 0.0
+    set high [expr {$length / $steps}]
+    for {set k 0} {$k < 40} {incr k} {
+      set last [expr {($low + $high) / 2.0}]
+      set other [expr {($length - $last) / ($steps - 1)}]
+      if {$r * $last * ($c * $last / 2.0 + $end) > $r * $other * ($c * $other / 2.0 + $input)} {
+        set high $last
+      } else {
+        set low $last
       }
     }
-    set other [expr {$steps > 1 ? ($length - $last) / ($steps - 1) : 0.0}]
-    # Add an edge while the cut leaves one longer than the spacing
-    if {$other <= $spacing + 1e-6 && $last <= $spacing + 1e-6} break
-    incr steps
   }
+  set other [expr {$steps > 1 ? ($length - $last) / ($steps - 1) : 0.0}]
   set repeaters {}
   set down [expr {abs($to_y - $from_y)}]
   for {set k 1} {$k < $steps} {incr k} {
@@ -315,53 +307,25 @@ foreach entry [lindex $::leda::tree_levels end] {
 }
 puts [format "leda: level 3 drivers centred between the root and their loads, longest edge %.1f um" $longest]
 
-# Elmore delay (ps) of an M5 edge of `length` um into `load` fF
-proc leda::tree_elmore {length load} {
-  return [expr {0.0193 * $length * (0.1716 * $length / 2.0 + $load)}]
-}
-
 # Pull a driver towards its parent
 # A driver at the centre of its loads leaves a long edge above it where its
 # loads lie far from its parent. Moving it towards the parent until the edge
 # above equals its longest edge below shortens the longer of the two, and
-# the delay of a wire grows with the square of its length. A level 1 driver
-# stops instead where the two edges see the same wire delay (Elmore, M5
-# model), with all of its loads at the far end of the edge below: its gate
-# clones often sit together there, and their 5.94 fF inputs slowed those
-# edges to 50 ps at SS when the lengths were made equal.
-proc leda::tree_pull {inst to_x to_y weighted} {
+# the delay of a wire grows with the square of its length.
+proc leda::tree_pull {inst to_x to_y} {
   lassign [leda::tree_centre $inst] x y
   set above [expr {abs($to_x - $x) + abs($to_y - $y)}]
   set below 0.0
-  set down 0.0
   set net [[leda::tree_output $inst] getNet]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [leda::tree_centre [$iterm getInst]] cx cy
     set below [expr {max($below, abs($cx - $x) + abs($cy - $y))}]
-    set master [[$iterm getInst] getMaster]
-    set down [expr {$down + ([dict exists $::leda::tree_input_cap [$master getName]] ? \
-      [dict get $::leda::tree_input_cap [$master getName]] : 0.6)}]
   }
-  set input [dict get $::leda::tree_input_cap [[$inst getMaster] getName]]
-  if {!$weighted} {
-    set input 0.0
-    set down 0.0
-  }
-  if {[leda::tree_elmore $above $input] <= [leda::tree_elmore $below $down]} {
+  if {$above <= $below} {
     return 0.0
   }
-  set low 0.0
-  set high $above
-  for {set k 0} {$k < 40} {incr k} {
-    set step [expr {($low + $high) / 2.0}]
-    if {[leda::tree_elmore [expr {$above - $step}] $input] > [leda::tree_elmore [expr {$below + $step}] $down]} {
-      set low $step
-    } else {
-      set high $step
-    }
-  }
-  set step $low
+  set step [expr {($above - $below) / 2.0}]
   leda::tree_place $inst [expr {$x + ($to_x - $x) * $step / $above}] [expr {$y + ($to_y - $y) * $step / $above}]
   return $step
 }
@@ -376,7 +340,7 @@ foreach drivers [lrange [lreverse $::leda::tree_levels] 1 end] {
     lassign [leda::tree_centre $driver] x y
     foreach child $children {
       if {$level > 1} {
-        if {[leda::tree_pull $child $x $y [expr {$level == 2}]] > 0.0} {
+        if {[leda::tree_pull $child $x $y] > 0.0} {
           incr moved
         }
       }

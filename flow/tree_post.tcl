@@ -10,11 +10,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Delay cells for balancing, with their delay at SS into one tree input
-# (Liberty, about 5 fF of load), quickest first; SLVT only, like the rest of
-# the tree, so that pads and tree cells scale alike between corners
+# (Liberty, about 5 fF of load), quickest first
 set ::leda::tree_pads {
   BUFx6f_ASAP7_75t_SL 22.0 BUFx4f_ASAP7_75t_SL 25.0 BUFx3_ASAP7_75t_SL 27.0
-  BUFx5_ASAP7_75t_SL 30.0 BUFx4_ASAP7_75t_SL 34.0
+  BUFx5_ASAP7_75t_SL 30.0 BUFx4_ASAP7_75t_SL 34.0 BUFx4_ASAP7_75t_L 42.0
 }
 
 # The pad cells whose delays add up closest to a deficit (ps)
@@ -186,7 +185,6 @@ estimate_parasitics -placement
 lassign [leda::tree_register_summary] earliest median latest
 puts [format "leda: %d clock cells, %d of them pads; registers earliest %.1f, median %.1f, latest %.1f ps, skew %.1f ps" \
   [llength $::leda::tree_cells] $::leda::tree_pad_count $earliest $median $latest [expr {$latest - $earliest}]]
-leda::tree_edge_report $::env(LEDA_TREE_EDGE_AIM)
 
 # Time the tree and the port budgets that follow it
 # From here on the stage repeats flow/cts_post.tcl line for line, so that

@@ -75,35 +75,6 @@ proc leda::tree_partition {items count span} {
     [leda::tree_partition [lrange $sorted $first end] $count $span]]
 }
 
-# Estimated load (fF) of a leaf over a group of registers {iterm x y}
-# The wire is a Steiner estimate for points spread over the group's box,
-# half its half-perimeter times the square root of the count (about 85 um
-# for 18 registers in 40 um, where the placement estimate of the tree stage
-# read 90 um), on the M5 model. Every register clock pin counts as an
-# SDFHx4's, the largest of the flops.
-proc leda::tree_leaf_load {group} {
-  lassign [leda::tree_box $group] x_low y_low x_high y_high
-  set span [expr {($x_high - $x_low) + ($y_high - $y_low)}]
-  set wire [expr {$span * sqrt([llength $group]) / 2.0}]
-  return [expr {0.1716 * $wire + 0.623 * [llength $group]}]
-}
-
-# Split groups until each leaf's estimated load is at most `cap` fF
-proc leda::tree_split_load {groups cap} {
-  set result {}
-  foreach group $groups {
-    if {[llength $group] < 2 || [leda::tree_leaf_load $group] <= $cap} {
-      lappend result $group
-      continue
-    }
-    set half [expr {int(ceil([llength $group] / 2.0))}]
-    set span [expr {[lindex [leda::tree_box $group] 2] - [lindex [leda::tree_box $group] 0] + \
-      [lindex [leda::tree_box $group] 3] - [lindex [leda::tree_box $group] 1]}]
-    lappend result {*}[leda::tree_split_load [leda::tree_partition $group $half $span] $cap]
-  }
-  return $result
-}
-
 # Boxes of the macros and their halo (um), read once
 proc leda::tree_macro_boxes {} {
   if {![info exists ::leda::tree_macro_boxes]} {
@@ -255,58 +226,4 @@ proc leda::tree_percentile {values percent} {
   set sorted [lsort -real $values]
   set index [expr {min([llength $sorted] - 1, int(floor([llength $sorted] * $percent / 100.0)))}]
   return [lindex $sorted $index]
-}
-
-# Worst clock edge at the inputs each kind of tree cell drives, and the
-# count of tree nets whose far edge is over `aim` ps
-# Each kind is the name stem of the driver (pin buffer, spine, the levels,
-# leaves, pads, SRAM branch), and a gate clone counts as a leaf.
-proc leda::tree_edge_report {aim} {
-  set block [ord::get_db_block]
-  set worst {}
-  set over 0
-  set nets 0
-  set queue [list [$block findNet clk]]
-  set seen {}
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set kind port
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set kind [regsub {_[0-9_]+$} [[$iterm getInst] getName] {}]
-      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        set kind gate_leaf
-      }
-      regsub {^clk_sram.*} $kind clk_sram kind
-      regsub {^clk_pad.*} $kind clk_pad kind
-    }
-    set far 0.0
-    set far_pin ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set slew [get_property [leda::tree_pin $iterm] slew_max]
-      if {$slew > $far} {
-        set far $slew
-        set far_pin [$iterm getName]
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} continue
-      if {[dict exists $seen [$inst getName]]} continue
-      dict set seen [$inst getName] 1
-      lappend queue [[leda::tree_output $inst] getNet]
-    }
-    incr nets
-    if {$far > $aim} {
-      incr over
-    }
-    if {![dict exists $worst $kind] || $far > [lindex [dict get $worst $kind] 0]} {
-      dict set worst $kind [list $far $far_pin]
-    }
-  }
-  dict for {kind entry} $worst {
-    puts [format "leda: edges below %-16s worst %5.1f ps at %s" $kind {*}$entry]
-  }
-  puts [format "leda: %d of %d clk tree nets have a far edge over %s ps (M5 wire model, slow corner)" $over $nets $aim]
 }

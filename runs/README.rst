@@ -363,7 +363,7 @@ Area is the standard-cell area without macros.
      - as the release run
 
    * - ``tree11c`` C, designed clock tree built to the 43 ps aim (clock-tree-1.1.rst)
-     - released ``base`` placement, the tree hooks as they stand in ``flow/``
+     - released ``base`` placement, the tree hooks of 1cdc79c to 062cae3 (the later hooks are B's)
      - clock tree
      - +21.5 (flow)
      - 0
@@ -371,6 +371,39 @@ Area is the standard-cell area without macros.
      - not run
      - not run
      - 107,936 (legalizer's count)
+     - not read
+
+   * - ``tree11`` B, detailed routing, routed ECO and sign-off (clock-tree-1.1.rst)
+     - released ``base`` placement, the tree hooks of 8e7fd2b
+     - sign-off (scratch configuration)
+     - +51.8, sign-off
+     - 0
+     - -4.9 at FF on ``scan_in[7]``, the only miss of sign-off; routed clock 266.6 ps insertion, 30.9 ps skew, worst clock-path slew 55.3 ps; ``grid_h0`` 22.5 ps off its designed offset
+     - 0
+     - 0 violations
+     - 116,894
+     - 15,151
+
+   * - ``tree11d`` D, global-route hold margin 10 ps (clock-tree-1.1.rst)
+     - B's tree-stage database, the hooks of 8e7fd2b with D's margins
+     - routed ECO with hold buffers (in progress at this commit)
+     - +56.0 (routed ECO, SS)
+     - 0
+     - 4,393 hold buffers through global routing (B: 11,711); -3.0 at FF once routed, 7 endpoints under 3 ps, 7 ECO hold buffers
+     - 0
+     - 0 router markers at detailed routing
+     - 108,448 at global routing
+     - not read
+
+   * - ``tree11e`` E, SRAM offsets at the middle of their windows (clock-tree-1.1.rst)
+     - released ``base`` placement, the hooks of this commit
+     - detailed routing (in progress at this commit)
+     - not read
+     - 0
+     - 4,085 and 277 hold buffers through global routing; SRAMs within 7.9 ps of their aims (M5 model)
+     - 0
+     - not run
+     - not read
      - not read
 
 Setup and hold after the tree are the flow's own figures with placement or

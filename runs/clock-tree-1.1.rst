@@ -436,6 +436,371 @@ as the reference:
 
 The floorplan check and the rest of ``make check-all`` were not run on it.
 
+Detailed route of attempt B
+---------------------------
+
+Attempt B's global-route database went on through detailed routing, the
+routed ECO, the final report and the stream with the hooks of 8e7fd2b, in
+its own build folder (``make final FLOW_VARIANT=tree11 CLOCK_TREE=designed
+NUM_CORES=8``, 00:53 to 02:28 UTC on 2026-12-27, beside the global route of
+attempt D at 6 threads and its detailed route at 7). Detailed routing took
+1 h 14 min 16 s (the release run's, alone at 8 threads: 51 min 32 s) and
+ended with 0 markers. The routed ECO (``flow/eco.tcl``) read::
+
+    leda: routed slack before the ECO: slow setup 51.8 hold 6.7; fast setup 298.8 hold 4.5;
+    leda: 0 cells to swap to another flavour (reports/eco_swaps.rpt)
+
+Clock report on routed parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_report.tcl`` on the final database of attempt B, with
+OpenRCX parasitics (``make -f scripts/checks.mk check-clock``, the inputs
+and folder of this build), and each mode's SDC read together with a scratch
+file that holds the specification's clock-path limit
+(``set_max_transition 60 -clock_path [get_clocks {clk cfg_clk}]``), since
+the constraint files carry none yet. Times in ps::
+
+    mode   cor clock      regs   pins insertion   skew    slew  limit unclk result
+    func   SS  clk       10476  12739     266.6   30.9    55.3   60.0     0 FAIL
+    func   SS  cfg_clk      84    108      85.8    2.9    31.7   60.0     0 ok
+    func   TT  clk       10476  12739     218.5   29.6    52.1   60.0     0 ok
+    func   TT  cfg_clk      84    108      64.1    2.9    21.0   60.0     0 ok
+    func   FF  clk       10476  12739     197.0   34.4    53.4   60.0     0 ok
+    func   FF  cfg_clk      84    108      51.9    3.0    18.3   60.0     0 ok
+    shift  SS  clk        1306  12739     263.2   26.9    55.3   60.0  9170 ok
+    shift  TT  clk        1306  12739     210.7   20.8    52.1   60.0  9170 ok
+    shift  FF  clk        1306  12739     186.5   23.1    53.4   60.0  9170 ok
+
+(``cfg_clk`` reads the same in both modes; in ``shift`` the gates are held
+open by ``scan_en`` and OpenSTA passes no edge through them, so the 9,170
+gated registers are counted as unclocked there, as in release 1.0.)
+
+- Register insertion 266.6 ps and skew 30.9 ps at SS on routed parasitics,
+  against 300 and 40 ps: both met. The tree stage's M5 model read 285.1 and
+  24.9 ps: the routed registers came 23.7 ps earlier at the median (251.1
+  against 274.8 ps) and 18.5 ps earlier at the latest.
+- Every pin of both trees is under the 60 ps limit at every corner and mode:
+  55.3 ps at worst (SS, the clock pin of ``u_grid_store.stream[0]``'s port
+  gate), where the M5 model read 59.3 ps. On this tree the routed edge is at
+  most the model's on the worst pins, not 1.3 times it.
+- One SRAM misses its designed offset, ``grid_h0`` (-137.5 ps against -160,
+  22.5 ps off). The others lie 2.3 to 19.7 ps off: ``grid_y0`` -126.3
+  (-140), ``grid_y1`` -110.3 (-130), ``grid_h1`` -61.0 (-80),
+  ``rm_buffer`` -76.6 (-90), ``cb_int`` -22.7 (-25), ``cb_nat`` +18.3 (+15).
+  Routing moved each macro's offset later than the tree stage had built it
+  (routed less tree-stage offset): ``grid_y0`` +15.7, ``grid_h0`` +13.5,
+  ``grid_y1`` +17.7, ``grid_h1`` +17.0, ``rm_buffer`` +13.4, ``cb_int`` and
+  ``cb_nat`` +3.3 ps, because the registers' paths, which carry more wire,
+  came out faster than the model by more than the branch did. ``grid_h0``
+  hangs on its group's buffer with no pad cell (its branch cells are
+  ``clk_sram_root`` BUFx4f, ``clk_sram_drive_0``, ``clk_sram_0`` and its own
+  BUFx12f, all SLVT), so no swap or pad can bring it earlier: its
+  designed offset of -160 ps is out of this branch's reach once routed.
+
+Hold on routed parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/slack_dump.tcl`` on attempt B's global-route database (the global
+route's estimate) and on its routed database (the ECO stage's OpenRCX
+parasitics), compared by ``scripts/slack_delta.py`` (routed less
+estimated, ps)::
+
+    corner check   ends    mean     p01     p05   worst min before min after under 0
+    slow   min    19217   -3.47  -14.44   -9.22  -34.27      25.95      6.70       0
+    slow   max      972   27.64    5.49   11.81    2.84      35.54     51.76       0
+    fast   min    22731   -3.13  -19.43  -12.46  -38.19      20.00      4.52       0
+
+Hold at FF by the slack that the global route left and by the kind of
+endpoint (a scratch script over the same two dumps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint, slack at global route (ps)
+     - Endpoints
+     - Worst / 1st percentile / median change (ps)
+     - Fell by more than 10 ps
+   * - ``SI``, 20 to 25
+     - 3,754
+     - -15.5 / -9.8 / -1.5
+     - 32
+   * - ``SI``, 25 to 30
+     - 4,886
+     - -15.4 / -8.8 / -1.8
+     - 20
+   * - ``D``, 20 to 25
+     - 1,481
+     - -18.3 / -11.5 / -1.8
+     - 24
+   * - ``D``, 25 to 30
+     - 1,036
+     - -17.3 / -11.5 / -2.3
+     - 20
+   * - other pins, 20 to 25
+     - 265
+     - -12.1 / -11.7 / -7.4
+     - 12
+
+With this tree too, routing takes up to 18 ps of hold from the global
+route's estimate, but on about 1% of the endpoints only. The worst routed
+endpoint, ``u_sequencer.cb_beat_data[40]`` (``D``), fell from 21.0 to
+4.5 ps.
+
+Where the hold buffers are
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each hold buffer of attempt B, followed forward through buffers to the
+first other pin (a scratch script on ``4_cts.odb`` and ``5_1_grt.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Hold buffers
+     - ``SI``
+     - ``D``
+     - ``INVx1`` ``A``
+     - ``NOR2x1`` / ``NAND2x1``
+     - other
+   * - tree stage
+     - 4,098
+     - 2,603
+     - 1,225
+     - 153
+     - 62 / 31
+     - 24
+   * - after global routing
+     - 11,711
+     - 8,854
+     - 1,495
+     - 916
+     - 200 / 97
+     - 149
+
+Three quarters of them protect scan inputs. A shift path that stays inside
+one leaf has about 18 ps of hold slack at FF before repair (clock-to-output
+less the hold time and the 8 ps uncertainty); on the tree-stage database
+4,460 ``SI`` endpoints lay between 15 and 20 ps and 1,875 between 10 and
+15 ps (placement estimate). The global-route stage's 20 ps margin, which
+release 1.0 took from its builder tree's routed fall (runs/closure.rst),
+therefore buffers nearly every shift path, whatever the tree.
+
+Sign-off of attempt B
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run`` on a scratch copy of ``signoff/leda_sic.toml`` whose files
+name attempt B's synthesized netlist, final database and stream (6 jobs,
+beside the runs of attempts D and E):
+
+``signoff run`` on a scratch copy of ``signoff/leda_sic.toml`` whose files
+name attempt B's synthesized netlist, final database and stream (6 jobs,
+beside the runs of attempts D and E, 02:29 to 03:31 UTC)::
+
+    SIGNOFF FAIL leda_sic-tree11B (not signed off): 27 passed; failed: slack, record;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  slack  fail hold/func/FF: -0.004949 ns (at least 0), scan_in[7] to
+          u_turbo_encoder.writer.y0_low[121]$_DFF_P_/SI; 1 of 22964 endpoints miss
+
+(``record`` compares the scratch level with the recorded figures of another
+name and does not apply to it.) Every other group passed on the routed
+block with the designed tree: equivalence, structure, crossings, LVS, DRC,
+routing, electrical, clocks, port budgets, gate-level simulation, mutants,
+power and IR. Its figures beside the release run's sign-off of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - release 1.0 (release run)
+     - ``tree11`` B
+   * - Setup at SS, ``func``
+     - +56.0 ps
+     - +51.8 ps
+   * - Hold at SS / TT / FF, ``func`` and ``shift``
+     - +22.0 / +15.0 / +3.6 ps
+     - +7.5 / +2.4 / -4.9 ps
+   * - Clock latency / skew (sign-off's clocks check, SS)
+     - 377.5 / 93.2 ps
+     - 230.3 / 29.5 ps
+   * - Port skew; worst register clock-pin slew
+     - 35.1 ps; 41.7 ps
+     - 17.0 ps; 33.8 ps
+   * - Placed cells; cell area
+     - 120,857; 15,277.7 um2
+     - 116,894; 15,151.1 um2
+   * - Power at TT (clock part)
+     - 59.00 mW (3.32 mW)
+     - 63.39 mW (7.91 mW)
+   * - Static drop
+     - 1.17%
+     - 1.18%
+
+The one miss is a port path. The scan input's budget counts from the
+register nearest the mean clock arrival, which sign-off finds on the routed
+block (``u_datapath.packer.storage[6].data[52]``, 147.7 ps at FF), while
+the chain's first flop is clocked at 188.0 ps, so 40 ps of clock skew fall
+on that one path. The flow's routed ECO read the same endpoint at +7.5 ps,
+because it times with the stage's ``5_1_grt.sdc``, whose reference register
+the global route's estimate had chosen. The clock power more than doubles:
+every level above the gate clones toggles every cycle, where release 1.0's
+buffers below each gate stopped with it (specification, Power of the tree,
+estimated about 3.3 mW before the cells' own energy).
+
+Attempt D: the tree stage's hold margin at global route
+-------------------------------------------------------
+
+Attempt D takes attempt B's tree-stage database as it is and changes only
+what follows: the global-route stage repairs hold to the tree stage's 10 ps
+instead of 20 ps, and the routed ECO ends with hold buffers where an
+endpoint is still under the swaps' 3 ps margin at either corner
+(``flow/eco_hold.tcl``, a stage of the designed-tree variants only). The
+settings and their reasons are in ``flow/config_tree.mk``. Its own build
+variant ``tree11d`` started from a copy of B's ``4_cts.odb``.
+
+Global-route stage (6 threads, 00:59 to 01:28 UTC, beside B's detailed
+route), from the stage's log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage
+     - ``tree11`` B (20 ps)
+     - ``tree11d`` D (10 ps)
+   * - Hold endpoints under the margin before repair
+     - 8,060
+     - 287
+   * - Hold buffers of the repair, then of the pass on the final parasitics
+     - 7,577 and 36
+     - 294 and 1
+   * - Hold buffers of the tree and global-route stages together
+     - 11,711
+     - 4,393
+   * - ``repair_timing`` wall time
+     - 6,065 s
+     - 278 s
+   * - Stage wall time
+     - 1 h 58 min 54 s (8 threads)
+     - 28 min 29 s (6 threads)
+   * - Cells at the end of the stage
+     - 115,766
+     - 108,448
+
+The setup repair of both ended on the same path with the same figure.
+Detailed routing (7 threads, beside B's) ended with 0 markers. The routed
+ECO read::
+
+    leda: routed slack before the ECO: slow setup 56.0 hold 0.5; fast setup 303.3 hold -5.3;
+    leda: round 1: 7 paths under the margin, none with a cell left to swap
+
+and the hold-buffer stage, with the project's SDC read on the routed
+parasitics::
+
+    leda: routed slack before the hold buffers: slow setup 56.0 hold -0.3; fast setup 307.3 hold -3.0;
+    leda: 7 endpoints under the routed hold margin of 3 ps
+    leda:   u_sequencer.cb_beat_data[40]$_DFF_P_/D -3.0
+    leda:   u_datapath.lane[0].combine.part_low[0][88]$_DFF_P_/SI -0.6
+    leda:   u_turbo_encoder.store.cb_nat.macro/addr_in[5] -0.0
+    leda:   u_sequencer.cb_beat_data[63]$_DFF_P_/D 0.4
+    leda:   u_datapath.lane[1].antenna0.y_joined[1]$_DFF_P_/D 2.0
+    leda:   u_datapath.packer.storage[7].data[54]$_DFF_P_/SI 2.3
+    leda:   u_datapath.packer.storage[7].data[66]$_DFF_P_/SI 2.5
+    leda: routed hold ECO inserted 7 cells
+
+Routing only the changed nets, with every other wire kept, did not serve:
+the router's first pass over the block found 385 markers (376 of them M2
+spacing, the kind that the kit-update ECO met between old clock wires and
+the rails, runs/eco-kit-update.rst) and its second pass 377, after 20 and 13
+minutes. That attempt was stopped, and the stage now routes every signal
+net again on the guides, as the kit-update ECO does. The rerun of D's ECO
+stage in that form was in progress at this commit.
+
+Attempt E: SRAM offsets at the middle of their windows
+-------------------------------------------------------
+
+Attempt B's routed block misses ``grid_h0``'s designed offset by 2.5 ps with
+nothing left to remove from its branch, and its tree-stage hold table
+(specification, SRAM clock branch) shows that the offsets of release 1.0
+leave each macro off the middle of its hold window. Attempt E keeps B's
+tree and D's hold settings, and designs each macro's offset at the middle of
+its window, no earlier than its branch reaches once routed; the tree stage
+aims at that offset less the shift that routing gave the same macro in
+attempt B (``flow/config_tree.mk``). It is built as variant ``tree11e`` from
+the released placement, in its own build folder, with the hooks of this
+commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Window middle (specification)
+     - Earliest routed arrival of its branch in B
+     - Designed 1.1 offset
+     - Routing shift in B
+     - Tree-stage aim
+     - Built at the tree stage (M5 model)
+   * - ``grid_y0``
+     - -115
+     - -137.5
+     - -115
+     - +15.7
+     - -131
+     - -131.0
+   * - ``grid_h0``
+     - -120
+     - -137.5
+     - -120
+     - +13.5
+     - -134
+     - -136.6
+   * - ``grid_y1``
+     - -115
+     - about -128
+     - -115
+     - +17.7
+     - -133
+     - -139.8
+   * - ``grid_h1``
+     - -105
+     - about -128
+     - -105
+     - +17.0
+     - -122
+     - -127.0
+   * - ``rm_buffer``
+     - -140
+     - about -128
+     - -125
+     - +13.4
+     - -138
+     - -140.9
+   * - ``cb_int``
+     - -120
+     - about -103
+     - -100
+     - +3.3
+     - -103
+     - -110.9
+   * - ``cb_nat``
+     - -85
+     - about -103
+     - -85
+     - +3.3
+     - -88
+     - -86.2
+
+The earliest routed arrival of a branch group is its group buffer's routed
+arrival plus its macros' own BUFx12f (``grid_h0`` has no pad: -137.5 ps;
+the ``grid_y1`` group and the ``cb`` group are estimated from their group
+buffers, 95.8 and 120.7 ps, less the median register at 251.1 ps, plus
+about 27 ps of tap). The designed offsets of ``rm_buffer`` and ``cb_int``
+are their window middles moved to that reach and rounded to 5 ps. The
+register tree of E is B's: the tree stage printed the same balance
+(``registers earliest 260.2, median 274.8, latest 285.1 ps``).
+
+Through global routing (8 threads, from 02:49 UTC): the tree stage
+inserted 4,085 hold buffers (B: 4,098) and the global-route stage 276 and 1
+(25 min 51 s). Detailed routing was in progress at this commit.
+
 What is open
 ------------
 

@@ -22,6 +22,8 @@ CHECKS_SCAN_REPORT   ?= $(CHECKS_INPUTS)/scan_chains.txt
 CHECKS_CLOCK_ODB     ?= $(CHECKS_FINAL_ODB)
 CHECKS_SLVT_DESIGN   ?= $(CHECKS_FINAL_ODB)
 CHECKS_CORNERS       ?= SS TT FF
+# The table of designed SRAM clock offsets in doc/plan.rst
+CHECKS_OFFSETS_MARKER ?= sram-clock-offsets:
 
 # Read the flow's SPEF where there is one, else extract from the database
 CHECKS_SPEF          ?= $(firstword $(wildcard $(CHECKS_INPUTS)/*.spef))
@@ -65,7 +67,7 @@ check-clock: $(CHECKS_CLOCK_ODB)
 	    echo "clock_report: $$mode at $$corner, log $$log"; \
 	    FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(CHECKS_CLOCK_ODB) CLOCK_SDC="$$sdc" CLOCK_MODE=$$mode \
 	      CLOCK_CORNER=$$corner CLOCK_PARASITICS=$(CHECKS_PARASITICS) CLOCK_BUILD=$(CHECKS_DIR)/clock \
-	      CLOCK_TABLE=$(CHECKS_DIR)/clock/table.txt \
+	      CLOCK_TABLE=$(CHECKS_DIR)/clock/table.txt CLOCK_OFFSETS_MARKER="$(CHECKS_OFFSETS_MARKER)" \
 	      openroad -no_init -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
 	    grep -E "^(FAIL|PASS|clk:|cfg_clk:)" $$log || true; \
 	    grep -q "^PASS clock_report" $$log || status=1; \
@@ -123,7 +125,8 @@ check-clock-fails: $(CHECKS_CLOCK_ODB)
 	$(call expect_failure,clock_fails,env FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(CHECKS_CLOCK_ODB) \
 	  CLOCK_SDC="$(CHECKS_FUNC_SDC) $(CHECKS_DIR)/clock_fails/tight.sdc" CLOCK_MODE=func CLOCK_CORNER=SS \
 	  CLOCK_PARASITICS=$(CHECKS_PARASITICS) CLOCK_BUILD=$(CHECKS_DIR)/clock_fails \
-	  CLOCK_TABLE=$(CHECKS_DIR)/clock_fails/table.txt openroad -no_init -no_splash -exit scripts/clock_report.tcl,\
+	  CLOCK_TABLE=$(CHECKS_DIR)/clock_fails/table.txt CLOCK_OFFSETS_MARKER="$(CHECKS_OFFSETS_MARKER)" \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl,\
 	  over the limit of 1)
 
 # The specification's SRAM clock offsets with grid_y0's designed offset set
@@ -135,7 +138,7 @@ check-clock-offsets-fails: $(CHECKS_CLOCK_ODB)
 	$(call expect_failure,clock_offsets_fails,env FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(CHECKS_CLOCK_ODB) \
 	  CLOCK_SDC="$(CHECKS_FUNC_SDC)" CLOCK_MODE=func CLOCK_CORNER=SS CLOCK_PARASITICS=$(CHECKS_PARASITICS) \
 	  CLOCK_BUILD=$(CHECKS_DIR)/clock_offsets_fails CLOCK_TABLE=$(CHECKS_DIR)/clock_offsets_fails/table.txt \
-	  CLOCK_OFFSETS=$(CHECKS_DIR)/clock_offsets_fails/plan.rst \
+	  CLOCK_OFFSETS=$(CHECKS_DIR)/clock_offsets_fails/plan.rst CLOCK_OFFSETS_MARKER="$(CHECKS_OFFSETS_MARKER)" \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl,SRAM grid_y0 offset .* off its designed)
 
 # Every standard cell of the synthesized netlist moved to SLVT

@@ -11,7 +11,8 @@
 #
 # CLOCK_ODB, CLOCK_SDC, CLOCK_MODE, CLOCK_CORNER, CLOCK_PARASITICS (a .spef,
 # extract, placement or placement_m5), CLOCK_BUILD and CLOCK_TABLE as before;
-# CLOCK_OFFSETS names the file holding the offsets (doc/plan.rst unless set).
+# CLOCK_OFFSETS names the file holding the offsets (doc/plan.rst unless set),
+# and CLOCK_OFFSETS_MARKER the text that marks the table in it.
 
 set odb $::env(CLOCK_ODB)
 set sdc_files $::env(CLOCK_SDC)
@@ -24,6 +25,7 @@ set skew_target 40.0
 set insertion_target 300.0
 set offset_tolerance 20.0
 set offsets_file [expr {[info exists ::env(CLOCK_OFFSETS)] ? $::env(CLOCK_OFFSETS) : "doc/plan.rst"}]
+set offsets_marker [expr {[info exists ::env(CLOCK_OFFSETS_MARKER)] ? $::env(CLOCK_OFFSETS_MARKER) : "sram-clock-offsets:"}]
 
 proc fail {message} {
   puts "FAIL clock_report $::mode $::corner: $message"
@@ -40,12 +42,13 @@ if {$corner ni {SS TT FF}} {
 }
 
 # Designed SRAM clock offsets: the lines "offset <instance word> <ps>" in the
-# literal block after the marker line
+# literal block after the marker line (CLOCK_OFFSETS_MARKER: release 1.0's
+# table unless set)
 set designed {}
 set file [open $offsets_file]
 set inside 0
 foreach line [split [read $file] "\n"] {
-  if {[string match "*sram-clock-offsets*" $line]} {
+  if {[string first $offsets_marker $line] >= 0} {
     set inside 1
     continue
   }
