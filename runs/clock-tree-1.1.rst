@@ -450,6 +450,15 @@ ended with 0 markers. The routed ECO (``flow/eco.tcl``) read::
     leda: routed slack before the ECO: slow setup 51.8 hold 6.7; fast setup 298.8 hold 4.5;
     leda: 0 cells to swap to another flavour (reports/eco_swaps.rpt)
 
+.. image:: clock-tree-1.1-B.png
+   :alt: Routed clock nets of attempt B
+
+The routed clock nets of attempt B (the final report's clock picture): the
+pin at the top of the north gap, the spine down the gap, the gate clones'
+leaves in the channels between the macros and over the logic below, and
+the dense leaves of the two buffer groups (``grid_store`` in the centre
+channel, the turbo encoder's store at the bottom right).
+
 Clock report on routed parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

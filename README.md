@@ -225,26 +225,24 @@ clock tree's register skew and insertion against the plan's 40 ps and
   trees were tried at the tree stage in release 1.0 (runs/clock-tree.rst;
   their code was not kept). Release 1.1 builds a designed tree as a flow
   variant (`CLOCK_TREE=designed`, doc/plan.rst, Release 1.1 tree): gates
-  cloned by region (65 gates, 562 leaves), seven SLVT cells on every path,
+  cloned by region (65 gates, 562 leaves), seven tree cells on every path before pads,
   a repeated spine and an SRAM branch of its own. Its attempt B on the
-  released placement reads 285.1 ps of insertion and 24.9 ps of skew at SS
-  on the tree stage's M5 wire model (379.7 and 69.4 ps on the kit's
-  placement estimate), every SRAM within 9.1 ps of its designed offset, and
-  4,098 hold buffers at the tree stage against 7,102
-  (runs/clock-tree-1.1.rst). Attempt C, which answers the review of the
-  1.1 clock plan (doc/design_review.rst, C1 to C15), brings the skew to
-  19.1 ps and every SRAM within 1.9 ps, but one root edge reads 60.1 ps
-  against the 60 ps clock-path limit; the head's tree hooks build C, those
-  of 8e7fd2b build B. Attempt B went through global routing: 7,613 hold
-  buffers there (release 1.0: 8,031), 11,711 with the tree stage's against
-  15,133, setup +35.5 ps at SS on the stage's own parasitics, and the
-  stage still took 1 h 59 min, since about 8,000 endpoints of either tree
-  lie between the tree stage's 10 ps and global route's 20 ps hold margins.
-  Neither attempt is routed in detail or signed off. On its tree-stage database the 497 gate clones pass
-  sign-off's equivalence, structure, RTL and crossings groups, the scan
-  shift through all 9 chains and the four-state check. The 1.0 build stays the
-  release; `make` without `CLOCK_TREE` builds it, with the stamps of
-  release 1.0.
+  released placement, routed, reads 266.6 ps of register insertion and
+  30.9 ps of skew at SS on extracted parasitics, every clock pin at most
+  55.3 ps (the 60 ps clock-path limit of release 1.1), and sign-off passes
+  every group but one port hold path (-4.9 ps at FF on `scan_in[7]`);
+  power at TT rose from 59.0 to 63.4 mW, the clock part from 3.3 to 7.9 mW
+  (runs/clock-tree-1.1.rst). Its `grid_h0` lands 22.5 ps off the offset
+  that release 1.0 designed, out of its branch's reach, so release 1.1
+  designs each SRAM's offset at the middle of its hold window within that
+  reach (attempt E, being routed). B's global route repaired hold to 20 ps
+  and buffered nearly every shift path (11,711 hold buffers, 8,854 of them
+  on scan inputs); with the tree stage's 10 ps (attempt D) the tree and
+  global-route stages insert 4,393 and the global-route stage takes 28
+  minutes instead of 1 h 59, and a routed stage (`flow/eco_hold.tcl`)
+  buffers the few endpoints that routing takes under 3 ps. Neither level
+  of release 1.1 is signed off yet. The 1.0 build stays the release;
+  `make` without `CLOCK_TREE` builds it, with the stamps of release 1.0.
 - The hand-off models: `write_timing_model` applies none of sign-off's
   derates, uncertainty or port drivers, which left 55.5 ps of FF hold room at
   `chan_data[89]` against sign-off's 6.2 ps (`make views-trace`, every term
