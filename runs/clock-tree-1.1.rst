@@ -453,11 +453,10 @@ ended with 0 markers. The routed ECO (``flow/eco.tcl``) read::
 .. image:: clock-tree-1.1-B.png
    :alt: Routed clock nets of attempt B
 
-The routed clock nets of attempt B (the final report's clock picture): the
-pin at the top of the north gap, the spine down the gap, the gate clones'
-leaves in the channels between the macros and over the logic below, and
-the dense leaves of the two buffer groups (``grid_store`` in the centre
-channel, the turbo encoder's store at the bottom right).
+The routed clock nets of attempt B (the final report's clock picture,
+scaled): the clock pin at the top of the north gap, the macros as empty
+boxes along the north edge, and the tree's nets over the register areas
+between and below them.
 
 Clock report on routed parasitics
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
