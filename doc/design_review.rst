@@ -230,7 +230,7 @@ the M5 wire model unless named.
        count), worst 60.1 ps at a root edge; insertion 292.2 ps, about 305 ps
        under the update (est.). Attempt B routed: at most 55.3 ps at SS where
        the M5 model read 59.3 ps, so the routed factor is at most 1.0 on the
-       worst pins, not 1.3. Under the updated kit: not run yet (the
+       worst pins, not 1.3; attempt E routed: at most 57.9 ps at SS. Under the updated kit: not run yet (the
        kit-update script on a copy of the kit, the routed block extracted with
        its rules, ``scripts/clock_report.tcl`` at SS, TT and FF).
    * - C4
@@ -268,7 +268,8 @@ the M5 wire model unless named.
        read data. Attempt B routed: ``grid_h0`` at -137.5 ps with no pad, 22.5
        ps off -160, out of its branch's reach. Release 1.1 designs the offsets
        at the windows' middles within the branch's routed reach (plan, SRAM
-       clock branch); attempt E builds them.
+       clock branch). Attempt E routed (before its hold buffers): every SRAM
+       within 13.2 ps of its 1.1 offset at SS, ``rm_buffer`` the farthest.
    * - C7
      - Pads balance at SS, but pads and tree cells speed up at FF while wire
        does not, so FF skew is wider than SS skew, and a direct path between
@@ -281,7 +282,8 @@ the M5 wire model unless named.
      - Attempt B: 24.9 / 25.1 / 29.7 ps at SS / TT / FF, 4,098 hold buffers.
        Attempt C: 19.1 / 22.8 / 26.7 ps, 3,931 hold buffers. Attempt B routed:
        30.9 / 29.6 / 34.4 ps; sign-off hold +7.5 / +2.4 / -4.9 ps at SS / TT /
-       FF, the one miss a scan input port path.
+       FF, the one miss a scan input port path. Attempt E routed: 31.5 / 31.8
+       / 36.0 ps.
    * - C8
      - Chains are stitched before the clones exist and change gated group every
        3.3 flops, so most shift links join two leaves; a hold repair in

@@ -386,23 +386,23 @@ Area is the standard-cell area without macros.
 
    * - ``tree11d`` D, global-route hold margin 10 ps (clock-tree-1.1.rst)
      - B's tree-stage database, the hooks of 8e7fd2b with D's margins
-     - routed ECO with hold buffers (in progress at this commit)
-     - +56.0 (routed ECO, SS)
+     - sign-off's timing, power, equivalence, placement and routing groups (scratch configuration)
+     - +53.2, sign-off
      - 0
-     - 4,393 hold buffers through global routing (B: 11,711); -3.0 at FF once routed, 7 endpoints under 3 ps, 7 ECO hold buffers
+     - -5.5 at FF on ``scan_in[7]``, the only miss; TT +0.7; 4,393 hold buffers through global routing (B: 11,711) and 7 in the routed hold stage; global-route stage 28 min
      - 0
-     - 0 router markers at detailed routing
-     - 108,448 at global routing
-     - not read
+     - 0 router markers
+     - 109,583
+     - 14,618
 
    * - ``tree11e`` E, SRAM offsets at the middle of their windows (clock-tree-1.1.rst)
-     - released ``base`` placement, the hooks of this commit
-     - detailed routing (in progress at this commit)
-     - not read
+     - released ``base`` placement, the hooks and settings of e2bddf2
+     - routed hold stage (running when recorded)
+     - +59.5 (routed ECO, SS)
      - 0
-     - 4,085 and 277 hold buffers through global routing; SRAMs within 7.9 ps of their aims (M5 model)
+     - 4,085 and 277 hold buffers through global routing, 9 in the routed hold stage; routed clock 267.1 ps insertion, 31.5 ps skew, every SRAM within 13.2 ps of its 1.1 offset, worst clock-path slew 57.9 ps
      - 0
-     - not run
+     - 0 router markers at detailed routing
      - not read
      - not read
 

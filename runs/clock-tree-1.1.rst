@@ -719,8 +719,80 @@ the router's first pass over the block found 385 markers (376 of them M2
 spacing, the kind that the kit-update ECO met between old clock wires and
 the rails, runs/eco-kit-update.rst) and its second pass 377, after 20 and 13
 minutes. That attempt was stopped, and the stage now routes every signal
-net again on the guides, as the kit-update ECO does. The rerun of D's ECO
-stage in that form was in progress at this commit.
+net again on the guides, as the kit-update ECO does. D's ECO stage in that
+form (7 threads, beside E's detailed route) inserted the same 7 hold
+buffers, routed every net again in 1 h 9 min and ended with 0 markers::
+
+    leda: routed hold ECO: 7 hold buffers for 7 endpoints, 14 nets changed, 0 markers
+
+The stage thus costs a second detailed route, about as long as the first,
+whenever any endpoint is under 3 ps; why the incremental route of the 14
+changed nets met 376 M2 spacing markers has not been traced.
+
+Sign-off groups on D's final database (``signoff run --only
+slack,clocks,electrical,parasitics,corners,power,equiv,placement,routing``
+on a scratch configuration naming D's files, 7 jobs, from 05:40 UTC):
+``placement``, ``equiv``, ``electrical``, ``parasitics``, ``corners``,
+``power`` and ``routing`` pass; ``slack`` fails on the same port path as
+B::
+
+    fail hold/func/FF: -0.005472 ns (at least 0), scan_in[7] to
+      u_turbo_encoder.writer.y0_low[121]$_DFF_P_/SI; 1 of 22964 endpoints miss
+
+The routed hold stage read that path above 3 ps, since it was not among the
+7 it listed: with the slow and fast corners loaded together, the SDC's
+reference register for the scan inputs is the one nearest the mean arrival
+at both, while sign-off times each corner in a session of its own and takes
+the register nearest the mean at FF. Every flop-to-flop and SRAM path of D
+meets hold at SS, TT and FF in sign-off. Sign-off's ``clocks`` group passes (latency 230.4 ps, skew 29.6 ps, port
+skew 16.6 ps, worst register clock-pin slew 37.6 ps). Hold at TT is
++0.7 ps, the thinnest margin of the three corners.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Release 1.0 is the release run's sign-off (runs/release-1.0.rst); B and D
+are the sign-off runs above. Power is sign-off's, at TT on the bench's
+sustained workload; its simulated span was 37,723 ns on release 1.0 and
+38,453 ns on B and D, a difference that has not been traced. Stage times
+are the stages' own logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0
+     - ``tree11`` B (20 ps at global route)
+     - ``tree11d`` D (10 ps, routed hold stage)
+   * - Power at TT (clock part)
+     - 59.00 mW (3.32 mW)
+     - 63.39 mW (7.91 mW)
+     - 63.15 mW (7.91 mW)
+   * - Placed cells
+     - 120,857
+     - 116,894
+     - 109,583
+   * - Cell area
+     - 15,277.7 um2
+     - 15,151.1 um2
+     - 14,618.3 um2
+   * - Hold buffers: tree stage, global-route stage, routed stage
+     - 7,102; 7,977 + 50 + 4; 0 (swaps only)
+     - 4,098; 7,577 + 36; 0
+     - 4,098; 294 + 1; 7
+   * - Global-route stage wall time
+     - 1 h 57 min 27 s (8 threads, alone)
+     - 1 h 58 min 54 s (8 threads)
+     - 28 min 29 s (6 threads)
+   * - Detailed routing, and the routed hold stage
+     - 51 min 32 s; none
+     - 1 h 14 min 16 s; none
+     - 1 h 16 min 55 s; 1 h 9 min (all beside other routes)
+   * - Setup at SS; worst hold at FF (sign-off)
+     - +56.0; +3.6 ps
+     - +51.8; -4.9 ps
+     - +53.2; -5.5 ps (TT +0.7 ps)
+
 
 Attempt E: SRAM offsets at the middle of their windows
 -------------------------------------------------------
@@ -807,40 +879,110 @@ register tree of E is B's: the tree stage printed the same balance
 
 Through global routing (8 threads, from 02:49 UTC): the tree stage
 inserted 4,085 hold buffers (B: 4,098) and the global-route stage 276 and 1
-(25 min 51 s). Detailed routing was in progress at this commit.
+(25 min 51 s). Detailed routing (1 h 16 min 26 s, beside D's ECO stage)
+ended with 0 markers, and the routed ECO read::
+
+    leda: routed slack before the ECO: slow setup 59.5 hold -0.2; fast setup 303.3 hold -5.9;
+    leda: round 1: 8 paths under the margin, none with a cell left to swap
+    leda: routed slack before the hold buffers: slow setup 59.5 hold 0.5; fast setup 303.8 hold -6.4;
+    leda: 10 endpoints under the routed hold margin of 3 ps
+    leda: routed hold ECO inserted 9 cells
+
+Clock report on the routed database before the hold buffers (``5_route.odb``
+after the swaps, with the ECO stage's OpenRCX parasitics), with the 60 ps
+clock-path limit and release 1.1's offset table, every mode and corner::
+
+    mode   cor clock      regs   pins insertion   skew    slew  limit unclk result
+    func   SS  clk       10476  12709     267.1   31.5    57.9   60.0     0 ok
+    func   SS  cfg_clk      84    108      85.4    3.0    31.3   60.0     0 ok
+    func   TT  clk       10476  12709     220.5   31.8    55.0   60.0     0 ok
+    func   TT  cfg_clk      84    108      63.8    3.0    20.7   60.0     0 ok
+    func   FF  clk       10476  12709     199.1   36.0    56.8   60.0     0 ok
+    func   FF  cfg_clk      84    108      51.6    3.1    18.1   60.0     0 ok
+    shift  SS  clk        1306  12709     266.4   30.1    57.9   60.0  9170 ok
+    shift  TT  clk        1306  12709     213.1   23.3    55.0   60.0  9170 ok
+    shift  FF  clk        1306  12709     187.0   23.8    56.8   60.0  9170 ok
+    PASS clock_report (all six sessions)
+
+Register insertion 267.1 ps and skew 31.5 ps at SS, and every SRAM within
+20 ps of its 1.1 offset at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Designed 1.1 offset
+     - Routed offset at SS
+     - Off by
+   * - ``grid_y0``
+     - -115
+     - -117.7
+     - 2.7
+   * - ``grid_h0``
+     - -120
+     - -123.1
+     - 3.1
+   * - ``grid_y1``
+     - -115
+     - -114.1
+     - 0.9
+   * - ``grid_h1``
+     - -105
+     - -102.4
+     - 2.6
+   * - ``rm_buffer``
+     - -125
+     - -111.8
+     - 13.2
+   * - ``cb_int``
+     - -100
+     - -100.9
+     - 0.9
+   * - ``cb_nat``
+     - -85
+     - -76.5
+     - 8.5
+
+The correction by B's routing shift held to 3.1 ps on five macros. On
+``rm_buffer`` and ``cb_nat`` routing moved the offset 29.1 and 9.7 ps later
+than the tree stage had built it, against 13.4 and 3.3 ps in B, where both
+were built about 50 and 100 ps later behind more pads; the cause has not
+been traced. The worst clock-path slew rose from 55.3 ps (B) to 57.9 ps, at
+the same clock pin (the original gate of ``u_grid_store.stream[0]``'s
+port), 2.1 ps under the limit; the kit update has still to be checked
+against it.
 
 What is open
 ------------
 
-- Attempt B went through global routing (above) but not detailed routing;
-  the clock report has still to be judged on routed parasitics. On the kit's placement estimate it
-  reads 379.7 ps and 69.4 ps, and no SRAM within 20 ps, because that model
-  puts 51 ohm/um on every clock wire; the routed release 1.0 tree read
-  below its M5 estimate, but this tree has longer edges at the top, so the
-  M5 model is not yet shown to hold for it.
-- The worst clock-path edge, 59.3 ps at SS on a level 3 input, meets the
-  60 ps limit by 0.7 ps, and 69 of the tree's 12,739 pins are over 45 ps
-  (the same report with a 45 ps limit), the spine repeater's and the root
-  drivers' inputs among them (51 to 53 ps). Register clock pins stay under
-  38 ps. Attempt C brings the spine, the SRAM legs and level 1 under 43 ps
-  but not the root's edges (60.1 ps) or level 2 (53.8 ps). One root driver
-  for each level 3 input (planning run p14) brings the root's edges to
-  52.2 ps and the worst edge to 53.8 ps, but leaves 1.8 ps of the 300 ps
-  insertion. A structure that keeps every edge at 43 ps and the insertion
-  at 300 ps under the updated kit has not been found.
-- The skew is larger at FF (29.7 ps in B, 26.7 ps in C) than at SS,
-  because balancing pads are cells, which speed up at FF, while the far
-  leaves' wire does not; the latest register of B at TT and FF is a port
-  register of ``grid_store.stream[0]``. Balancing sees SS only. Port skew
-  (sign-off's clocks check) was not measured.
-- The SRAM offsets of release 1.0 leave ``grid_h0``'s read capture short of
-  hold at SS with the 1.1 tree (12 hold buffers in B, 197 in C). The
-  proposed 1.1 offsets in the specification have not been built.
-- On attempt B's tree-stage database, the clones pass sign-off's
-  equivalence, structure, RTL and crossings groups, the scan shift and the
-  four-state check (above); attempt C's and the routed databases have not
-  been checked.
-- The kit-update ECO (``flow/eco_kit.mk``) reads ``flow/config.mk``, so it
-  has not been set up for a ``CLOCK_TREE=designed`` variant.
-- The constraint files still carry no clock-path limit; the specification
-  gives the one for release 1.1.
+- Attempt E (the hooks and settings of e2bddf2) is the release 1.1
+  candidate. Its routed database before the hold stage meets the plan's
+  tree targets at SS (267.1 ps, 31.5 ps, every SRAM within 13.2 ps of its
+  1.1 offset, every clock pin at most 57.9 ps). Its hold stage (9 buffers,
+  every net routed again) was still routing when this record was written;
+  its final report, clock report on the final database and sign-off have
+  not been run.
+- The scan input port path ``scan_in[7]`` to the first flop of its chain
+  fails sign-off's hold at FF by 4.9 to 5.5 ps on B and D. The routed hold
+  stage reads the path with both corners loaded, so the SDC's reference
+  register differs from sign-off's at FF; the stage needs to read each
+  corner's reference as sign-off does, or the port path a margin of its own.
+- Hold at TT reads +0.7 ps on D: no margin is held at TT by any stage.
+- The routed hold stage costs a second full detailed route (1 h 9 min on
+  D); the incremental route of only the changed nets met 376 M2 spacing
+  markers whose cause has not been traced.
+- Power at TT rose by 4.2 to 4.4 mW, all of it the clock tree's (7.9 mW
+  against 3.3 mW): every level above the gate clones toggles every cycle.
+- The kit-update ECO has not been run on any designed-tree block, so the
+  tree's figures under the updated kit (the ECO level's targets) are not
+  known; ``flow/eco_kit.mk`` now streams under the designed tree's settings.
+- The constraint files still carry no clock-path limit; the designed
+  variant's checks read ``constraints/leda_sic_tree.sdc`` beside them. At
+  the switch to release 1.1 the limit joins both mode files, the 1.1 offset
+  table replaces release 1.0's, and ``flow/config.mk``'s comment on
+  ``ABC_AREA`` is corrected.
+- Release 1.1 has not been built by ``make signoff`` from a clean checkout,
+  and neither level is signed off; the README's table still gives release
+  1.0.
+- The clone structure check of the review (C9) has not been written, and
+  B's pads include BUFx4 LVT (C15).

@@ -235,13 +235,18 @@ clock tree's register skew and insertion against the plan's 40 ps and
   (runs/clock-tree-1.1.rst). Its `grid_h0` lands 22.5 ps off the offset
   that release 1.0 designed, out of its branch's reach, so release 1.1
   designs each SRAM's offset at the middle of its hold window within that
-  reach (attempt E, being routed). B's global route repaired hold to 20 ps
-  and buffered nearly every shift path (11,711 hold buffers, 8,854 of them
-  on scan inputs); with the tree stage's 10 ps (attempt D) the tree and
-  global-route stages insert 4,393 and the global-route stage takes 28
-  minutes instead of 1 h 59, and a routed stage (`flow/eco_hold.tcl`)
-  buffers the few endpoints that routing takes under 3 ps. Neither level
-  of release 1.1 is signed off yet. The 1.0 build stays the release;
+  reach: attempt E, routed, holds every SRAM within 13.2 ps of those
+  offsets with 267.1 ps and 31.5 ps at SS and every clock pin at most
+  57.9 ps. B's global route repaired hold to 20 ps and buffered nearly
+  every shift path (11,711 hold buffers, 8,854 of them on scan inputs);
+  with the tree stage's 10 ps (attempt D) the tree and global-route stages
+  insert 4,393, the global-route stage takes 28 minutes instead of 1 h 59,
+  and a routed stage (`flow/eco_hold.tcl`) buffers the few endpoints that
+  routing takes under 3 ps (7 on D), at the cost of a second detailed
+  route. D ends with 109,583 cells (release 1.0: 120,857), 14,618 um2 of
+  cell area (15,278) and 63.2 mW at TT (59.0), and misses sign-off only on
+  the same scan input port path (-5.5 ps at FF). Neither level of release
+  1.1 is signed off yet. The 1.0 build stays the release;
   `make` without `CLOCK_TREE` builds it, with the stamps of release 1.0.
 - The hand-off models: `write_timing_model` applies none of sign-off's
   derates, uncertainty or port drivers, which left 55.5 ps of FF hold room at
