@@ -282,8 +282,9 @@ the M5 wire model unless named.
      - Attempt B: 24.9 / 25.1 / 29.7 ps at SS / TT / FF, 4,098 hold buffers.
        Attempt C: 19.1 / 22.8 / 26.7 ps, 3,931 hold buffers. Attempt B routed:
        30.9 / 29.6 / 34.4 ps; sign-off hold +7.5 / +2.4 / -4.9 ps at SS / TT /
-       FF, the one miss a scan input port path. Attempt E routed: 31.5 / 31.8
-       / 36.0 ps.
+       FF, the one miss a scan input port path. Attempt D (10 ps at global
+       route, routed hold stage): +6.5 / +0.7 / -5.5 ps, the same miss.
+       Attempt E routed: 31.5 / 31.8 / 36.0 ps.
    * - C8
      - Chains are stitched before the clones exist and change gated group every
        3.3 flops, so most shift links join two leaves; a hold repair in
