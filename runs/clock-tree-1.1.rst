@@ -347,9 +347,9 @@ SRAM offsets that would avoid them as a proposal.
 
 Attempt C's database is
 ``build/flow/results/asap7/leda_sic/tree11c/4_cts.odb`` of its own build
-folder. Attempt B remains the one to route. The tree hooks of commit
-8e7fd2b build attempt B; from the commit that adds attempt C, the hooks
-(``flow/tree_*.tcl``, ``flow/config_tree.mk``) build attempt C.
+folder. Attempt B remained the one to route. The tree hooks of commit
+8e7fd2b build attempt B, those of 1cdc79c to 062cae3 attempt C, and from
+e2bddf2 on B's hooks are back, with attempt E's settings.
 
 Hold
 ----
