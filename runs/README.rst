@@ -397,7 +397,7 @@ Area is the standard-cell area without macros.
 
    * - ``tree11e`` E, SRAM offsets at the middle of their windows (clock-tree-1.1.rst)
      - released ``base`` placement, the hooks and settings of e2bddf2
-     - routed hold stage (running when recorded)
+     - final report; clock report at SS on it: 268.1 ps, 32.1 ps, SRAMs within 12.9 ps, PASS
      - +59.5 (routed ECO, SS)
      - 0
      - 4,085 and 277 hold buffers through global routing, 9 in the routed hold stage; routed clock 267.1 ps insertion, 31.5 ps skew, every SRAM within 13.2 ps of its 1.1 offset, worst clock-path slew 57.9 ps

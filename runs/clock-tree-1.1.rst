@@ -956,12 +956,13 @@ What is open
 ------------
 
 - Attempt E (the hooks and settings of e2bddf2) is the release 1.1
-  candidate. Its routed database before the hold stage meets the plan's
-  tree targets at SS (267.1 ps, 31.5 ps, every SRAM within 13.2 ps of its
-  1.1 offset, every clock pin at most 57.9 ps). Its hold stage (9 buffers,
-  every net routed again) was still routing when this record was written;
-  its final report, clock report on the final database and sign-off have
-  not been run.
+  candidate. Its hold stage inserted 9 buffers for 10 endpoints and routed
+  every net again in 1 h 0 min with 0 markers, and on its final database
+  (the final report's OpenRCX parasitics, 06:35 UTC) the clock report
+  passes at SS in ``func``: register insertion 268.1 ps, skew 32.1 ps,
+  every SRAM within 12.9 ps of its 1.1 offset (``rm_buffer`` -112.1 ps
+  against -125), every clock pin at most 57.7 ps. The other modes and
+  corners on the final database, and sign-off, have not been run on E.
 - The scan input port path ``scan_in[7]`` to the first flop of its chain
   fails sign-off's hold at FF by 4.9 to 5.5 ps on B and D. The routed hold
   stage reads the path with both corners loaded, so the SDC's reference
