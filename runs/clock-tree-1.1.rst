@@ -956,7 +956,8 @@ What is open
 ------------
 
 - Attempt E (the hooks and settings of e2bddf2) is the release 1.1
-  candidate. Its hold stage inserted 9 buffers for 10 endpoints and routed
+  candidate; runs/clock-tree-1.1-E.png is its final routing picture (the
+  final report's, scaled). Its hold stage inserted 9 buffers for 10 endpoints and routed
   every net again in 1 h 0 min with 0 markers, and on its final database
   (the final report's OpenRCX parasitics, 06:35 UTC) the clock report
   passes at SS in ``func``: register insertion 268.1 ps, skew 32.1 ps,
