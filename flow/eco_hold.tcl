@@ -141,7 +141,9 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Take the wires off the nets whose pins changed, and route them
+# Count the nets whose pins changed and take their wires off before the
+# incremental global route, as flow/eco_kit_edit.tcl does; every other
+# net's wires come off after it, below
 set after_nets [leda::net_signatures $block]
 set changed 0
 dict for {name pins} $after_nets {
