@@ -32,33 +32,33 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 SYNTH_DONT_USE    := $(PLATFORM_DONT_USE) SDF*
 LAYOUT_DONT_USE   := $(PLATFORM_DONT_USE) DFFHQN* SDFH*_SL
 
-# Clock tree of clk: the tree builder's (builder, release 1.0) or the designed
-# tree (designed, release 1.1). The designed tree's settings and hooks are
-# stage inputs only of its own variants, so that the stamps of a builder
-# variant stay as they were.
-CLOCK_TREE ?= builder
+# Clock tree of clk: the designed tree (designed, release 1.1, the default)
+# or the tree builder's (builder, release 1.0). The designed tree's settings
+# and hooks are stage inputs only of its own variants.
+CLOCK_TREE ?= designed
 # The designed tree's variants also end the routed ECO with hold buffers
-# (flow/eco_hold.tcl), since their global route repairs hold to a lower margin.
+# (flow/eco_hold.tcl, with flow/port_hold.tcl), since their global route
+# repairs hold to a lower margin.
 ifeq ($(CLOCK_TREE),builder)
 FLOW_CONFIG := flow/config.mk
 TREE_INPUTS :=
 TREE_CONFIG :=
 TREE_ECO    :=
+TREE_ECO_INPUTS :=
 else ifeq ($(CLOCK_TREE),designed)
 FLOW_CONFIG := flow/config_tree.mk
 TREE_INPUTS := flow/config_tree.mk flow/tree_cts.tcl flow/tree_post.tcl flow/tree_procs.tcl
 TREE_CONFIG := flow/config_tree.mk
 TREE_ECO    := flow/eco_hold.tcl
+TREE_ECO_INPUTS := flow/eco_hold.tcl flow/port_hold.tcl
 else
 $(error CLOCK_TREE is builder or designed, not $(CLOCK_TREE))
 endif
 
-# The designed tree's checks read the clock-path limit after each mode's
-# constraints, and its own table of SRAM clock offsets (doc/plan.rst)
-ifeq ($(CLOCK_TREE),designed)
-CHECKS_FUNC_SDC       := constraints/leda_sic_func.sdc constraints/leda_sic_tree.sdc
-CHECKS_SHIFT_SDC      := constraints/leda_sic_shift.sdc constraints/leda_sic_tree.sdc
-CHECKS_OFFSETS_MARKER := sram-clock-offsets-1.1:
+# A builder variant's clock report reads release 1.0's table of SRAM clock
+# offsets (doc/plan.rst); the designed tree's is the default
+ifeq ($(CLOCK_TREE),builder)
+CHECKS_OFFSETS_MARKER := sram-clock-offsets-1.0:
 endif
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -89,7 +89,7 @@ CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl
 GRT_INPUTS       := flow/config.mk flow/repair_limits.tcl flow/global_route.tcl flow/global_route_post.tcl \
                     $(TREE_CONFIG)
 DRT_INPUTS       := flow/detail_route.tcl
-ECO_INPUTS       := flow/eco.tcl flow/eco_apply.tcl $(TREE_ECO) $(TREE_CONFIG)
+ECO_INPUTS       := flow/eco.tcl flow/eco_apply.tcl $(TREE_ECO_INPUTS) $(TREE_CONFIG)
 FINAL_INPUTS     := flow/final_report.tcl
 
 # Floorplan and placement take the settings ahead of the clock tree's, so

@@ -37,6 +37,12 @@ foreach macro {fakeram7_256x256 fakeram_256x128 fakeram7_256x32} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
 }
 
+# Clock-path slew limit of both clocks at every corner (specification,
+# Clocks and test, Release 1.1 tree, Clock-path slew limit): sign-off allows
+# 60 ps at a register clock pin at TT, and the tree's cells are 1.27 to 1.48
+# times slower at SS, where the clock tree is built to it
+set_max_transition 60 -clock_path [get_clocks {clk cfg_clk}]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

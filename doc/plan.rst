@@ -710,7 +710,8 @@ SRAM's arrival within 20 ps of its designed offset (below).
 Release 1.0 uses the tree that OpenROAD's tree builder shapes. It misses both
 targets (457 ps and 99 ps on the routed block of the release run). Release
 1.1 replaces it by the designed tree described after it, which the flow
-builds when you give ``CLOCK_TREE=designed``. Both trees keep every port, pin
+builds by default (``CLOCK_TREE=designed``); ``CLOCK_TREE=builder`` builds
+release 1.0's. Both trees keep every port, pin
 position, macro and the outline of release 1.0, and add only clock cells.
 
 Release 1.0 tree
@@ -757,7 +758,7 @@ them within 20 ps, and does not count the SRAMs in the register skew. The
 designed tree of release 1.1 has a table of its own (SRAM clock branch,
 below), which its checks read.
 
-.. sram-clock-offsets: offset, macro instance word, ps at SS; read by scripts/clock_report.tcl
+.. sram-clock-offsets-1.0: offset, macro instance word, ps at SS; read by scripts/clock_report.tcl for the tree builder's variants (CLOCK_TREE=builder)
 
 ::
 
@@ -1252,7 +1253,7 @@ less the routing shift of attempt B (``LEDA_TREE_SRAM_OFFSETS`` in
 ``flow/config_tree.mk``). The designed tree's checks read this table
 (``CLOCK_OFFSETS_MARKER``); release 1.0's checks read the one above.
 
-.. sram-clock-offsets-1.1: offset, macro instance word, ps at SS; read by scripts/clock_report.tcl for the designed tree
+.. sram-clock-offsets: offset, macro instance word, ps at SS; read by scripts/clock_report.tcl (the designed tree, the default)
 
 ::
 
@@ -1371,9 +1372,10 @@ against 69, but one root edge reads 60.1 ps at SS, 0.1 ps over the
 clock-path limit, and it has not been routed; B's routed figures made B's
 tree the one carried on, with the 1.1 SRAM offsets (attempt E). B's pads
 include BUFx4 LVT, the slowest pad, so not every cell of the tree is SLVT.
-The tree's own files join the stage inputs of such a variant only, so
-the stamps of a ``CLOCK_TREE=builder`` variant (the default) are those of
-release 1.0 and ``make`` rebuilds nothing of it. After balancing and the SRAM
+The tree's own files join the stage inputs of such a variant only. Release
+1.1 makes the designed tree the default and puts the clock-path limit into
+both mode constraints, so a ``CLOCK_TREE=builder`` variant no longer has
+release 1.0's stamps: release 1.0 is built from its own commit. After balancing and the SRAM
 offsets, the tree's cells are held in place, the trunk gets the rule below,
 and the stage repairs timing exactly as release 1.0 does.
 

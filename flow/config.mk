@@ -36,9 +36,14 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # names (the root Makefile keeps them out of the netlist).
 export ASAP7_USE_VT           = LVT SLVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 1000
-# Map with ABC's delay-driven script, which honours the clock period. The
-# platform's default script maps for area and strings the wide adders into
-# ripple chains of OR4 and OA211 cells.
+# ABC_AREA = 1 selects the flow's abc_area.script, and the synthesis log says
+# "Using ABC area script". Despite its name, that script maps with ABC's
+# standard-cell mapper (map -B 0.9) against the -D target that
+# ABC_CLOCK_PERIOD_IN_PS gives, then buffers and sizes the netlist by timing
+# (buffer -c, upsize -c, dnsize -c). ABC_AREA = 0 would select
+# abc_speed.script, which first restructures the logic in five rounds of
+# ABC's AIG mapping (&syn2, &if -g, &synch2, &nf) before the same buffering
+# and sizing.
 export ABC_AREA               = 1
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc

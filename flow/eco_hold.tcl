@@ -12,7 +12,9 @@
 # This stage reads the routed database with those swaps (5_route.odb), the
 # parasitics that flow/eco.tcl extracted and the project's constraints, and where an endpoint's hold
 # slack at either corner is under the margin (LEDA_ECO_BUFFER_MARGIN, ps),
-# inserts hold buffers with repair_timing. Only the new cells are legalized,
+# inserts hold buffers with repair_timing; an input port's path into a
+# gated register gets more at the fast corner (flow/port_hold.tcl). Only the
+# new cells are legalized,
 # with every other cell locked; the nets whose pins changed are routed
 # globally, every signal net is routed again in detail on the guides, the
 # rows are filled again, and the
@@ -22,6 +24,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 namespace eval leda {}
+source [file join [file dirname [info script]] port_hold.tcl]
 foreach name {LEDA_ECO_BUFFER_MARGIN LEDA_ECO_BUFFER_SETUP_MARGIN} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     error "leda: $name is not set to a number"
@@ -83,7 +86,20 @@ puts "leda: [llength $under] endpoints under the routed hold margin of $margin p
 foreach line [lrange $under 0 19] {
   puts "leda:   $line"
 }
-if {[llength $under] == 0} {
+set fast_scene ""
+foreach scene [sta::scenes] {
+  set name [expr {[llength [info commands $scene]] ? [$scene name] : $scene}]
+  if {$name eq "fast"} {
+    set fast_scene $name
+  }
+}
+if {$fast_scene eq ""} {
+  error "leda: the session has no fast corner"
+}
+set port_misses [leda::port_hold_misses $margin $fast_scene]
+puts "leda: [llength $port_misses] gated input-port endpoints under\
+  [expr {$margin + $::leda::port_hold_margin}] ps at $fast_scene"
+if {[llength $under] == 0 && [llength $port_misses] == 0} {
   puts "leda: routed hold ECO inserted 0 hold buffers"
   orfs_write_db $::env(RESULTS_DIR)/5_6_eco_hold.odb
   exit
@@ -114,8 +130,13 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# Hold buffers where an endpoint is under the margin
-repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+# Hold buffers where an endpoint is under the margin, then ahead of the
+# gated input-port endpoints (flow/port_hold.tcl)
+if {[llength $under] > 0} {
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+}
+set port_buffers [leda::mend_port_hold $margin $setup_margin $fast_scene BUFx2_ASAP7_75t_L]
+puts "leda: $port_buffers port hold buffers"
 set inserted 0
 foreach inst [$block getInsts] {
   if {![dict exists $before_insts [$inst getName]]} {
@@ -185,5 +206,6 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-puts "leda: routed hold ECO: $inserted hold buffers for [llength $under] endpoints, $changed nets changed, 0 markers"
+puts "leda: routed hold ECO: $inserted hold buffers for [llength $under] endpoints and\
+  [llength $port_misses] gated input-port endpoints ($port_buffers port hold buffers), $changed nets changed, 0 markers"
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco_hold.odb

@@ -246,8 +246,9 @@ clock tree's register skew and insertion against the plan's 40 ps and
   route. D ends with 109,583 cells (release 1.0: 120,857), 14,618 um2 of
   cell area (15,278) and 63.2 mW at TT (59.0), and misses sign-off only on
   the same scan input port path (-5.5 ps at FF). Neither level of release
-  1.1 is signed off yet. The 1.0 build stays the release;
-  `make` without `CLOCK_TREE` builds it, with the stamps of release 1.0.
+  1.1 is signed off yet. The 1.0 build stays the release, built from its
+  commit (95b5e44); `make` now builds the designed tree, and
+  `CLOCK_TREE=builder` the tree builder's.
 - The hand-off models: `write_timing_model` applies none of sign-off's
   derates, uncertainty or port drivers, which left 55.5 ps of FF hold room at
   `chan_data[89]` against sign-off's 6.2 ps (`make views-trace`, every term
