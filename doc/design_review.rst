@@ -311,8 +311,12 @@ the M5 wire model unless named.
      - Sign-off's ``equiv`` group passes on attempt B's tree-stage database
        (``scan_en`` at 0), and the scan shift passes on it; on B's routed
        block sign-off's ``equiv``, ``structure``, ``rtl`` and ``gatesim``
-       pass. The structural
-       check of the clones and the three broken netlists: not written yet.
+       pass. The structural check of the clones (``make check-clones``)
+       passes on attempt E's final netlist (562 gates and clones, 497
+       clones of 57 gates, 9,170 registers, each behind one gate of its
+       synthesized gate) and fails on each of the three broken copies
+       (``make check-clones-fails``). The scan shift with every enable held
+       low: not run.
    * - C10
      - If the original gate stayed where the placer put it, its group's wire
        could grow by 50 to 100 um and its leaf reach 36 to 44 fF.

@@ -878,8 +878,10 @@ the four-state reset check before a release uses it. Sign-off's equivalence
 check judges that final netlist against the RTL, and no netlist with clones
 has been through it yet.
 
-The project's own structural check of the clones must verify these points on
-the final netlist, against the placed netlist before the tree:
+The project's own structural check of the clones (``scripts/check_clones.py``,
+``make check-clones``) verifies these points on the final netlist, against
+the synthesized netlist, whose gates drive the same registers as in the
+placed netlist before the tree:
 
 - every ICGx8DC is a gate of the placed netlist, or is named ``G_clone<k>``
   after one such gate G;
@@ -890,12 +892,16 @@ the final netlist, against the placed netlist before the tree:
   drove in the placed netlist, each register from one of them, and nothing
   else.
 
-The check must be seen to fail on three broken copies of the final netlist:
-the outputs of two clones of different gates swapped, the ``ENA`` of one
-clone moved to another gate's enable, and the ``SE`` of one clone tied low.
+The check is seen to fail on three broken copies of the final netlist
+(``make check-clones-fails``): the outputs of two clones of different gates
+swapped, the ``ENA`` of one clone moved to another gate's enable, and the
+``SE`` of one clone tied low. The two clones are taken from gates with
+different enable nets, since synthesis gives gates with the same enable logic
+one net (``u_datapath.lane[0].antenna0`` and ``antenna1`` share theirs, and a
+first version of the check that took those two passed the moved ``ENA``).
 The scan shift simulation must also pass once with every gate's enable held
-low, because only ``SE`` then opens the gates. Neither the check nor that
-shift run exists yet.
+low, because only ``SE`` then opens the gates; that shift run does not exist
+yet.
 
 Enable timing
 ^^^^^^^^^^^^^

@@ -29,14 +29,14 @@ CHECKS_OFFSETS_MARKER ?= sram-clock-offsets:
 CHECKS_SPEF          ?= $(firstword $(wildcard $(CHECKS_INPUTS)/*.spef))
 CHECKS_PARASITICS    ?= $(or $(CHECKS_SPEF),extract)
 
-.PHONY: check-all check-xprop check-scan-shift check-clock check-slvt check-gate-idle
+.PHONY: check-all check-xprop check-scan-shift check-clock check-slvt check-gate-idle check-clones
 .PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails
-.PHONY: check-slvt-fails check-gate-idle-fails
+.PHONY: check-slvt-fails check-gate-idle-fails check-clones-fails
 
 # Run every check, and fail at the end if any failed
 check-all:
 	@failed=""; \
-	for check in check-xprop check-scan-shift check-clock check-slvt check-gate-idle; do \
+	for check in check-xprop check-scan-shift check-clock check-slvt check-gate-idle check-clones; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-all:$$failed"; exit 1; fi; \
@@ -48,6 +48,11 @@ check-xprop: $(CHECKS_XPROP_NETLISTS)
 	for netlist in $(CHECKS_XPROP_NETLISTS); do \
 	  $(CHECKS_PYTHON) scripts/xcheck.py --netlist $$netlist --build $(CHECKS_DIR)/xcheck || exit 1; \
 	done
+
+# Clock gates and their clones in the final netlist against the synthesized one
+check-clones: $(CHECKS_SYNTH_V) $(CHECKS_FINAL_V)
+	$(CHECKS_PYTHON) scripts/check_clones.py --synth $(CHECKS_SYNTH_V) --final $(CHECKS_FINAL_V) \
+	  --build $(CHECKS_DIR)/clones
 
 # Scan shift through every chain
 check-scan-shift: $(CHECKS_SCAN_DESIGN)
@@ -92,7 +97,7 @@ check-gate-idle:
 check-all-fails:
 	@failed=""; \
 	for check in check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails \
-	  check-slvt-fails check-gate-idle-fails; do \
+	  check-slvt-fails check-gate-idle-fails check-clones-fails; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-all-fails:$$failed"; exit 1; fi; \
@@ -152,3 +157,10 @@ check-slvt-fails: $(CHECKS_SYNTH_V)
 # The script exits 0 only when the idle check failed in every run.
 check-gate-idle-fails:
 	$(CHECKS_PYTHON) scripts/gate_idle.py --mutate --build $(CHECKS_DIR)/gate_idle_fails
+
+# Three broken copies of the final netlist: two clones' outputs swapped, a
+# clone's ENA on another gate's enable, a clone's SE tied low. The script
+# exits 0 only when the check failed on every copy.
+check-clones-fails: $(CHECKS_SYNTH_V) $(CHECKS_FINAL_V)
+	$(CHECKS_PYTHON) scripts/check_clones.py --synth $(CHECKS_SYNTH_V) --final $(CHECKS_FINAL_V) \
+	  --build $(CHECKS_DIR)/clones_fails --mutate
