@@ -29,14 +29,14 @@ CHECKS_OFFSETS_MARKER ?= sram-clock-offsets:
 CHECKS_SPEF          ?= $(firstword $(wildcard $(CHECKS_INPUTS)/*.spef))
 CHECKS_PARASITICS    ?= $(or $(CHECKS_SPEF),extract)
 
-.PHONY: check-all check-xprop check-scan-shift check-clock check-slvt check-gate-idle check-clones
+.PHONY: check-all check-xprop check-scan-shift check-scan-shift-gated check-clock check-slvt check-gate-idle check-clones
 .PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails
-.PHONY: check-slvt-fails check-gate-idle-fails check-clones-fails
+.PHONY: check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails
 
 # Run every check, and fail at the end if any failed
 check-all:
 	@failed=""; \
-	for check in check-xprop check-scan-shift check-clock check-slvt check-gate-idle check-clones; do \
+	for check in check-xprop check-scan-shift check-scan-shift-gated check-clock check-slvt check-gate-idle check-clones; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-all:$$failed"; exit 1; fi; \
@@ -58,6 +58,11 @@ check-clones: $(CHECKS_SYNTH_V) $(CHECKS_FINAL_V)
 check-scan-shift: $(CHECKS_SCAN_DESIGN)
 	$(CHECKS_PYTHON) scripts/scan_shift.py $(CHECKS_SCAN_DESIGN) --build $(CHECKS_DIR)/scan_shift \
 	  $(if $(wildcard $(CHECKS_SCAN_REPORT)),--chain-report $(CHECKS_SCAN_REPORT))
+
+# Scan shift with every clock gate's enable tied low, so that only scan_en
+# opens the gates and their clones
+check-scan-shift-gated: $(CHECKS_SCAN_DESIGN)
+	$(CHECKS_PYTHON) scripts/scan_shift.py $(CHECKS_SCAN_DESIGN) --build $(CHECKS_DIR)/scan_shift_gated --enables-low
 
 # Clock tree in each mode at each corner
 # Each mode and corner runs in a session of its own, as sign-off times them.
@@ -97,7 +102,7 @@ check-gate-idle:
 check-all-fails:
 	@failed=""; \
 	for check in check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails \
-	  check-slvt-fails check-gate-idle-fails check-clones-fails; do \
+	  check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-all-fails:$$failed"; exit 1; fi; \
@@ -164,3 +169,9 @@ check-gate-idle-fails:
 check-clones-fails: $(CHECKS_SYNTH_V) $(CHECKS_FINAL_V)
 	$(CHECKS_PYTHON) scripts/check_clones.py --synth $(CHECKS_SYNTH_V) --final $(CHECKS_FINAL_V) \
 	  --build $(CHECKS_DIR)/clones_fails --mutate
+
+# The shift with every enable tied low, and the SE of the gate of one flop in
+# chain 3 tied low as well
+check-scan-shift-gated-fails: $(CHECKS_SCAN_DESIGN)
+	$(call expect_failure,scan_shift_gated_fails,$(CHECKS_PYTHON) scripts/scan_shift.py $(CHECKS_SCAN_DESIGN) \
+	  --build $(CHECKS_DIR)/scan_shift_gated_fails --enables-low --break-gate,FAIL scan_shift: chain 3)

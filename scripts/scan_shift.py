@@ -122,6 +122,26 @@ def break_chain(netlist, flop, folder):
     return path
 
 
+def hold_enables_low(netlist, folder, break_gate):
+    """Copy a netlist with the ENA pin of every clock gate tied low, and with
+    break_gate, the SE pin of the first gate that drives a chained flop too."""
+    text = Path(netlist).read_text()
+    pattern = r"(^\s*ICG\w*\s+(?:\\\S+ |\S+)\s*\([^;]*?\.ENA\s*\()\s*[^()]*?\s*\)"
+    text, count = re.subn(pattern, r"\g<1>1'b0)", text, flags=re.M)
+    if count == 0:
+        raise CheckError(f"no clock gate ENA pin found in {netlist}")
+    print(f"tied the ENA pins of {count} clock gates low in a copy of the netlist")
+    if break_gate:
+        pattern = rf"((?:\\{re.escape(break_gate)} |{re.escape(break_gate)} )\s*\([^;]*?\.SE\s*\()\s*[^()]*?\s*\)"
+        text, tied = re.subn(pattern, r"\g<1>1'b0)", text, count=1)
+        if tied != 1:
+            raise CheckError(f"cannot find the SE pin of {break_gate}")
+        print(f"tied SE of clock gate {break_gate} low as well")
+    path = folder / "enables_low.v"
+    path.write_text(text)
+    return path
+
+
 def compare(chain, length, inversion, applied, seen):
     """Check that the pattern leaves a chain exactly length edges later; return an error or None."""
     count = len(applied)
@@ -148,6 +168,10 @@ def main():
     parser.add_argument("--chain-report", help="the flow's chain report, to compare lengths with")
     parser.add_argument("--break-flop", action="store_true",
                         help="tie the scan enable of one flop in chain 3 low (to see the check fail)")
+    parser.add_argument("--enables-low", action="store_true",
+                        help="tie every clock gate's enable low, so that only scan_en opens the gates")
+    parser.add_argument("--break-gate", action="store_true",
+                        help="with --enables-low, tie the SE of the gate of one chained flop low (to see the check fail)")
     parser.add_argument("--build", default="build/checks/scan_shift")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=3600)
@@ -214,6 +238,28 @@ def main():
         if args.break_flop:
             flops = chains[3][0]
             netlist = break_chain(netlist, flops[len(flops) // 2], folder)
+        if args.break_gate and not args.enables_low:
+            raise CheckError("--break-gate needs --enables-low")
+        if args.enables_low:
+            gate = None
+            if args.break_gate:
+                flops = chains[3][0]
+                for flop in flops[len(flops) // 2:] + flops[:len(flops) // 2]:
+                    net = instances[flop][1]["CLK"]
+                    while net in drivers and not gate:
+                        driver, _ = drivers[net]
+                        if instances[driver][0].startswith("ICG"):
+                            gate = driver
+                        elif re.match(r"(BUF|HB)", instances[driver][0]):
+                            net = instances[driver][1]["A"]
+                        else:
+                            break
+                    if gate:
+                        break
+                if not gate:
+                    raise CheckError("no clock gate drives a flop of chain 3")
+                print(f"the gate of {flop} is {gate}")
+            netlist = hold_enables_low(netlist, folder, gate)
 
         # Shift a pattern through every chain
         clk_cycles = max(len(flops) for flops, _ in chains[:8]) + MARGIN
