@@ -370,3 +370,16 @@ the M5 wire model unless named.
      - Attempt C uses SLVT pads only; attempts B, D and E keep B's hooks,
        whose pads include BUFx4 LVT (plan, Release 1.1 tree). Views of a 1.1
        block: not built yet.
+   * - C16
+     - Found by sign-off, not by the review: the routed hold stage repairs
+       to 3 ps at the flow's fast corner, but sign-off at FF reads some clock
+       gates 17 ps slower than their Liberty table (28.7 against 11.8 ps on
+       E's ``writer.gate_low01.icg_clone9``), so an input port's hold budget,
+       counted from a reference register behind another gate, lost 10.1 to
+       12.4 ps: ``scan_in[7]`` missed by 4.9 to 5.5 ps at FF on B, D and E.
+     - serious
+     - The routed hold stage holds input-port paths into gated registers
+       15 ps above its margin at the fast corner (``flow/port_hold.tcl``);
+       the cause in sign-off's reading is not traced.
+     - E's final database: 122 endpoints, 137 buffers in the session, none
+       short of setup. Routed and signed off: not yet (the release run).

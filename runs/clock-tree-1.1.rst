@@ -952,6 +952,65 @@ the same clock pin (the original gate of ``u_grid_store.stream[0]``'s
 port), 2.1 ps under the limit; the kit update has still to be checked
 against it.
 
+Sign-off of attempt E
+---------------------
+
+``signoff run`` on a scratch copy of ``signoff/leda_sic.toml`` naming E's
+synthesized netlist, final database and stream (4 jobs, 07:52 to 09:15 UTC,
+beside E's kit-update ECO)::
+
+    SIGNOFF FAIL leda_sic-tree11E (not signed off): 27 passed; failed: slack, record;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    fail hold/func/FF: -0.005277 ns (at least 0), scan_in[7] to
+      u_turbo_encoder.writer.y0_low[121]$_DFF_P_/SI; 1 of 22964 endpoints miss
+    fail hold/shift/FF: the same path
+
+As on B, every other group passes, DRC, LVS, equivalence, gate-level
+simulation and mutants included. Its figures: setup +58.1 ps at SS; hold
++5.7 / +0.8 / -5.3 ps at SS / TT / FF in both modes; clock latency 230.7 ps
+and skew 30.1 ps (sign-off's ``clocks`` group), port skew 17.5 ps, worst
+register clock-pin slew 34.9 ps; 109,539 cells, 14,614.2 um2; 63.10 mW at TT
+(clock part 7.85 mW); static drop 1.17% (VDD) and 0.93% (VSS).
+
+Why the flow misses the port path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record of D above put the port miss on the SDC's reference register:
+with both corners loaded, ``at_mean_arrival`` would choose another register
+than sign-off, which times one corner a session. That was measured on E's
+final database (the final report's parasitics, the project's SDC, both
+corners loaded) and is not the cause: at each corner the register nearest
+that corner's own mean arrives within 0.04 ps of the one the SDC chose.
+
+The cause is the clock gates' stage at the fast corner. The flow and
+sign-off agree at SS (mean register arrival 230.7 ps in both) but not at FF:
+151.3 ps in the flow, 163.1 ps in sign-off. Along the capture clock of
+``y0_low[121]`` every buffer stage agrees within about 2 ps, but its gate
+``u_turbo_encoder.writer.gate_low01.icg_clone9`` takes 11.8 ps in the flow,
+its Liberty table's value at that edge and load, and 28.7 ps in sign-off,
+while the gate ahead of sign-off's reference register
+(``u_datapath.packer.storage[11].gate.icg``) takes 11.0 ps there. The same
+clone takes 36.7 ps at SS in both. So the port path ``scan_in[7]`` into
+that flop read +4.8 ps in the flow and -5.3 ps in sign-off (B: +7.5 and
+-4.9 ps). Port paths into other gated registers read better in sign-off
+than in the flow (``dec_data[25]`` into ``u_sequencer.cb_beat_data[25]``:
++2.4 ps in the flow, over +10 ps at FF in sign-off). Why sign-off reads
+some gates slower at FF has not been traced; its FF Liberty of the
+sequential cells differs from the kit's only in the ``when`` conditions
+of the gates' falling arcs.
+
+The routed hold stage therefore holds a port margin of its own
+(``flow/port_hold.tcl``, from commit c23efe4): an input port's hold path
+into a register that a clock gate drives must reach the stage's 3 ps plus
+15 ps (B's 12.4 ps gap rounded up) at the fast corner. The stage buffers
+each such endpoint with BUFx2 LVT cells at the endpoint, as many as its
+shortfall needs at the buffer's least FF delay (10.4 ps with the early
+derate), since split nets lose their extracted parasitics in the session
+and the slack after the edit cannot be read there. On E's final database
+that listed 122 endpoints (77 grid-store port registers, 41
+``u_sequencer`` beat registers, ``y0_low[121]`` and three other scan
+inputs' first flops) and 137 buffers, none short of the setup margin.
+
 What is open
 ------------
 
