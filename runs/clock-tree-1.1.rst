@@ -751,10 +751,10 @@ skew 16.6 ps, worst register clock-pin slew 37.6 ps). Hold at TT is
 Before and after
 ~~~~~~~~~~~~~~~~
 
-Release 1.0 is the release run's sign-off (runs/release-1.0.rst); B and D
-are the sign-off runs above. Power is sign-off's, at TT on the bench's
+Release 1.0 is the release run's sign-off (runs/release-1.0.rst); B, D and
+E are the sign-off runs of this record (E's below). Power is sign-off's, at TT on the bench's
 sustained workload; its simulated span was 37,723 ns on release 1.0 and
-38,453 ns on B and D, a difference that has not been traced. Stage times
+38,453 ns on B, D and E, a difference that has not been traced. Stage times
 are the stages' own logs.
 
 .. list-table::
@@ -764,34 +764,42 @@ are the stages' own logs.
      - release 1.0
      - ``tree11`` B (20 ps at global route)
      - ``tree11d`` D (10 ps, routed hold stage)
+     - ``tree11e`` E (D's settings, 1.1 SRAM offsets)
    * - Power at TT (clock part)
      - 59.00 mW (3.32 mW)
      - 63.39 mW (7.91 mW)
      - 63.15 mW (7.91 mW)
+     - 63.10 mW (7.85 mW)
    * - Placed cells
      - 120,857
      - 116,894
      - 109,583
+     - 109,539
    * - Cell area
      - 15,277.7 um2
      - 15,151.1 um2
      - 14,618.3 um2
+     - 14,614.2 um2
    * - Hold buffers: tree stage, global-route stage, routed stage
      - 7,102; 7,977 + 50 + 4; 0 (swaps only)
      - 4,098; 7,577 + 36; 0
      - 4,098; 294 + 1; 7
+     - 4,085; 276 + 1; 9
    * - Global-route stage wall time
      - 1 h 57 min 27 s (8 threads, alone)
      - 1 h 58 min 54 s (8 threads)
      - 28 min 29 s (6 threads)
+     - 25 min 51 s (8 threads)
    * - Detailed routing, and the routed hold stage
      - 51 min 32 s; none
      - 1 h 14 min 16 s; none
      - 1 h 16 min 55 s; 1 h 9 min (all beside other routes)
+     - 1 h 16 min 26 s; 1 h 0 min
    * - Setup at SS; worst hold at FF (sign-off)
      - +56.0; +3.6 ps
      - +51.8; -4.9 ps
      - +53.2; -5.5 ps (TT +0.7 ps)
+     - +58.1; -5.3 ps (TT +0.8 ps)
 
 
 Attempt E: SRAM offsets at the middle of their windows
