@@ -57,6 +57,16 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_cmd_units -time ps -capacitance fF
 
+# The flow's cells kept out of the netlist (Makefile, LAYOUT_DONT_USE). The
+# session reads the database without the flow's load_design, which is where
+# the stock stages set them, and without this the repair of attempt E chose
+# HB4xp67_ASAP7_75t_R for all 9 of its hold buffers: an RVT cell that the
+# kit-update ECO has no filler for (DPL-0050 "No fillers found for RVTN").
+if {![info exists ::env(DONT_USE_CELLS)] || [llength $::env(DONT_USE_CELLS)] == 0} {
+  error "leda: DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
 proc leda::slack_line {} {
   set text ""
   foreach scene [sta::scenes] {
