@@ -22,6 +22,11 @@ CHECKS_SCAN_REPORT   ?= $(CHECKS_INPUTS)/scan_chains.txt
 CHECKS_CLOCK_ODB     ?= $(CHECKS_FINAL_ODB)
 CHECKS_SLVT_DESIGN   ?= $(CHECKS_FINAL_ODB)
 CHECKS_CORNERS       ?= SS TT FF
+# Cells that no instance of the final layout may use: the flow's don't-use
+# list, less the clock gates, which the RTL instantiates and the designed
+# tree clones
+CHECKS_DONT_USE      ?= $(LAYOUT_DONT_USE)
+CHECKS_DONT_USE_ALLOW ?= ICG*
 # The table of designed SRAM clock offsets in doc/plan.rst
 CHECKS_OFFSETS_MARKER ?= sram-clock-offsets:
 
@@ -31,7 +36,7 @@ CHECKS_PARASITICS    ?= $(or $(CHECKS_SPEF),extract)
 
 .PHONY: check-all check-xprop check-scan-shift check-scan-shift-gated check-clock check-slvt check-gate-idle check-clones
 .PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails
-.PHONY: check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails
+.PHONY: check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails check-dont-use-fails
 
 # Run every check, and fail at the end if any failed
 check-all:
@@ -90,7 +95,8 @@ check-clock: $(CHECKS_CLOCK_ODB)
 
 # SLVT share of the standard cells
 check-slvt: $(CHECKS_SLVT_DESIGN)
-	$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_SLVT_DESIGN) --build $(CHECKS_DIR)/slvt
+	$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_SLVT_DESIGN) --build $(CHECKS_DIR)/slvt \
+	  --dont-use "$(CHECKS_DONT_USE)" --allow "$(CHECKS_DONT_USE_ALLOW)"
 
 # Gated clock edges in the bench's idle windows, with a watcher bound to every clock gate
 # Sign-off's bench may not reach inside the design, so this check adds the
@@ -102,7 +108,7 @@ check-gate-idle:
 check-all-fails:
 	@failed=""; \
 	for check in check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails \
-	  check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails; do \
+	  check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails check-dont-use-fails; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-all-fails:$$failed"; exit 1; fi; \
@@ -175,3 +181,11 @@ check-clones-fails: $(CHECKS_SYNTH_V) $(CHECKS_FINAL_V)
 check-scan-shift-gated-fails: $(CHECKS_SCAN_DESIGN)
 	$(call expect_failure,scan_shift_gated_fails,$(CHECKS_PYTHON) scripts/scan_shift.py $(CHECKS_SCAN_DESIGN) \
 	  --build $(CHECKS_DIR)/scan_shift_gated_fails --enables-low --break-gate,FAIL scan_shift: chain 3)
+
+# One buffer of the final netlist made an RVT delay cell of the don't-use list
+check-dont-use-fails: $(CHECKS_FINAL_V)
+	@mkdir -p $(CHECKS_DIR)/dont_use_fails
+	sed -E '0,/^ *BUFx2_ASAP7_75t_L /s//  HB4xp67_ASAP7_75t_R /' $(CHECKS_FINAL_V) > $(CHECKS_DIR)/dont_use_fails/final.v
+	! cmp -s $(CHECKS_FINAL_V) $(CHECKS_DIR)/dont_use_fails/final.v
+	$(call expect_failure,dont_use_fails,$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_DIR)/dont_use_fails/final.v \
+	  --dont-use "$(CHECKS_DONT_USE)" --allow "$(CHECKS_DONT_USE_ALLOW)",instances of don't-use cells: 1 HB4xp67_ASAP7_75t_R)

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import re
 import subprocess
 import sys
@@ -56,6 +57,10 @@ def main():
     parser.add_argument("design", help="netlist (.v) or database (.odb)")
     parser.add_argument("--limit", type=float, default=35.0, help="share that fails, in percent")
     parser.add_argument("--target", type=float, default=30.0, help="share that warns, in percent")
+    parser.add_argument("--dont-use", default="",
+                        help="cell patterns that no instance may use (the flow's DONT_USE_CELLS)")
+    parser.add_argument("--allow", default="",
+                        help="patterns among them that instances may use (cells the RTL instantiates)")
     parser.add_argument("--build", default="build/checks/slvt")
     args = parser.parse_args()
 
@@ -84,6 +89,10 @@ def main():
         total = sum(counts.values())
         if total == 0:
             raise CheckError(f"no standard cells in {design}")
+        barred = collections.Counter(
+            master for master in masters
+            if any(fnmatch.fnmatchcase(master, pattern) for pattern in args.dont_use.split())
+            and not any(fnmatch.fnmatchcase(master, pattern) for pattern in args.allow.split()))
     except CheckError as error:
         print(f"FAIL slvt_share: {error}")
         return 1
@@ -93,6 +102,14 @@ def main():
     for vt in ["LVT", "SLVT", "RVT", "SRAM"]:
         print(f"  {vt:<6}{counts[vt]:>9}{100.0 * counts[vt] / total:>8.1f}%")
     print(f"  {'total':<6}{total:>9}   (not counted: {physical} fill, tap and decap, {macros} macros)")
+
+    if args.dont_use:
+        print(f"  don't-use cells ({args.dont_use}; allowed: {args.allow or 'none'}): "
+              f"{sum(barred.values())} instances")
+    if barred:
+        print(f"FAIL slvt_share: instances of don't-use cells: "
+              f"{', '.join(f'{count} {master}' for master, count in sorted(barred.items()))}")
+        return 1
 
     share = 100.0 * counts["SLVT"] / total
     if share > args.limit:

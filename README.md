@@ -150,7 +150,7 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make check` | constraints, macros, supplies and legality on the placed database |
 | `make ir` | static drop at the bump feed points on the placed database |
 | `make kit-update`, `make kit-trial` | the updated copy of the kit for the ECO under build/kit_update, and a routed database timed under it by unit |
-| `make check-all`, `make check-all-fails` | the project's own scripts (four-state reset, scan shift, clock tree against the plan's definition, SLVT share, gated clocks idle in the bench's idle windows, clock gates and their clones against the synthesized netlist), and each of them failing on a broken input |
+| `make check-all`, `make check-all-fails` | the project's own scripts (four-state reset, scan shift, clock tree against the plan's definition, SLVT share and no cell of the flow's don't-use list, gated clocks idle in the bench's idle windows, clock gates and their clones against the synthesized netlist), and each of them failing on a broken input |
 | `make views`, `make views-check-fails` | the hand-off views of a routed block (GDS, LEF, Liberty at SS, TT and FF for maximum and for minimum analysis, netlist, SPEF, SDC of each mode) under build/views, held to each other and to the block's own timing by `scripts/check_views.py` |
 | `make views-trace` | the hold of one input at one corner (`chan_data[89]` at FF unless set), term by term from `write_timing_model`'s room to the block's own slack |
 | `make prove-packer`, `make prove-sequencer` (and `-fails`) | SBY proofs that the LLR packer never writes two beats in one cycle at LANES = 2 and that the encoder starts only with a legal K, and each failing on a broken harness (outside CI, about 5 minutes) |
