@@ -1019,6 +1019,35 @@ that listed 122 endpoints (77 grid-store port registers, 41
 ``u_sequencer`` beat registers, ``y0_low[121]`` and three other scan
 inputs' first flops) and 137 buffers, none short of the setup margin.
 
+Kit-update ECO of attempt E
+---------------------------
+
+``make eco ECO_FROM=tree11e CLOCK_TREE=designed ECO_THREADS=4`` on E's final
+database (07:50 to 10:26 UTC, beside E's sign-off and the release run)::
+
+    eco_kit_extract:  func   SS  37.0  9.0   (setup and hold, ps, under the updated rules)
+    eco_kit_extract:  func   FF 282.0 -4.6
+    eco_kit_edit:     113 banned instances replaced (replaced.txt)
+    eco_kit_edit:     slack after hold repair: SS setup 37.0 hold 17.6; FF setup 282.0 hold 8.0;
+    eco_kit_edit:     381 new or resized instances to legalize
+    eco_kit_route:    detailed routing took 145.4 minutes in 1 attempts, 0 router markers
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+The ECO lost 21.1 ps of setup at SS to the updated rules (58.1 ps at
+sign-off on the frozen block, 37.0 ps in the ECO's own timing), as release
+1.0 lost 28.3 ps. It stopped at filler placement after routing: E's routed
+hold stage had repaired with ``HB4xp67_ASAP7_75t_R`` (all 9 of its hold
+buffers; D's 7 as well), an RVT delay cell of the flow's don't-use list,
+and the ECO fills only with LVT and SLVT fillers. The hold stage reads the
+database without the flow's ``load_design`` and so without the flow's
+don't-use cells. It now sets them before its repair (commit 29c3ffe), and
+``make check-slvt`` now fails on any instance of a don't-use cell outside
+the clock gates: it fails on E's final netlist and on the ECO's placed
+database (the same 9 cells; the ECO's own edit added none) and passes on
+release 1.0's. Sign-off had passed E with those cells. The designed tree's
+figures under the updated kit therefore wait for the ECO of a block whose
+hold stage uses only allowed cells.
+
 What is open
 ------------
 
