@@ -1051,36 +1051,32 @@ hold stage uses only allowed cells.
 What is open
 ------------
 
-- Attempt E (the hooks and settings of e2bddf2) is the release 1.1
-  candidate; runs/clock-tree-1.1-E.png is its final routing picture (the
-  final report's, scaled). Its hold stage inserted 9 buffers for 10 endpoints and routed
-  every net again in 1 h 0 min with 0 markers, and on its final database
-  (the final report's OpenRCX parasitics, 06:35 UTC) the clock report
-  passes at SS in ``func``: register insertion 268.1 ps, skew 32.1 ps,
-  every SRAM within 12.9 ps of its 1.1 offset (``rm_buffer`` -112.1 ps
-  against -125), every clock pin at most 57.7 ps. The other modes and
-  corners on the final database, and sign-off, have not been run on E.
-- The scan input port path ``scan_in[7]`` to the first flop of its chain
-  fails sign-off's hold at FF by 4.9 to 5.5 ps on B and D. The routed hold
-  stage reads the path with both corners loaded, so the SDC's reference
-  register differs from sign-off's at FF; the stage needs to read each
-  corner's reference as sign-off does, or the port path a margin of its own.
-- Hold at TT reads +0.7 ps on D: no margin is held at TT by any stage.
-- The routed hold stage costs a second full detailed route (1 h 9 min on
-  D); the incremental route of only the changed nets met 376 M2 spacing
-  markers whose cause has not been traced.
-- Power at TT rose by 4.2 to 4.4 mW, all of it the clock tree's (7.9 mW
-  against 3.3 mW): every level above the gate clones toggles every cycle.
-- The kit-update ECO has not been run on any designed-tree block, so the
-  tree's figures under the updated kit (the ECO level's targets) are not
-  known; ``flow/eco_kit.mk`` now streams under the designed tree's settings.
-- The constraint files still carry no clock-path limit; the designed
-  variant's checks read ``constraints/leda_sic_tree.sdc`` beside them. At
-  the switch to release 1.1 the limit joins both mode files, the 1.1 offset
-  table replaces release 1.0's, and ``flow/config.mk``'s comment on
-  ``ABC_AREA`` is corrected.
 - Release 1.1 has not been built by ``make signoff`` from a clean checkout,
-  and neither level is signed off; the README's table still gives release
-  1.0.
-- The clone structure check of the review (C9) has not been written, and
-  B's pads include BUFx4 LVT (C15).
+  neither level is signed off, ``make release`` has not run, and the
+  README's table still gives release 1.0. Attempt E is the candidate; a
+  clean-checkout ``make signoff`` of the default flow (10 threads) reached
+  the same tree-stage and global-route hold buffers as E (4,085, then 276
+  and 1).
+- The port margin of the routed hold stage (``flow/port_hold.tcl``) has not
+  yet been routed and signed off; why sign-off reads some clock gates about
+  17 ps slower at FF than their Liberty table has not been traced.
+- Hold at TT read +0.7 to +0.8 ps on D and E, on the same port path: no
+  stage holds a margin at TT, which the flow does not load.
+- The routed hold stage costs a second full detailed route (1 h 0 min to
+  1 h 9 min); the incremental route of only the changed nets met 376 M2
+  spacing markers whose cause has not been traced.
+- No designed-tree block has been through the kit-update ECO to the end
+  (E's stopped at filler placement, above), so the tree's figures under the
+  updated kit are not known.
+- Power at TT rose by 4.1 to 4.4 mW, all of it the clock tree's (7.9 mW
+  against 3.3 mW): every level above the gate clones toggles every cycle.
+  The workload's simulated span differs (37,723 ns on release 1.0, 38,453
+  ns on B, D and E) for a reason not traced.
+- The top-down H-tree with short edges was weighed on paper (specification,
+  Structures considered) and not built, since the placement-driven tree met
+  the targets.
+- B's pads, and so E's, include BUFx4 LVT (C15).
+- The project's clone check (``make check-clones``) and the scan shift with
+  every enable held low (``make check-scan-shift-gated``) pass on E's final
+  netlist and fail on their broken inputs; ``make check-slvt`` fails on E's
+  final netlist (its 9 RVT delay cells).

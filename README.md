@@ -44,6 +44,35 @@ the head gives the same netlist (same MD5 without source-line attributes),
 and the function groups of sign-off pass at the head (RTL freeze, Open
 items).
 
+## Release 1.1 (in progress)
+
+Release 1.1 replaces the tree builder's clock tree by a designed one
+(doc/plan.rst, Clocks and test, Release 1.1 tree): the 65 clock gates
+cloned by region (562 gates and clones), an equal-depth SLVT tree above
+them, a repeated spine from the clock pin and the SRAMs on a branch of their
+own, with a 60 ps clock-path slew limit in both mode constraints. The flow
+builds it by default from commit c23efe4; `CLOCK_TREE=builder` builds
+release 1.0's tree, and release 1.0 itself is built from its commit.
+
+Its candidate, attempt E (runs/clock-tree-1.1.rst), routed, reads 267.1 ps
+of register insertion and 31.5 ps of register skew at SS on extracted
+parasitics (release 1.0: 457.1 and 99.0 ps), every SRAM within 13.2 ps of
+its designed offset and every clock pin at most 57.9 ps. Its tree and
+global-route stages insert 4,085 and 277 hold buffers (release 1.0: 7,102
+and 8,031) and the global-route stage takes 26 minutes (1 h 57 min). In
+sign-off it passes 27 groups and misses only one hold path at FF,
+`scan_in[7]` into the first flop of its chain, by 5.3 ps: sign-off reads
+some clock gates 17 ps slower at FF than the flow does, so the routed hold
+stage now holds input-port paths into gated registers 15 ps above its
+margin (`flow/port_hold.tcl`). E ends with 109,539 cells (120,857),
+14,614 um2 of cell area (15,278) and 63.1 mW at TT (59.0; the clock part
+7.9 mW against 3.3). Its kit-update ECO stopped at filler placement on 9
+RVT delay cells that its routed hold stage had chosen from the don't-use
+list; that stage now sets the flow's don't-use cells, and the SLVT check
+fails on any such cell. Neither level of release 1.1 has been built by
+`make signoff` from a clean checkout yet, so the table below is still
+release 1.0's.
+
 ## RTL freeze
 
 The RTL was frozen at commit ca6288d. Since then `rtl/` changed twice, in
@@ -221,34 +250,14 @@ clock tree's register skew and insertion against the plan's 40 ps and
   8,002 endpoints (7,977 buffers), the price of the clock tree's skew.
 - The clock tree: the tree builder's depth (11.7 cells a path), its own
   balancing buffers and the spread of the gated groups set 457 ps of
-  insertion and 99 ps of register skew in release 1.0. Three hand-built
-  trees were tried at the tree stage in release 1.0 (runs/clock-tree.rst;
-  their code was not kept). Release 1.1 builds a designed tree as a flow
-  variant (`CLOCK_TREE=designed`, doc/plan.rst, Release 1.1 tree): gates
-  cloned by region (65 gates, 562 leaves), seven tree cells on every path before pads,
-  a repeated spine and an SRAM branch of its own. Its attempt B on the
-  released placement, routed, reads 266.6 ps of register insertion and
-  30.9 ps of skew at SS on extracted parasitics, every clock pin at most
-  55.3 ps (the 60 ps clock-path limit of release 1.1), and sign-off passes
-  every group but one port hold path (-4.9 ps at FF on `scan_in[7]`);
-  power at TT rose from 59.0 to 63.4 mW, the clock part from 3.3 to 7.9 mW
-  (runs/clock-tree-1.1.rst). Its `grid_h0` lands 22.5 ps off the offset
-  that release 1.0 designed, out of its branch's reach, so release 1.1
-  designs each SRAM's offset at the middle of its hold window within that
-  reach: attempt E, routed, holds every SRAM within 13.2 ps of those
-  offsets with 267.1 ps and 31.5 ps at SS and every clock pin at most
-  57.9 ps. B's global route repaired hold to 20 ps and buffered nearly
-  every shift path (11,711 hold buffers, 8,854 of them on scan inputs);
-  with the tree stage's 10 ps (attempt D) the tree and global-route stages
-  insert 4,393, the global-route stage takes 28 minutes instead of 1 h 59,
-  and a routed stage (`flow/eco_hold.tcl`) buffers the few endpoints that
-  routing takes under 3 ps (7 on D), at the cost of a second detailed
-  route. D ends with 109,583 cells (release 1.0: 120,857), 14,618 um2 of
-  cell area (15,278) and 63.2 mW at TT (59.0), and misses sign-off only on
-  the same scan input port path (-5.5 ps at FF). Neither level of release
-  1.1 is signed off yet. The 1.0 build stays the release, built from its
-  commit (95b5e44); `make` now builds the designed tree, and
-  `CLOCK_TREE=builder` the tree builder's.
+  insertion and 99 ps of register skew in release 1.0. Release 1.1's
+  designed tree meets the plan's targets on attempt E's routed block
+  (Release 1.1 above); what stays open for it is listed at the end of
+  runs/clock-tree-1.1.rst: the clean-checkout `make signoff` and `make
+  release` of both levels, the tree under the updated kit, the second
+  detailed route that the routed hold stage costs, the clock power (+4.6 mW
+  at TT), and why sign-off reads some clock gates slower at FF than their
+  Liberty table.
 - The hand-off models: `write_timing_model` applies none of sign-off's
   derates, uncertainty or port drivers, which left 55.5 ps of FF hold room at
   `chan_data[89]` against sign-off's 6.2 ps (`make views-trace`, every term
