@@ -1048,20 +1048,91 @@ release 1.0's. Sign-off had passed E with those cells. The designed tree's
 figures under the updated kit therefore wait for the ECO of a block whose
 hold stage uses only allowed cells.
 
+The release run, to the frozen block's slack
+--------------------------------------------
+
+``make signoff`` in a fresh clone of commit c23efe4, with an empty
+``build/`` (a link to an empty scratch folder), an empty ``HOME``, 10
+threads for the flow (``NUM_CORES=10``) and ``SIGNOFF_JOBS=8``, from 08:16
+UTC. Before its routed ECO stage began (10:47) the clone was moved forward
+to commit 29c3ffe, and later to 015439a: the stages before that one have the
+same inputs at all three commits (the content stamps of the Makefile), and
+the routed hold stage ran with the don't-use cells set. The run was still in
+its two sign-off branches when this record was written; what follows is
+what it had made by then. Its flow stages (ORFS elapsed times)::
+
+    synthesis 7:42, floorplan 0:46, global placement 14:23, repair 2:50,
+    detailed placement 3:10, clock tree 25:52, global route 23:28,
+    detailed route 1:07:46, fill 0:49, routed ECO and hold stages from
+    10:47 to 12:01 UTC (the hold stage's detailed route 54:12),
+    final report 14:01
+
+The stream was written at 12:17, 4 h 1 min after the start. Through
+detailed routing the run repeats attempt E step for step: 4,085 hold
+buffers at the tree stage, 276 and 1 at global route, the same router
+violation counts in every iteration and the same routed slack. The routed
+hold stage, now with the don't-use cells set, read::
+
+    leda: routed slack before the hold buffers: slow setup 59.5 hold 0.5; fast setup 303.8 hold -6.4;
+    leda: 10 endpoints under the routed hold margin of 3 ps
+    leda: 123 gated input-port endpoints under 18.0 ps at fast
+    [INFO RSZ-0032] Inserted 10 hold buffers.
+    leda: port hold: 137 buffers, 0 endpoints short of the port margin for setup
+    leda: routed hold ECO: 147 hold buffers for 10 endpoints and 123 gated input-port
+      endpoints (137 port hold buffers), 279 nets changed, 0 markers
+
+The final netlist has 109,677 cells, 15.2% of them SLVT and none of the
+don't-use list; the clone check passes (562 gates and clones, 9,170
+registers). The clock report on the final database (the final report's
+OpenRCX parasitics, 10 threads beside the sign-off branches), ``func``::
+
+    mode   cor clock      regs   pins insertion   skew    slew  limit unclk result
+    func   SS  clk       10476  12709     268.5   32.6    58.0   60.0     0 ok
+    func   SS  cfg_clk      84    108      85.3    2.9    31.3   60.0     0 ok
+    func   TT  clk       10476  12709     219.6   30.7    55.2   60.0     0 ok
+    func   TT  cfg_clk      84    108      63.7    2.9    20.8   60.0     0 ok
+    func   FF  clk       10476  12709     198.1   35.2    56.9   60.0     0 ok
+    func   FF  cfg_clk      84    108      51.5    3.0    18.1   60.0     0 ok
+
+with the SRAMs at SS off their 1.1 offsets by 4.4 (``grid_y0``), 4.8
+(``grid_h0``), 0.5 (``grid_y1``), 12.8 (``rm_buffer``), 2.2 (``grid_h1``),
+1.2 (``cb_int``) and 8.1 ps (``cb_nat``). In the frozen branch's
+``signoff run signoff/leda_sic.toml --record`` the first 15 groups passed,
+``slack`` among them (36 of 36 items):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``func``
+     - +57.4 / +213.5 / +285.0 ps
+     - +27.7 / +12.0 / +1.9 ps
+   * - ``shift``
+     - +696.6 / +762.7 / +795.7 ps
+     - +27.7 / +12.0 / +1.9 ps
+
+The port path that failed on B, D and E now meets hold; the worst hold at
+FF is a register-to-register path (``u_datapath.lane[1].antenna1.low_q[6]``
+to ``x_q[6]``, +1.9 ps). runs/release-1.1-frozen.png is its final routing
+picture (the final report's, scaled). The rest of the sign-off, the
+project's checks, the views and the kit-update ECO branch had not ended.
+
 What is open
 ------------
 
-- Release 1.1 has not been built by ``make signoff`` from a clean checkout,
-  neither level is signed off, ``make release`` has not run, and the
-  README's table still gives release 1.0. Attempt E is the candidate; a
-  clean-checkout ``make signoff`` of the default flow (10 threads) reached
-  the same tree-stage and global-route hold buffers as E (4,085, then 276
-  and 1).
-- The port margin of the routed hold stage (``flow/port_hold.tcl``) has not
-  yet been routed and signed off; why sign-off reads some clock gates about
-  17 ps slower at FF than their Liberty table has not been traced.
-- Hold at TT read +0.7 to +0.8 ps on D and E, on the same port path: no
-  stage holds a margin at TT, which the flow does not load.
+- The release run above did not finish: neither level has a complete
+  sign-off from a clean-checkout ``make signoff``, ``make release`` has not
+  run, and the README's table still gives release 1.0. Its build folder
+  holds every flow stage of the frozen block, which a ``make signoff`` at a
+  commit with the same stage inputs takes as made.
+- Why sign-off reads some clock gates about 17 ps slower at FF than their
+  Liberty table has not been traced; the routed hold stage's port margin
+  covers it on the release run's block (hold +1.9 ps at FF).
+- No stage holds a hold margin at TT, which the flow does not load; D and
+  E read +0.7 and +0.8 ps there on the port path, the release run's block
+  +12.0 ps.
 - The routed hold stage costs a second full detailed route (1 h 0 min to
   1 h 9 min); the incremental route of only the changed nets met 376 M2
   spacing markers whose cause has not been traced.
