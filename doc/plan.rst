@@ -1321,9 +1321,12 @@ Before the tree is frozen, the kit-update script is applied to a copy of the
 installed kit, the routed 1.1 block is extracted with the updated rules, and
 ``scripts/clock_report.tcl`` runs at SS, TT and FF with the 60 ps
 clock-path limit. Every pin of both trees must stay at or under 60 ps, and the
-insertion, skew and SRAM offsets within their targets. None of this has been
-run, and the ECO flow (``flow/eco_kit.mk``) reads ``flow/config.mk``, so it
-is not yet set up for a ``CLOCK_TREE=designed`` variant.
+insertion, skew and SRAM offsets within their targets. The ECO flow
+(``flow/eco_kit.mk``) streams under the block's own tree settings. The first
+ECO of a designed-tree block (attempt E) stopped at filler placement on RVT
+delay cells of its routed hold stage, and the release run's ECO had not
+ended at the time of writing (runs/clock-tree-1.1.rst), so the tree's
+figures under the updated rules are not measured yet.
 
 Power of the tree
 ^^^^^^^^^^^^^^^^^
