@@ -71,9 +71,9 @@ RVT delay cells that its routed hold stage had chosen from the don't-use
 list; that stage now sets the flow's don't-use cells, and the SLVT check
 fails on any such cell. A clean-checkout `make signoff` of release 1.1 (runs/clock-tree-1.1.rst,
 The release run) repeated E through detailed routing; with the port margin
-its frozen block passed sign-off's slack group (setup +57.4 ps at SS, hold
-+27.7 / +12.0 / +1.9 ps at SS / TT / FF in both modes) and the first 15
-sign-off groups, and the clock report reads 268.5 ps and 32.6 ps at SS with
+its frozen block passed 22 sign-off groups with none failed by the time of
+writing, slack among them (setup +57.4 ps at SS, hold +27.7 / +12.0 / +1.9
+ps at SS / TT / FF in both modes), and the clock report reads 268.5 ps and 32.6 ps at SS with
 every SRAM within 12.8 ps of its offset. That run did not finish: neither
 level of release 1.1 has a complete sign-off or release bars yet, so the
 table below is still release 1.0's.
