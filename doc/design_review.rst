@@ -382,4 +382,6 @@ the M5 wire model unless named.
        15 ps above its margin at the fast corner (``flow/port_hold.tcl``);
        the cause in sign-off's reading is not traced.
      - E's final database: 122 endpoints, 137 buffers in the session, none
-       short of setup. Routed and signed off: not yet (the release run).
+       short of setup. The release 1.1 run's frozen block (137 port
+       buffers, routed): sign-off's slack group passes, hold +1.9 ps at FF
+       and +12.0 ps at TT, the port path met (runs/clock-tree-1.1.rst).

@@ -403,14 +403,49 @@ Area is the standard-cell area without macros.
      - 4,085 and 277 hold buffers through global routing, 9 in the routed hold stage; routed clock 267.1 ps insertion, 31.5 ps skew, every SRAM within 13.2 ps of its 1.1 offset, worst clock-path slew 57.9 ps
      - 0
      - 0 router markers at detailed routing
+     - 109,539
+     - 14,614
+
+   * - ``tree11e`` E, sign-off on a scratch configuration (clock-tree-1.1.rst)
+     - E's final database (hooks and settings of e2bddf2)
+     - 27 groups pass; fails slack (and record, scratch name)
+     - +58.1, sign-off
+     - 0
+     - -5.3 at FF on ``scan_in[7]``, the only miss (sign-off reads some clock gates about 17 ps slower at FF than the flow); TT +0.8; its 9 routed-stage hold buffers were RVT delay cells of the don't-use list
+     - 0
+     - DRC, LVS pass
+     - 109,539
+     - 14,614
+
+   * - ``tree11e`` E, kit-update ECO (clock-tree-1.1.rst)
+     - E's final database, ECO flow of 062cae3
+     - stopped at filler placement (DPL-0050, no RVT filler for the 9 RVT delay cells); fixed in 29c3ffe
+     - +37.0 (SS, updated rules, before the ECO's repair)
+     - 0
+     - FF +8.0 after the ECO's hold repair
      - not read
+     - 0 router markers (145 min at 4 threads)
+     - 381 new or resized
+     - not read
+
+   * - ``base`` (release 1.1 run), ``make signoff`` from a clean checkout, not finished (clock-tree-1.1.rst)
+     - c23efe4, moved to 29c3ffe and 015439a before the routed ECO stage
+     - frozen block: 22 sign-off groups pass, none failed, by 13:15 (rtl, gatesim, mutants, drc, record still running); ECO branch in detailed routing at the stop
+     - +57.4, sign-off
+     - 0
+     - +27.7 / +12.0 / +1.9 at SS / TT / FF, both modes; 4,085 + 277 + 147 hold buffers (137 of them the port margin); clock 268.5 ps insertion, 32.6 ps skew, SRAMs within 12.8 ps
+     - 0
+     - 0 router markers
+     - 109,677
      - not read
 
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.
 
-The picture eco.png at the top of the README is the routed ECO block of the
+The picture release-1.1-frozen.png is the routed frozen block of the release
+1.1 run (the final report's routing image, scaled), the latest layout; clock-tree-1.1-B.png
+and clock-tree-1.1-E.png are attempts B and E. The picture eco.png at the top of the README is the routed ECO block of the
 release run (``make eco-picture``, ``flow/picture.tcl``). The picture placed.png is the ``abcd`` placement, drawn by
 ``scripts/layout_picture.py``, and routed.png the routed ``base`` block of the clean-checkout run, from
 the flow's final report image of the routing (``make runs/routed.png``: macros, cells and signal wires, without the power grid). The early sign-off run on the ``trial`` global placement, and again on the ``base`` one in the CI run of commit ba378d5 (``signoff run
