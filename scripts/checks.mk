@@ -95,6 +95,7 @@ check-clock: $(CHECKS_CLOCK_ODB)
 
 # SLVT share of the standard cells
 check-slvt: $(CHECKS_SLVT_DESIGN)
+	@test -n "$(strip $(CHECKS_DONT_USE))" || { echo "FAIL check-slvt: no don't-use list (CHECKS_DONT_USE)"; exit 1; }
 	$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_SLVT_DESIGN) --build $(CHECKS_DIR)/slvt \
 	  --dont-use "$(CHECKS_DONT_USE)" --allow "$(CHECKS_DONT_USE_ALLOW)"
 

@@ -106,14 +106,16 @@ def main():
     if args.dont_use:
         print(f"  don't-use cells ({args.dont_use}; allowed: {args.allow or 'none'}): "
               f"{sum(barred.values())} instances")
+    share = 100.0 * counts["SLVT"] / total
+    failed = False
     if barred:
         print(f"FAIL slvt_share: instances of don't-use cells: "
               f"{', '.join(f'{count} {master}' for master, count in sorted(barred.items()))}")
-        return 1
-
-    share = 100.0 * counts["SLVT"] / total
+        failed = True
     if share > args.limit:
         print(f"FAIL slvt_share: SLVT {share:.1f}% of {total} cells, above the {args.limit:g}% limit")
+        failed = True
+    if failed:
         return 1
     if share > args.target:
         print(f"WARNING slvt_share: SLVT {share:.1f}% is above the {args.target:g}% target that leaves room for the ECO")
