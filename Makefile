@@ -347,6 +347,7 @@ signoff-eco-branch:
 	  --out $(SIGNOFF_OUT)/leda_sic_eco -j $(SIGNOFF_JOBS) || failed="$$failed signoff-eco"; \
 	$(MAKE) --no-print-directory eco-checks ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-checks"; \
 	$(MAKE) --no-print-directory eco-banned-fails ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-banned-fails"; \
+	$(MAKE) --no-print-directory eco-netlist-fails ECO_FROM=$(FLOW_VARIANT) || failed="$$failed eco-netlist-fails"; \
 	$(MAKE) --no-print-directory -j3 views VIEWS_FROM=build/eco/$(FLOW_VARIANT) \
 	  VIEWS_KIT=build/kit_update/asap7 || failed="$$failed views-eco"; \
 	echo "$$failed" > $(SIGNOFF_LOGS)/eco.failed; \

@@ -149,6 +149,19 @@ $(ECO_DIR)/synth_eco.v: $(ECO_START)/1_2_yosys.v $(ECO_DIR)/eco_placed.odb scrip
 	cd $(ECO_KIT_ROOT) && $(PYTHON) scripts/eco_netlist.py --netlist $(ECO_START)/1_2_yosys.v \
 	  --replaced $(ECO_DIR)/replaced.txt --banned $(ECO_BANNED) --out $@
 
+# The same script must fail on a replacement list whose first instance
+# names a banned master of another function than the netlist's cell
+.PHONY: eco-netlist-fails
+eco-netlist-fails: $(ECO_DIR)/eco_placed.odb
+	@cd $(ECO_KIT_ROOT) && mkdir -p $(ECO_DIR)/netlist_fails && \
+	awk '!done && $$0 !~ /^#/ && NF >= 4 { $$2 = "NAND2x1_ASAP7_75t_L"; done = 1 } { print }' \
+	  $(ECO_DIR)/replaced.txt > $(ECO_DIR)/netlist_fails/replaced.txt && \
+	status=0; $(PYTHON) scripts/eco_netlist.py --netlist $(ECO_START)/1_2_yosys.v \
+	  --replaced $(ECO_DIR)/netlist_fails/replaced.txt --banned $(ECO_BANNED) \
+	  --out $(ECO_DIR)/netlist_fails/synth_eco.v || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "FAIL eco-netlist-fails: the script passed a list with another function"; exit 1; fi; \
+	echo "PASS eco-netlist-fails: the script fails on a listed master of another function"
+
 # Picture of the ECO block for the README: cells and signal routing, drawn
 # by OpenROAD's offscreen viewer as the flow's final report draws its own
 .PHONY: eco-picture

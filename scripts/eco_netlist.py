@@ -13,8 +13,15 @@ made them: the new master on the instance's own name, and where the list
 names an inverter, the old output net driven by that INVx2 of the same Vt
 from a new net INSTANCE_kit_net.
 
+The flow's repair after synthesis may give a cell another Vt of the same
+function (a designed-tree block's routed hold stage and timing repair swap
+Vt), so a listed instance must have the banned master's function in the
+netlist, not its Vt: AOI221x1_ASAP7_75t_L in the netlist matches
+AOI221x1_ASAP7_75t_SL in the list. The new master and its inverter take
+the Vt that the ECO gave them, and the count of such Vt changes is printed.
+
 It fails on a list line it cannot read, on a listed instance that the
-netlist lacks or whose master differs, on a banned instance that the list
+netlist lacks or whose function differs, on a banned instance that the list
 leaves out, and if any banned instance is left in what it writes.
 """
 import argparse
@@ -22,6 +29,15 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^(\s*)(\S+)\s+(\S+)\s*\($")
+VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+
+
+def function(master):
+    """The cell's name without its Vt suffix: AOI221x1_ASAP7_75t_L -> AOI221x1."""
+    vt = VT.search(master)
+    if not vt:
+        sys.exit(f"eco_netlist: no Vt in {master}")
+    return master[: vt.start()]
 PIN = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
 
 
@@ -68,6 +84,7 @@ def main():
     out = []
     wires = []
     done = set()
+    vt_changed = 0
     index = 0
     while index < len(lines):
         line = lines[index]
@@ -80,8 +97,10 @@ def main():
         if name not in replaced:
             sys.exit(f"eco_netlist: the banned instance {name} ({cell}) is not in {args.replaced}")
         old_master, new_cell, inverter = replaced[name]
-        if old_master != cell:
+        if function(old_master) != function(cell):
             sys.exit(f"eco_netlist: {name} is {cell} in the netlist, {old_master} in {args.replaced}")
+        if old_master != cell:
+            vt_changed += 1
         # The instance's pin lines, up to its closing ");"
         pins = []
         index += 1
@@ -100,7 +119,7 @@ def main():
             outputs = [net for pin, net in pins if pin == "Y"]
             if len(outputs) != 1:
                 sys.exit(f"eco_netlist: {name} ({cell}) has no single Y pin")
-            vt = re.search(r"_ASAP7_75t_(SL|L|R)$", new_cell)
+            vt = VT.search(new_cell)
             if not vt:
                 sys.exit(f"eco_netlist: no Vt in {new_cell}")
             new_net = inverter[: -len("_kit_inv")] + "_kit_net"
@@ -137,7 +156,8 @@ def main():
               f"with the replacements of {args.replaced}\n")
     with open(args.out, "w") as stream:
         stream.write(header + text)
-    print(f"eco_netlist: {len(done)} instances replaced, {len(wires)} inverters added, wrote {args.out}")
+    print(f"eco_netlist: {len(done)} instances replaced ({vt_changed} with another Vt in the netlist than in "
+          f"the layout), {len(wires)} inverters added, wrote {args.out}")
 
 
 if __name__ == "__main__":

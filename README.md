@@ -179,7 +179,7 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make place` | synthesis, floorplan, scan flops, placement and chain stitching |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees with repair, global routing with repair, detailed routing and fill followed by the ECO on the routed database (`flow/eco.tcl`: hold and setup with the extracted wires, incremental routing), the final netlist and reports |
 | `make gds` | the stream, and the copies under `build/leda_sic` that sign-off reads |
-| `make signoff` | both levels from a clean checkout: the frozen block to GDS, then two branches side by side: `signoff run signoff/leda_sic.toml --record` in full, the project's own checks and the views of the frozen block; and the kit-update ECO on it, `signoff run signoff/leda_sic_eco.toml --record`, the own checks on the ECO database (`make eco-checks`), the banned-cell check failing on the frozen block and the ECO's views; fails if any part fails (logs in `build/signoff/logs`) |
+| `make signoff` | both levels from a clean checkout: the frozen block to GDS, then two branches side by side: `signoff run signoff/leda_sic.toml --record` in full, the project's own checks and the views of the frozen block; and the kit-update ECO on it, `signoff run signoff/leda_sic_eco.toml --record`, the own checks on the ECO database (`make eco-checks`), the banned-cell check failing on the frozen block, the ECO's reference netlist failing on a broken replacement list, and the ECO's views; fails if any part fails (logs in `build/signoff/logs`) |
 | `make release` | `signoff run --release` on both levels, after `make signoff` |
 | `make check` | constraints, macros, supplies and legality on the placed database |
 | `make ir` | static drop at the bump feed points on the placed database |
@@ -188,7 +188,7 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make views`, `make views-check-fails` | the hand-off views of a routed block (GDS, LEF, Liberty at SS, TT and FF for maximum and for minimum analysis, netlist, SPEF, SDC of each mode) under build/views, held to each other and to the block's own timing by `scripts/check_views.py` |
 | `make views-trace` | the hold of one input at one corner (`chan_data[89]` at FF unless set), term by term from `write_timing_model`'s room to the block's own slack |
 | `make prove-packer`, `make prove-sequencer` (and `-fails`) | SBY proofs that the LLR packer never writes two beats in one cycle at LANES = 2 and that the encoder starts only with a legal K, and each failing on a broken harness (outside CI, about 5 minutes) |
-| `make eco ECO_FROM=VARIANT`, `make eco-banned-fails` | the kit-update ECO of a routed block under build/eco, and the banned-cell count failing on the frozen block |
+| `make eco ECO_FROM=VARIANT`, `make eco-banned-fails`, `make eco-netlist-fails` | the kit-update ECO of a routed block under build/eco, the banned-cell count failing on the frozen block, and the ECO's gate-level reference (`scripts/eco_netlist.py`) failing on a replacement list that names a cell of another function |
 | `make eco-picture ECO_FROM=VARIANT` | the picture of the ECO block at the top of this file (`runs/eco.png`), drawn by OpenROAD's offscreen viewer |
 
 ### CI time
