@@ -89,10 +89,17 @@ def main():
         total = sum(counts.values())
         if total == 0:
             raise CheckError(f"no standard cells in {design}")
+        # The don't-use list bars what synthesis and repair may choose. Fill,
+        # tap and decap cells are placed from the flow's own lists of them,
+        # and the list's *xp* pattern also matches the fillers FILLERxp5, so
+        # those are counted apart and not judged.
+        def barred_master(master):
+            return (any(fnmatch.fnmatchcase(master, pattern) for pattern in args.dont_use.split())
+                    and not any(fnmatch.fnmatchcase(master, pattern) for pattern in args.allow.split()))
         barred = collections.Counter(
             master for master in masters
-            if any(fnmatch.fnmatchcase(master, pattern) for pattern in args.dont_use.split())
-            and not any(fnmatch.fnmatchcase(master, pattern) for pattern in args.allow.split()))
+            if not MACRO.match(master) and not PHYSICAL.match(master) and barred_master(master))
+        barred_physical = sum(1 for master in masters if PHYSICAL.match(master) and barred_master(master))
     except CheckError as error:
         print(f"FAIL slvt_share: {error}")
         return 1
@@ -105,7 +112,8 @@ def main():
 
     if args.dont_use:
         print(f"  don't-use cells ({args.dont_use}; allowed: {args.allow or 'none'}): "
-              f"{sum(barred.values())} instances")
+              f"{sum(barred.values())} instances; not judged: {barred_physical} fill, tap and decap "
+              f"instances that match it")
     share = 100.0 * counts["SLVT"] / total
     failed = False
     if barred:
