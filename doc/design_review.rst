@@ -351,7 +351,9 @@ the M5 wire model unless named.
      - Attempt B: 6.69 pF always switching (about 3.3 mW at TT voltage before
        internal energy), 7.23 pF gated. Attempt B routed, sign-off: 63.39 mW
        at TT, clock part 7.91 mW (release 1.0: 59.00 and 3.32 mW); static
-       drop 1.18% (1.17%).
+       drop 1.18% (1.17%). Release 1.1 run, sign-off: 63.11 mW, clock part
+       7.85 mW, against 58.85 and 3.30 mW for release 1.0 on the same
+       workload; drop 1.17% (runs/release-1.1.rst).
    * - C14
      - ``scan_en`` drives 11,038 pins and is constant by case analysis in both
        modes, so its delay after a shift-to-capture switch is never timed.
@@ -368,8 +370,9 @@ the M5 wire model unless named.
      - Pads SLVT only; SDFHx1 LVT figures (71.5 and 77.5 ps); the port at 17.3
        ps; the views' clock-tree paths and the new median arrival.
      - Attempt C uses SLVT pads only; attempts B, D and E keep B's hooks,
-       whose pads include BUFx4 LVT (plan, Release 1.1 tree). Views of a 1.1
-       block: not built yet.
+       whose pads include BUFx4 LVT (plan, Release 1.1 tree). Release 1.1
+       run: the views of both levels built with the designed tree, and the
+       views check passes on each (runs/release-1.1.rst).
    * - C16
      - Found by sign-off, not by the review: the routed hold stage repairs
        to 3 ps at the flow's fast corner, but sign-off at FF reads some clock
@@ -384,4 +387,6 @@ the M5 wire model unless named.
      - E's final database: 122 endpoints, 137 buffers in the session, none
        short of setup. The release 1.1 run's frozen block (137 port
        buffers, routed): sign-off's slack group passes, hold +1.9 ps at FF
-       and +12.0 ps at TT, the port path met (runs/clock-tree-1.1.rst).
+       and +12.0 ps at TT, the port path met (runs/clock-tree-1.1.rst); its
+       kit-update ECO under the updated kit: hold +7.3 ps at FF and
+       +16.0 ps at TT (runs/release-1.1.rst).

@@ -428,25 +428,36 @@ Area is the standard-cell area without macros.
      - 381 new or resized
      - not read
 
-   * - ``base`` (release 1.1 run), ``make signoff`` from a clean checkout, not finished (clock-tree-1.1.rst)
-     - c23efe4, moved to 29c3ffe and 015439a before the routed ECO stage
-     - frozen block: 22 sign-off groups pass, none failed, by 13:15 (rtl, gatesim, mutants, drc, record still running); ECO branch in detailed routing at the stop
+   * - ``base`` (release 1.1 run), frozen block: flow stages from a clean checkout (clock-tree-1.1.rst), ``make signoff`` (release-1.1.rst)
+     - stages at c23efe4, 29c3ffe and 015439a (same stage inputs); signed off at bb780fb
+     - SIGNOFF PASS (28 passed); every own check passes, the clock report at 268.5 ps insertion and 32.6 ps skew at SS, SRAMs within 12.8 ps
      - +57.4, sign-off
      - 0
-     - +27.7 / +12.0 / +1.9 at SS / TT / FF, both modes; 4,085 + 277 + 147 hold buffers (137 of them the port margin); clock 268.5 ps insertion, 32.6 ps skew, SRAMs within 12.8 ps
+     - +27.7 / +12.0 / +1.9 at SS / TT / FF, both modes; 4,085 + 277 + 147 hold buffers (137 of them the port margin)
      - 0
-     - 0 router markers
+     - 0 router markers; DRC 0, LVS pass
      - 109,677
-     - not read
+     - 14,624
+
+   * - ``base`` (release 1.1 run), kit-update ECO under the updated kit (release-1.1.rst)
+     - bb780fb
+     - SIGNOFF PASS (29 passed); every own check passes, the clock report at 272.6 ps and 31.1 ps at SS, SRAMs within 10.5 ps
+     - +39.0, sign-off
+     - 0
+     - +28.0 / +16.0 / +7.3 at SS / TT / FF, both modes; 108 hold buffers added by the ECO
+     - 0
+     - 0 router markers (64.5 min at 8 threads); DRC 0, LVS pass
+     - 109,898
+     - 14,632
 
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.
 
 The picture release-1.1-frozen.png is the routed frozen block of the release
-1.1 run (the final report's routing image, scaled), the latest layout; clock-tree-1.1-B.png
+1.1 run (the final report's routing image, scaled); clock-tree-1.1-B.png
 and clock-tree-1.1-E.png are attempts B and E. The picture eco.png at the top of the README is the routed ECO block of the
-release run (``make eco-picture``, ``flow/picture.tcl``). The picture placed.png is the ``abcd`` placement, drawn by
+release 1.1 run, the latest layout (drawn by ``flow/picture.tcl``, as ``make eco-picture`` does). The picture placed.png is the ``abcd`` placement, drawn by
 ``scripts/layout_picture.py``, and routed.png the routed ``base`` block of the clean-checkout run, from
 the flow's final report image of the routing (``make runs/routed.png``: macros, cells and signal wires, without the power grid). The early sign-off run on the ``trial`` global placement, and again on the ``base`` one in the CI run of commit ba378d5 (``signoff run
 --early``), passed lock, placement taps, sdc, constrained and exceptions in

@@ -10,73 +10,74 @@ ECO of it, `leda_sic_eco`, which is the block that ships.
 
 ![The ECO block, routed](runs/eco.png)
 
-The picture is the routed ECO block of the release run, cells and signal
-wiring without the supply nets (`make eco-picture`): the seven SRAMs in a
-row along the north edge, the stream pins along the south edge.
+The picture is the routed ECO block of the release 1.1 run, cells and
+signal wiring without the supply nets (`make eco-picture`): the seven SRAMs
+in a row along the north edge, the stream pins along the south edge.
 
-## Release 1.0
-
-Release 1.0 is the design at commit 95b5e44 as built and judged by one
-`make signoff` from a clean checkout (runs/release-1.0.rst): synthesis to
-GDS of the frozen block, its full sign-off, the kit-update ECO on its
-routed database, the ECO's full sign-off under the updated kit, the
-project's own checks on both, and the hand-off views of both, in
-6 h 8 min of wall time (07:58 to 14:06 UTC).
-
-- **Frozen block `leda_sic`: SIGNOFF PASS** (`signoff run
-  signoff/leda_sic.toml --record`, 28 groups passed).
-- **Kit-update ECO `leda_sic_eco`: SIGNOFF PASS** under the updated kit
-  (`signoff run signoff/leda_sic_eco.toml --record`, 29 groups passed):
-  113 banned instances replaced, 134 cells added, none moved,
-  no banned instance left.
-- **Release bars (`make release`): SIGNOFF PASS on both levels**, run on the
-  release run's own build and judged at f463e8a (frozen level 29 passed,
-  ECO 30 passed, 20:04 to 21:10 UTC; runs/release-1.0.rst).
-- **Own checks:** on both levels the four-state reset check, scan shift through all 9 chains (10,560 flops) and the SLVT share pass, and each check fails on its broken input; the clock report fails on the plan's targets (Open, below); the banned-cell count passes on the ECO and fails on the frozen block as it should; the views of both levels were built and held to each other.
-- **Open:** the plan's own clock-tree targets (register insertion and
-  skew at SS, 457.1 ps and 99.0 ps on the frozen block against 300 ps and 40 ps), which `signoff/pending` lists after three
-  hand-built trees (runs/clock-tree.rst); `make signoff` therefore ends
-  with FAIL on the clock report of both levels.
-
-Later commits change the bench, the RTL's assertions and the documents,
-not the design: the flow's synthesis of the RTL at 95b5e44 and at
-the head gives the same netlist (same MD5 without source-line attributes),
-and the function groups of sign-off pass at the head (RTL freeze, Open
-items).
-
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 replaces the tree builder's clock tree by a designed one
 (doc/plan.rst, Clocks and test, Release 1.1 tree): the 65 clock gates
 cloned by region (562 gates and clones), an equal-depth SLVT tree above
-them, a repeated spine from the clock pin and the SRAMs on a branch of their
-own, with a 60 ps clock-path slew limit in both mode constraints. The flow
-builds it by default from commit c23efe4; `CLOCK_TREE=builder` builds
-release 1.0's tree, and release 1.0 itself is built from its commit.
+them, a repeated spine from the clock pin and the SRAMs on a branch of
+their own, with a 60 ps clock-path slew limit in both mode constraints. The
+attempts that led to it are in runs/clock-tree-1.1.rst. It keeps release
+1.0's ports, pin positions, outline and function.
 
-Its candidate, attempt E (runs/clock-tree-1.1.rst), routed, reads 267.1 ps
-of register insertion and 31.5 ps of register skew at SS on extracted
-parasitics (release 1.0: 457.1 and 99.0 ps), every SRAM within 13.2 ps of
-its designed offset and every clock pin at most 57.9 ps. Its tree and
-global-route stages insert 4,085 and 277 hold buffers (release 1.0: 7,102
-and 8,031) and the global-route stage takes 26 minutes (1 h 57 min). In
-sign-off it passes 27 groups and misses only one hold path at FF,
-`scan_in[7]` into the first flop of its chain, by 5.3 ps: sign-off reads
-some clock gates 17 ps slower at FF than the flow does, so the routed hold
-stage now holds input-port paths into gated registers 15 ps above its
-margin (`flow/port_hold.tcl`). E ends with 109,539 cells (120,857),
-14,614 um2 of cell area (15,278) and 63.1 mW at TT (59.0; the clock part
-7.9 mW against 3.3). Its kit-update ECO stopped at filler placement on 9
-RVT delay cells that its routed hold stage had chosen from the don't-use
-list; that stage now sets the flow's don't-use cells, and the SLVT check
-fails on any such cell. A clean-checkout `make signoff` of release 1.1 (runs/clock-tree-1.1.rst,
-The release run) repeated E through detailed routing; with the port margin
-its frozen block passed 22 sign-off groups with none failed by the time of
-writing, slack among them (setup +57.4 ps at SS, hold +27.7 / +12.0 / +1.9
-ps at SS / TT / FF in both modes), and the clock report reads 268.5 ps and 32.6 ps at SS with
-every SRAM within 12.8 ps of its offset. That run did not finish: neither
-level of release 1.1 has a complete sign-off or release bars yet, so the
-table below is still release 1.0's.
+Release 1.1 is the design at commit bb780fb as judged by `make signoff`
+in a fresh clone of that commit (runs/release-1.1.rst), 15:50 to 17:41 UTC
+on 27 December, and by `make release` at dc35186. Its build folder held
+the frozen block's flow stages, made by the first release 1.1 run from
+synthesis to the stream with the same stage inputs (the Makefile's content
+stamps), so the run started at the two sign-off branches; a build from an
+empty folder repeats those stages (4 h 1 min to the stream at 10 threads).
+The clone had been moved forward from f97d1d9, where a first `make
+signoff` stopped on two faults of the project's own scripts, mended in
+0cd7095 and bb780fb; its only other change was `runs/signoff.csv`, which
+that first invocation's `--record` had rewritten and the second rewrote
+again.
+
+- **Frozen block `leda_sic`: SIGNOFF PASS** (`signoff run
+  signoff/leda_sic.toml --record`, 28 passed).
+- **Kit-update ECO `leda_sic_eco`: SIGNOFF PASS** under the updated kit
+  (`signoff run signoff/leda_sic_eco.toml --record`, 29 passed):
+  113 banned instances replaced, 221 cells added, none moved, no banned
+  instance left.
+- **Release bars (`make release`):** running at dc35186 when this was written (runs/release-1.1.rst).
+- **Clock tree (the plan's targets, `scripts/clock_report.tcl` on routed
+  parasitics):** frozen block 268.5 ps of register insertion and 32.6 ps of
+  register skew at SS (targets 300 and 40), every SRAM within 12.8 ps of its
+  designed offset (limit 20), clock-pin slew at most 58.0 ps at SS (limit
+  60); ECO under the updated kit 272.6 ps and 31.1 ps, every SRAM within 10.5 ps, slew at most 58.9 ps. Release 1.0 read 457.1 ps
+  and 99.0 ps.
+- **Own checks:** on both levels the four-state reset check, scan shift through all 9 chains (10,560 flops) and again with every clock gate's enable held low, the clock report at every corner in both modes, the SLVT share with no cell of the don't-use list, the gated clocks idle in the bench's idle windows and the clone check pass, and each check fails on its broken input; the banned-cell count passes on the ECO and fails on the frozen block as it should; the views of both levels were built and held to each other.
+- **What the tree recovered** (runs/release-1.1.rst, Before and after): hold
+  buffers from about 15,100 (7,102 at the tree stage, 7,977 + 54 at global
+  route) to 4,509 (4,085, 276 + 1, and 147 in the routed hold stage, 137 of
+  them a port margin); the global-route stage from 1 h 57 min to 23 min;
+  109,677 cells in the final layout (120,857) and 14,624 um2 of cell area
+  (15,278). Power at TT on the same workload rose from 58.85 mW to
+  63.11 mW: the clock network's share went from 3.30 mW to 7.85 mW, since
+  every level above the gate clones toggles every cycle.
+
+The flow builds the designed tree by default (`CLOCK_TREE=designed`);
+`CLOCK_TREE=builder` builds release 1.0's tree at the head.
+
+## Release 1.0
+
+Release 1.0 is the design at commit 95b5e44 as built and judged by one
+`make signoff` from a clean checkout (runs/release-1.0.rst), with the tree
+builder's clock tree: SIGNOFF PASS on both levels in `make signoff` and in
+`make release` (judged at f463e8a), with the plan's clock-tree targets not
+met (457.1 ps of insertion and 99.0 ps of skew at SS), so its `make
+signoff` ended with FAIL on the clock report of both levels. Release 1.0 is
+built from its commit; its figures are in runs/release-1.0.rst, and set
+beside release 1.1's in runs/release-1.1.rst.
+
+Later commits change the bench, the RTL's assertions and the documents,
+not the function: the flow's synthesis of the RTL at 95b5e44 and at the
+head gives the same netlist (same MD5 without source-line attributes; RTL
+freeze, below).
 
 ## RTL freeze
 
@@ -107,56 +108,53 @@ outline is:
 
 ## Targets and results
 
-Every figure is from the release run (runs/release-1.0.rst): commit
-95b5e44, variant `base`; the frozen block's from `signoff run
+Every figure is from the release 1.1 run (runs/release-1.1.rst): commit
+bb780fb, variant `base`; the frozen block's from `signoff run
 signoff/leda_sic.toml`, the ECO's from `signoff run
 signoff/leda_sic_eco.toml` under the updated kit, both with `--record`
 (`runs/signoff.csv`), and the project's checks from `make check-all` and
 `make eco-checks` in the same run. Times in ps at the corner named; SS is
-0.63 V and 100 C, with OCV.
+0.63 V and 100 C, with OCV. Release 1.0's figures are in
+runs/release-1.0.rst.
 
 | Target | Required | `leda_sic` (frozen, installed kit) | `leda_sic_eco` (updated kit) |
 |---|---|---|---|
-| Core clock at SS with OCV | setup slack >= 0 at 1.0 ns | +56.0 ps in `func` | +27.7 ps in `func` |
-| Setup margin for the kit update (plan) | >= 40 ps at SS on the frozen block | +56.0 ps | (lost 28.3 ps in the ECO) |
-| Setup, other corners and modes | >= 0 | `func` TT +224.3 ps, FF +295.1 ps; `shift` SS +546.0 ps, TT +659.3 ps, FF +720.5 ps | `func` TT +212.7 ps, FF +285.6 ps; `shift` SS +535.1 ps, TT +651.9 ps, FF +714.9 ps |
-| Hold at SS, TT and FF, both modes | >= 0 | SS +22.0 ps, TT +15.0 ps, FF +3.6 ps (`func`); `shift` SS +22.0 ps, TT +15.0 ps, FF +3.6 ps | SS +25.1 ps, TT +17.3 ps, FF +7.2 ps (`func`); `shift` SS +25.1 ps, TT +17.3 ps, FF +7.2 ps |
+| Core clock at SS with OCV | setup slack >= 0 at 1.0 ns | +57.4 ps in `func` | +39.0 ps in `func` |
+| Setup margin for the kit update (plan) | >= 40 ps at SS on the frozen block | +57.4 ps | (lost 18.4 ps in the ECO) |
+| Setup, other corners and modes | >= 0 | `func` TT +213.5 ps, FF +285.0 ps; `shift` SS +696.6 ps, TT +762.7 ps, FF +795.7 ps | `func` TT +204.4 ps, FF +277.2 ps; `shift` SS +691.4 ps, TT +758.2 ps, FF +791.7 ps |
+| Hold at SS, TT and FF, both modes | >= 0 | SS +27.7 ps, TT +12.0 ps, FF +1.9 ps in both modes | SS +28.0 ps, TT +16.0 ps, FF +7.3 ps in both modes |
 | Register port clock | 100 MHz, asynchronous | constrained, crossings pass | constrained, crossings pass |
-| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 35.1 ps at SS against 50 ps | held; port skew 37.2 ps |
+| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 13.6 ps at SS against 50 ps | held; port skew 12.5 ps |
 | Throughput `alloc_cycles` | <= 7,300 | 7,180 (bench group) | 7,180 |
 | Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | 6,176 |
 | Coverage of lines and branches | >= 90% | 99.7% and 98.8% | 99.7% and 98.8% |
-| Mutants caught | 26 of 30, 14 of 20 | 26 of 30 (86.7%), 18 of 20 of control (90%); 27 of 30 and 18 of 20 in the release bars with the bench's idle windows, survivors 10, 94 and 108 shown unreachable (runs/survivors-1.0.rst) | 26 of 30 (86.7%), 18 of 20 (90%); 27 of 30 and 18 of 20 in the release bars |
-| SLVT share | <= 35% (plan 30%) | 13.0% of 120,857 cells in the final layout (`make check-all`) | 13.0% of 120,991 cells (`make eco-checks`) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 18 of 20 of control (90%); survivors 10, 94 and 108 shown unreachable (runs/survivors-1.0.rst) | 27 of 30 (90%), 18 of 20 (90%) |
+| SLVT share | <= 35% (plan 30%) | 15.2% of 109,677 cells in the final layout, no cell of the flow's don't-use list (`make check-all`) | 15.2% of 109,898 cells, no cell of the don't-use list (`make eco-checks`) |
 | Die aspect and area (frozen outline) | 1.386 to 1.414; <= 52,100 um2 | 1.400 (269.892 x 192.780 um), 52,030 um2 | the same outline (frozen check) |
-| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,131 synthesized, 120,857 in the final layout | 120,991 in the final layout |
+| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,131 synthesized, 109,677 in the final layout, 14,624 um2 | 104,244 in the reference netlist, 109,898 in the final layout, 14,632 um2 |
 | Static IR drop | <= 3% per rail | 1.17% (8.2 mV) at worst, at the 165 VDD and 180 VSS bump feed points | 1.07% (7.5 mV) |
-| Power | | 59.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 1.2 mW leakage | 59.2 mW, leakage 1.2 mW |
-| Clock-pin slew | <= 60 ps at TT (sign-off) | 41.7 ps at worst | 43.6 ps |
-| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 457.1 ps, register skew 99.0 ps; every SRAM within 20 ps of its designed offset (`grid_h0` 19.5 ps off); **not met** (pending) | register insertion 470.5 ps, register skew 103.3 ps; `grid_h0` 21.2 ps off its designed offset (limit 20 ps), the other SRAMs within 20 ps; **not met** (pending) |
-| Global and detailed routing | no overflow, no marker | 0 overflow, 0 router markers | every signal net routed again in detail on the incremental global route's guides, 51,573 nets with new wiring (sign-off's count), 0 router markers |
+| Power | | 63.1 mW from the workload at TT, 45.8 mW of it the macros' own figures, 7.9 mW the clock network, 1.2 mW leakage | 63.3 mW, clock network 7.9 mW, leakage 1.2 mW |
+| Clock-pin slew | <= 60 ps at TT (sign-off); <= 60 ps on the clock path at every corner (both mode SDCs) | 33.5 ps at worst at TT (sign-off); 58.0 ps at SS (clock report) | 35.9 ps at TT (sign-off); 58.9 ps at SS (clock report) |
+| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 268.5 ps, register skew 32.6 ps, every SRAM within 12.8 ps of its designed offset (`scripts/clock_report.tcl`, OpenRCX parasitics) | register insertion 272.6 ps, register skew 31.1 ps, every SRAM within 10.5 ps of its designed offset (the ECO's own extraction under the updated rules) |
+| Global and detailed routing | no overflow, no marker | 0 overflow, 0 router markers | every signal net routed again in detail on the incremental global route's guides, 48,354 nets with new wiring (sign-off's count), 0 router markers |
 | Signals on M1 to M7 (ECO) | | | 0 nets above M7 (sign-off routing check) |
-| DRC, LVS | clean | DRC 0 violations (113,564 markers in rules that stock blocks also break, not judged); LVS passes | DRC 0 violations; LVS passes |
-| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes | pass at SS, TT and FF in both modes |
+| DRC, LVS | clean | DRC 0 violations (113,754 markers in rules that stock blocks also break, not judged); LVS passes | DRC 0 violations (114,008 markers in the rules not judged); LVS passes |
+| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes (worst signal slew 234.7 ps at SS against 320 ps) | pass at SS, TT and FF in both modes (worst signal slew 254.4 ps at SS) |
 | Banned instances (R7) | none | (the frozen block holds 113 (all AOI221x1); `make eco-banned-fails` fails on it) | 0 (`make eco-banned`; sign-off's cell LEF holds none of them) |
-| Cells changed by the ECO | outline, pins, pin order and macros kept | | 113 resized in place (the banned cells), 134 added, 0 removed, 0 moved; the frozen check passes |
-| Project checks | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops), SLVT pass; the clock report fails (row above); each check fails on its broken input (`make check-all-fails` passes); the flow checks and the floorplan check (120 passed) pass, and the floorplan check fails on broken settings | four-state reset (RTL, synthesized and ECO netlists), scan shift through all 9 chains, SLVT and banned-cell count pass (`make eco-checks`); the clock report fails (row above); the banned-cell count fails on the frozen block as it should (`make eco-banned-fails`) |
-| Hand-off views | built and held to each other | built (`make -j3 views`, about 6 minutes), views check passes; LEF and netlist identical to those the integration guide was read from. The release's models were optimistic against sign-off (55.5 ps of FF hold room at `chan_data[89]` against 6.2 ps of slack); the models of the guide, written later from the same database with the views files of fc51a94, carry the block's own timing (`scripts/views_margin.py`) and the views check holds every arc to it within 1 ps | the same (8.2 ps of slack against 58.6 ps of room before the margins) |
+| Cells changed by the ECO | outline, pins, pin order and macros kept | | 113 resized in place (the banned cells), 221 added, 0 removed, 0 moved; the frozen check passes |
+| Project checks | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops) and with every clock gate's enable held low, clock report, SLVT and don't-use, gated clocks idle in the idle windows, clones against the synthesized netlist (562 gates and clones): all pass (`make check-all`); each fails on its broken input (`make check-all-fails`); the flow checks and the floorplan check (120 passed) pass, and the floorplan check fails on broken settings | the same checks on the ECO netlist and database pass (`make eco-checks`), with the banned-cell count; the banned-cell count fails on the frozen block (`make eco-banned-fails`) and the ECO's reference netlist script on a broken list (`make eco-netlist-fails`) |
+| Hand-off views | built and held to each other | built (`make -j3 views`), views check passes: LEF, netlist, 6 Liberty, 3 SPEF and 2 SDC files agree, and 11,952 model arcs in 3 corners are within 1 ps of the block's own timing or pessimistic | the same, with the updated Liberty and rules |
 | Full sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; not applicable: antenna, rebuilt, levels, faults, record) |
-| Release bars (`make release`, same build, judged at f463e8a) | SIGNOFF PASS, nothing open | **SIGNOFF PASS** (29 passed, record within tolerance) | **SIGNOFF PASS** (30 passed) |
+| Release bars (`make release`) | SIGNOFF PASS, nothing open | not yet judged | not yet judged |
 
 
-The frozen block of the release run is the clean build `base` of
-runs/closure.rst again, step for step: the same netlists, buffers and
-layout (klayout finds the two streams the same), and the same sign-off
-figures to the last digit. Against the `efgh` block that the closure
-started from, hold at FF went from -2.5 ps to +3.6 ps (a hold pass on the
-final global-route parasitics, `flow/global_route_post.tcl`), the slew miss
-closed with fanout bounded at 32 and slew repaired 30% under its limit, and
-setup at SS went from +37.3 ps to +56.0 ps (runs/closure.rst). Under the
-updated kit the ECO keeps +27.7 ps of setup at SS and
-+7.2 ps of hold at FF (runs/release-1.0.rst,
-runs/eco-kit-update.rst).
+The frozen block of release 1.1 carries release 1.0's synthesized netlist
+(same MD5 without source-line attributes) and placement flow; from the
+clock tree on it is the designed tree's (runs/clock-tree-1.1.rst, attempt E
+and the release runs). Against release 1.0, setup at SS went from +56.0 ps
+to +57.4 ps on the frozen block and from +27.7 ps to +39.0 ps on the ECO,
+and the worst hold at FF from +3.6 ps to +1.9 ps on the frozen block and
+from +7.2 ps to +7.3 ps on the ECO (runs/release-1.1.rst, Before and after).
 
 LANES is 2, the smallest legal value, and still gives about twice the
 estimated cell count, because the datapath's sixteen 16-bit products per RE
@@ -240,29 +238,30 @@ floorplan check's legality items on unlegalized cells.
 
 ## Open items
 
-What fails stands in `signoff/pending`, a row with its figure and cause: the
-clock tree's register skew and insertion against the plan's 40 ps and
-300 ps. Known weaknesses and work not done:
+`signoff/pending` lists no open item. Known weaknesses and work not done:
 
-- `make signoff` fails at the end as long as `make check-all` fails on the
-  clock report, which it does on both levels. Under the updated kit the ECO also reads `grid_h0` 21.2 ps off its designed SRAM offset at SS (limit 20 ps); the frozen block has it 19.5 ps off.
+- Release 1.1's `make signoff` started from a build folder that held the
+  frozen block's flow stages (same stage inputs, by content); no single run
+  has yet taken release 1.1 from an empty build folder through both
+  sign-offs. The stages themselves were made in one run from an empty
+  folder (runs/clock-tree-1.1.rst, The release run).
+- Hold at TT has no flow margin, since the flow loads only SS and FF; the
+  frozen block reads +12.0 ps there.
+- The routed hold stage costs a second full detailed route (about 1 hour):
+  an incremental route of only the changed nets met 376 M2 spacing markers
+  whose cause has not been traced.
+- Sign-off reads some clock gates about 17 ps slower at FF than their
+  Liberty table in the flow; the routed hold stage's port margin covers it
+  (hold at FF +1.9 ps on the frozen block). The cause has not been traced.
+- Power at TT is 4.3 mW above release 1.0's on the same workload, all of
+  it the clock network's (7.85 mW against 3.30 mW).
+- The top-down H-tree with short edges was weighed on paper (doc/plan.rst)
+  and not built.
 - The kit ECO routes every signal net again on the incremental global
-  route's guides (51.3 minutes at 8 threads in the release run), because
-  the incremental detailed route did not serve on `ijkl` (four stops on
-  DRT-1231 and 552 markers that 64 iterations did not clear;
+  route's guides (64.5 minutes at 8 threads in the release 1.1 run),
+  because the incremental detailed route did not serve on `ijkl` (four
+  stops on DRT-1231 and 552 markers that 64 iterations did not clear;
   runs/eco-kit-update.rst). Every cell stays in place.
-- The global-route stage takes 1 h 57 min, most of it the hold repair of
-  8,002 endpoints (7,977 buffers), the price of the clock tree's skew.
-- The clock tree: the tree builder's depth (11.7 cells a path), its own
-  balancing buffers and the spread of the gated groups set 457 ps of
-  insertion and 99 ps of register skew in release 1.0. Release 1.1's
-  designed tree meets the plan's targets on attempt E's routed block
-  (Release 1.1 above); what stays open for it is listed at the end of
-  runs/clock-tree-1.1.rst: the clean-checkout `make signoff` and `make
-  release` of both levels, the tree under the updated kit, the second
-  detailed route that the routed hold stage costs, the clock power (+4.6 mW
-  at TT), and why sign-off reads some clock gates slower at FF than their
-  Liberty table.
 - The hand-off models: `write_timing_model` applies none of sign-off's
   derates, uncertainty or port drivers, which left 55.5 ps of FF hold room at
   `chan_data[89]` against sign-off's 6.2 ps (`make views-trace`, every term
@@ -275,8 +274,10 @@ clock tree's register skew and insertion against the plan's 40 ps and
   exact at the documented budgets, 10 fF and a BUFx2-like input edge.
   The trace ran at FF only. The release run's own views folder holds the
   models without margins.
-- Scan chains run across gated groups, whose clocks differ by up to 80 ps,
-  so the shift paths take hold buffers (runs/clock-tree.rst).
+- Scan chains run across gated groups; under release 1.0's tree their
+  clocks differed by up to 80 ps, so the shift paths took hold buffers
+  (runs/clock-tree.rst). Under the designed tree the register skew is
+  32.6 ps at SS.
 - Sign-off's mutants simulate the RTL without assertions, and its bench may
   not reach inside the design (a `bind` is refused), so the clock-gate
   mutants 15 and 30, which hold a gate open and change nothing at the ports,
@@ -303,8 +304,4 @@ clock tree's register skew and insertion against the plan's 40 ps and
   so its sign-offs read 26 of 30 and 18 of 20, and its `make check-all`
   has no gate-idle check; at the head, `--only gatesim` also passes with the
   new bench on the release run's netlists (22 of 22).
-- `flow/config.mk` says ABC_AREA = 1 selects a delay-driven script; the
-  synthesis log names it ORFS's area script. The comment was left, since
-  editing it reruns the floorplan (the placement stamps read that part of
-  the file).
 
