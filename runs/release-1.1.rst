@@ -3,8 +3,8 @@ Release 1.1: the clean two-level run
 
 This record gives the run whose figures the README's table quotes for
 release 1.1, the designed clock tree (doc/plan.rst, Clocks and test,
-Release 1.1 tree; the attempts in runs/clock-tree-1.1.rst): one
-``make signoff`` from a clean checkout that signs off the frozen block
+Release 1.1 tree; the attempts in runs/clock-tree-1.1.rst): ``make
+signoff`` in a fresh clone that signs off the frozen block
 ``leda_sic`` and its kit-update ECO ``leda_sic_eco``, and runs the project's
 own checks and the hand-off views on both, then ``make release`` on both
 levels.
@@ -43,7 +43,8 @@ The frozen block
 ----------------
 
 Sign-off of the frozen block (``signoff run signoff/leda_sic.toml
---record``, 6 jobs beside the ECO, 14:00:56 to 14:59:55 UTC)::
+--record``, 6 jobs beside the ECO, 15:50 to 16:32 UTC in the second
+invocation; the first, 14:01 to 15:00, gave the same figures)::
 
     SIGNOFF PASS leda_sic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -267,13 +268,25 @@ invocation's.
 The release bars
 ----------------
 
-``make release`` was started at 17:44 UTC on the same build folder, at
-dc35186 (the sign-off record and the emptied ``signoff/pending`` of this
-release on top of bb780fb). A first start at 17:42 stopped within a minute
-with every layout group in error, since the machine's disk had filled
-(``close for final.odb failed``); scratch folders of earlier runs were
-removed and it was started again. Its verdicts were not in when this was
-written.
+``make release`` ran on the same build folder at dc35186 (the sign-off
+record and the emptied ``signoff/pending`` of this release on top of
+bb780fb), 8 jobs, the levels one after the other, 17:44 to 18:45 UTC::
+
+    SIGNOFF PASS leda_sic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS leda_sic_eco-base: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS make release
+
+The frozen level took 31 minutes and the ECO 30. Under ``--release``
+nothing may stand open, and the ``record`` group compared each level's 18
+main figures with ``runs/signoff.csv``: every one equal to its recorded
+value (setup 57.4 and 39.0 ps, hold 1.9 and 7.3 ps, power 63.11 and
+63.33 mW, cell area 14,624 and 14,632 um2). A first start at 17:42 stopped
+within a minute with every layout group in error, since the machine's disk
+had filled (``close for final.odb failed``); scratch folders of earlier
+runs were removed and it was started again.
+
+CI (``.ci/run`` on a clean clone of dc35186, empty ``HOME``, nice 10
+beside the release bars) passed in 1,736 s (28.9 minutes).
 
 Before and after
 ----------------

@@ -43,7 +43,9 @@ again.
   (`signoff run signoff/leda_sic_eco.toml --record`, 29 passed):
   113 banned instances replaced, 221 cells added, none moved, no banned
   instance left.
-- **Release bars (`make release`):** running at dc35186 when this was written (runs/release-1.1.rst).
+- **Release bars (`make release`): SIGNOFF PASS on both levels**, on the
+  same build folder at dc35186 (frozen level 29 passed, ECO 30 passed,
+  17:44 to 18:45 UTC; every recorded figure equal to `runs/signoff.csv`).
 - **Clock tree (the plan's targets, `scripts/clock_report.tcl` on routed
   parasitics):** frozen block 268.5 ps of register insertion and 32.6 ps of
   register skew at SS (targets 300 and 40), every SRAM within 12.8 ps of its
@@ -145,7 +147,7 @@ runs/release-1.0.rst.
 | Project checks | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops) and with every clock gate's enable held low, clock report, SLVT and don't-use, gated clocks idle in the idle windows, clones against the synthesized netlist (562 gates and clones): all pass (`make check-all`); each fails on its broken input (`make check-all-fails`); the flow checks and the floorplan check (120 passed) pass, and the floorplan check fails on broken settings | the same checks on the ECO netlist and database pass (`make eco-checks`), with the banned-cell count; the banned-cell count fails on the frozen block (`make eco-banned-fails`) and the ECO's reference netlist script on a broken list (`make eco-netlist-fails`) |
 | Hand-off views | built and held to each other | built (`make -j3 views`), views check passes: LEF, netlist, 6 Liberty, 3 SPEF and 2 SDC files agree, and 11,952 model arcs in 3 corners are within 1 ps of the block's own timing or pessimistic | the same, with the updated Liberty and rules |
 | Full sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; not applicable: antenna, rebuilt, levels, faults, record) |
-| Release bars (`make release`) | SIGNOFF PASS, nothing open | not yet judged | not yet judged |
+| Release bars (`make release`, same build, judged at dc35186) | SIGNOFF PASS, nothing open | **SIGNOFF PASS** (29 passed, record: 18 figures equal to the recorded ones) | **SIGNOFF PASS** (30 passed, record: 18 figures equal) |
 
 
 The frozen block of release 1.1 carries release 1.0's synthesized netlist
