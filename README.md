@@ -259,6 +259,8 @@ floorplan check's legality items on unlegalized cells.
   it the clock network's (7.85 mW against 3.30 mW).
 - The top-down H-tree with short edges was weighed on paper (doc/plan.rst)
   and not built.
+- The tree's pad buffers include BUFx4 LVT where the plan calls every tree
+  cell SLVT (doc/design_review.rst, C15).
 - The kit ECO routes every signal net again on the incremental global
   route's guides (64.5 minutes at 8 threads in the release 1.1 run),
   because the incremental detailed route did not serve on `ijkl` (four
