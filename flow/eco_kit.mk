@@ -158,8 +158,11 @@ eco-netlist-fails: $(ECO_DIR)/eco_placed.odb
 	  $(ECO_DIR)/replaced.txt > $(ECO_DIR)/netlist_fails/replaced.txt && \
 	status=0; $(PYTHON) scripts/eco_netlist.py --netlist $(ECO_START)/1_2_yosys.v \
 	  --replaced $(ECO_DIR)/netlist_fails/replaced.txt --banned $(ECO_BANNED) \
-	  --out $(ECO_DIR)/netlist_fails/synth_eco.v || status=$$?; \
+	  --out $(ECO_DIR)/netlist_fails/synth_eco.v > $(ECO_DIR)/netlist_fails/out.txt 2>&1 || status=$$?; \
+	cat $(ECO_DIR)/netlist_fails/out.txt; \
 	if [ $$status -eq 0 ]; then echo "FAIL eco-netlist-fails: the script passed a list with another function"; exit 1; fi; \
+	grep -q "in the netlist, NAND2x1_ASAP7_75t_L in" $(ECO_DIR)/netlist_fails/out.txt || \
+	  { echo "FAIL eco-netlist-fails: the script failed (exit $$status) without naming the planted cell"; exit 1; }; \
 	echo "PASS eco-netlist-fails: the script fails on a listed master of another function"
 
 # Picture of the ECO block for the README: cells and signal routing, drawn

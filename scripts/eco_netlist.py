@@ -29,6 +29,7 @@ import re
 import sys
 
 INSTANCE = re.compile(r"^(\s*)(\S+)\s+(\S+)\s*\($")
+PIN = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 
@@ -38,7 +39,6 @@ def function(master):
     if not vt:
         sys.exit(f"eco_netlist: no Vt in {master}")
     return master[: vt.start()]
-PIN = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
 
 
 def read_banned(path):

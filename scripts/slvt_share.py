@@ -73,33 +73,33 @@ def main():
         else:
             masters = masters_of_netlist(design)
 
-        # Count standard cells by Vt
+        # Count standard cells by Vt, and the instances of the don't-use list.
+        # The list bars what synthesis and repair may choose. Fill, tap and
+        # decap cells are placed from the flow's own lists of them, and the
+        # list's *xp* pattern also matches the fillers FILLERxp5, so those are
+        # counted apart and not judged.
+        def barred_master(master):
+            return (any(fnmatch.fnmatchcase(master, pattern) for pattern in args.dont_use.split())
+                    and not any(fnmatch.fnmatchcase(master, pattern) for pattern in args.allow.split()))
         counts = collections.Counter()
-        physical = macros = 0
+        barred = collections.Counter()
+        physical = macros = barred_physical = 0
         for master in masters:
             match = CELL.match(master)
             if MACRO.match(master):
                 macros += 1
             elif PHYSICAL.match(master):
                 physical += 1
+                barred_physical += barred_master(master)
             elif match:
                 counts[VT_NAMES[match.group(1)]] += 1
+                if barred_master(master):
+                    barred[master] += 1
             else:
                 raise CheckError(f"cell {master} is neither a standard cell nor a macro")
         total = sum(counts.values())
         if total == 0:
             raise CheckError(f"no standard cells in {design}")
-        # The don't-use list bars what synthesis and repair may choose. Fill,
-        # tap and decap cells are placed from the flow's own lists of them,
-        # and the list's *xp* pattern also matches the fillers FILLERxp5, so
-        # those are counted apart and not judged.
-        def barred_master(master):
-            return (any(fnmatch.fnmatchcase(master, pattern) for pattern in args.dont_use.split())
-                    and not any(fnmatch.fnmatchcase(master, pattern) for pattern in args.allow.split()))
-        barred = collections.Counter(
-            master for master in masters
-            if not MACRO.match(master) and not PHYSICAL.match(master) and barred_master(master))
-        barred_physical = sum(1 for master in masters if PHYSICAL.match(master) and barred_master(master))
     except CheckError as error:
         print(f"FAIL slvt_share: {error}")
         return 1
