@@ -288,6 +288,14 @@ runs were removed and it was started again.
 CI (``.ci/run`` on a clean clone of dc35186, empty ``HOME``, nice 10
 beside the release bars) passed in 1,736 s (28.9 minutes).
 
+After the run, 55e50b6 tidied two of the project's scripts: ``make
+check-slvt`` now classifies each cell once (on the release run's frozen
+database it reads the same 15.2%, 0 don't-use instances and 37,013 fill,
+tap and decap instances not judged; it fails on attempt E's netlist and on
+its two broken inputs as before), and ``make eco-netlist-fails`` also
+requires the script's message to name the planted cell (it passes in the
+release build, and the script writes the same reference netlist there).
+
 Before and after
 ----------------
 
