@@ -250,9 +250,13 @@ the M5 wire model unless named.
      - New plan section (Kit update and the frozen tree): the tree is frozen
        and only extracted again; no tree cell is banned and the sinks are LVT;
        expected deltas and the margins kept at build.
-     - Not run yet: the ECO of a routed 1.1 block with its clock report at SS,
-       TT and FF, and a placement comparison of the clock cells between the
-       frozen and ECO databases.
+     - Release 1.1 run (runs/release-1.1.rst): the ECO of the routed frozen
+       block under the updated kit, clock report at SS, TT and FF in both
+       modes: 272.6 ps insertion and 31.1 ps skew at SS (frozen 268.5 and
+       32.6 ps), every SRAM within 10.5 ps, clock-path slew 58.9 ps; 0 cells
+       moved, and sign-off's frozen check finds no change to the clock tree
+       or the placement. No clock cell was among the 113 replaced (all
+       AOI221x1).
    * - C6
      - The release 1.0 SRAM offsets were set against registers spread over 99
        ps; with the 1.1 tree's 25 ps spread, ``grid_h0`` at -160 ps leaves its
