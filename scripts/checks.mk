@@ -190,3 +190,6 @@ check-dont-use-fails: $(CHECKS_FINAL_V)
 	! cmp -s $(CHECKS_FINAL_V) $(CHECKS_DIR)/dont_use_fails/final.v
 	$(call expect_failure,dont_use_fails,$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_DIR)/dont_use_fails/final.v \
 	  --dont-use "$(CHECKS_DONT_USE)" --allow "$(CHECKS_DONT_USE_ALLOW)",instances of don't-use cells: 1 HB4xp67_ASAP7_75t_R)
+
+# Power split and gate open fractions
+include scripts/power.mk
