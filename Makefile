@@ -32,8 +32,9 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 SYNTH_DONT_USE    := $(PLATFORM_DONT_USE) SDF*
 LAYOUT_DONT_USE   := $(PLATFORM_DONT_USE) DFFHQN* SDFH*_SL
 
-# Clock tree of clk: the designed tree (designed, release 1.1, the default)
-# or the tree builder's (builder, release 1.0). The designed tree's settings
+# Clock tree of clk: the designed tree (designed, release 1.1, the default),
+# the designed tree with the gates above the leaves (gated, the release 1.2
+# candidate) or the tree builder's (builder, release 1.0). The designed tree's settings
 # and hooks are stage inputs only of its own variants.
 CLOCK_TREE ?= designed
 # The designed tree's variants also end the routed ECO with hold buffers
@@ -51,8 +52,14 @@ TREE_INPUTS := flow/config_tree.mk flow/tree_cts.tcl flow/tree_post.tcl flow/tre
 TREE_CONFIG := flow/config_tree.mk
 TREE_ECO    := flow/eco_hold.tcl
 TREE_ECO_INPUTS := flow/eco_hold.tcl flow/port_hold.tcl
+else ifeq ($(CLOCK_TREE),gated)
+FLOW_CONFIG := flow/config_gated.mk
+TREE_INPUTS := flow/config_gated.mk flow/config_tree.mk flow/tree_cts.tcl flow/tree_post.tcl flow/tree_procs.tcl
+TREE_CONFIG := flow/config_gated.mk flow/config_tree.mk
+TREE_ECO    := flow/eco_hold.tcl
+TREE_ECO_INPUTS := flow/eco_hold.tcl flow/port_hold.tcl
 else
-$(error CLOCK_TREE is builder or designed, not $(CLOCK_TREE))
+$(error CLOCK_TREE is builder, designed or gated, not $(CLOCK_TREE))
 endif
 
 # A builder variant's clock report reads release 1.0's table of SRAM clock

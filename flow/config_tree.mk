@@ -12,6 +12,10 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/tree_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/tree_post.tcl
 CTS_ARGS += -clk_nets cfg_clk
 
+# Level of the clock gates: 0 makes every leaf of a gate's registers a
+# clone of the gate (release 1.1)
+export LEDA_TREE_GATE_LEVEL = 0
+
 # Registers of one leaf, and the half-perimeter (um) of their box
 export LEDA_TREE_LEAF = 20 40
 # Fanout and box half-perimeter (um) of each level above the leaves, bottom

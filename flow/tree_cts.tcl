@@ -34,58 +34,101 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "leda: clk drives [llength $gates] clock gates and [llength $free] registers"
 
-# Clone each gate by region
-# Each group of the gate's registers gets a clone of the gate at its centre,
-# on the gate's own CLK, ENA and SE nets. The gate itself serves the first
-# group, and clone k of gate G is G_clone<k>, driving the net <G's net>_clone<k>.
+# Level of the clock gates
+# At level 0 every leaf of a gate's registers is a clone of the gate (release
+# 1.1). At level L > 0 every leaf is a buffer, the levels up to L group the
+# nodes of one gate only, and the drivers of level L are the gate and its
+# clones, so that only they and the levels above them toggle every cycle.
+set gate_level $::env(LEDA_TREE_GATE_LEVEL)
+if {![string is integer -strict $gate_level] || $gate_level < 0 \
+    || $gate_level > [llength $::env(LEDA_TREE_LEVELS)] / 2 - 1} {
+  error "leda: LEDA_TREE_GATE_LEVEL $gate_level is not a level below the root"
+}
+# The domain of each leaf and node: the gate whose clock it carries, or
+# empty for the free registers and every node above the gates' level
+set ::leda::tree_domain {}
 set leaves {}
 set clones 0
-foreach gate $gates {
-  set gated [[$gate findITerm GCLK] getNet]
-  set enable [[$gate findITerm ENA] getNet]
-  set test [[$gate findITerm SE] getNet]
-  set registers {}
-  foreach iterm [$gated getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {![regexp {^(SDF|DFF)} $master]} {
-      error "leda: [$gate getName] drives $master, not a register"
-    }
-    lassign [leda::tree_centre [$iterm getInst]] x y
-    lappend registers [list $iterm $x $y]
-  }
-  set groups [leda::tree_partition_regions $registers $leaf_registers $leaf_span]
-  set index 0
-  foreach group $groups {
-    lassign [leda::tree_box $group] x_low y_low x_high y_high
-    set x [expr {($x_low + $x_high) / 2.0}]
-    set y [expr {($y_low + $y_high) / 2.0}]
-    if {$index == 0} {
-      set clone $gate
-      if {![$clone swapMaster [leda::tree_master $clone_master]]} {
-        error "leda: cannot make [$gate getName] a $clone_master"
+if {$gate_level == 0} {
+  # Each group of the gate's registers gets a clone of the gate at its centre,
+  # on the gate's own CLK, ENA and SE nets. The gate itself serves the first
+  # group, and clone k of gate G is G_clone<k>, driving the net <G's net>_clone<k>.
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set enable [[$gate findITerm ENA] getNet]
+    set test [[$gate findITerm SE] getNet]
+    set registers {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(SDF|DFF)} $master]} {
+        error "leda: [$gate getName] drives $master, not a register"
       }
-      leda::tree_place $clone $x $y
-      lappend ::leda::tree_cells $clone
-      [$clone findITerm CLK] disconnect
-    } else {
-      set name "[$gate getName]_clone$index"
-      set clone [odb::dbInst_create $block [leda::tree_master $clone_master] $name]
-      set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
-      $net setSigType CLOCK
-      [$clone findITerm ENA] connect $enable
-      [$clone findITerm SE] connect $test
-      [$clone findITerm GCLK] connect $net
-      leda::tree_connect $net [lmap item $group {lindex $item 0}]
-      leda::tree_place $clone $x $y
-      lappend ::leda::tree_cells $clone
-      incr clones
+      lassign [leda::tree_centre [$iterm getInst]] x y
+      lappend registers [list $iterm $x $y]
     }
-    lappend leaves [list $clone $x $y [lmap item $group {lindex $item 0}] $x_low $y_low $x_high $y_high]
-    incr index
+    set groups [leda::tree_partition_regions $registers $leaf_registers $leaf_span]
+    set index 0
+    foreach group $groups {
+      lassign [leda::tree_box $group] x_low y_low x_high y_high
+      set x [expr {($x_low + $x_high) / 2.0}]
+      set y [expr {($y_low + $y_high) / 2.0}]
+      if {$index == 0} {
+        set clone $gate
+        if {![$clone swapMaster [leda::tree_master $clone_master]]} {
+          error "leda: cannot make [$gate getName] a $clone_master"
+        }
+        leda::tree_place $clone $x $y
+        lappend ::leda::tree_cells $clone
+        [$clone findITerm CLK] disconnect
+      } else {
+        set name "[$gate getName]_clone$index"
+        set clone [odb::dbInst_create $block [leda::tree_master $clone_master] $name]
+        set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+        $net setSigType CLOCK
+        [$clone findITerm ENA] connect $enable
+        [$clone findITerm SE] connect $test
+        [$clone findITerm GCLK] connect $net
+        leda::tree_connect $net [lmap item $group {lindex $item 0}]
+        leda::tree_place $clone $x $y
+        lappend ::leda::tree_cells $clone
+        incr clones
+      }
+      lappend leaves [list $clone $x $y [lmap item $group {lindex $item 0}] $x_low $y_low $x_high $y_high]
+      incr index
+    }
   }
+  puts "leda: [llength $gates] clock gates serve [llength $leaves] groups with $clones clones"
+} else {
+  # Each group of a gate's registers gets a leaf buffer at its centre; the
+  # gate stays on its own output net until its level is built
+  set gated_leaves 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set registers {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(SDF|DFF)} $master]} {
+        error "leda: [$gate getName] drives $master, not a register"
+      }
+      lassign [leda::tree_centre [$iterm getInst]] x y
+      lappend registers [list $iterm $x $y]
+    }
+    foreach group [leda::tree_partition_regions $registers $leaf_registers $leaf_span] {
+      lassign [leda::tree_box $group] x_low y_low x_high y_high
+      set x [expr {($x_low + $x_high) / 2.0}]
+      set y [expr {($y_low + $y_high) / 2.0}]
+      set leaf [leda::tree_cell $leaf_master clk_gate_leaf_$gated_leaves $x $y]
+      leda::tree_connect [[leda::tree_output $leaf] getNet] [lmap item $group {lindex $item 0}]
+      lappend leaves [list $leaf $x $y [lmap item $group {lindex $item 0}] $x_low $y_low $x_high $y_high]
+      dict set ::leda::tree_domain [$leaf getName] [$gate getName]
+      incr gated_leaves
+    }
+    [$gate findITerm CLK] disconnect
+  }
+  puts "leda: [llength $gates] clock gates serve $gated_leaves leaf buffers, gates at level $gate_level"
 }
-puts "leda: [llength $gates] clock gates serve [llength $leaves] groups with $clones clones"
 
 # Group the free registers under leaf buffers
 set index 0
@@ -120,8 +163,49 @@ puts [format "leda: %d leaves of %d to %d registers, box half-perimeter %.1f to 
 # {first x y inputs capacitance}.
 set nodes [lmap leaf $leaves {
   lassign $leaf inst x y
-  list $inst $x $y [list [leda::tree_input $inst]] [dict get $::leda::tree_input_cap [[$inst getMaster] getName]]
+  set domain ""
+  if {[dict exists $::leda::tree_domain [$inst getName]]} {
+    set domain [dict get $::leda::tree_domain [$inst getName]]
+  }
+  list $inst $x $y [list [leda::tree_input $inst]] [dict get $::leda::tree_input_cap [[$inst getMaster] getName]] \
+    $domain
 }]
+# A gate, or a clone of it, as a driver of the gates' level: the gate itself
+# first, then clone k of gate G as G_clone<k> on the net <G's net>_clone<k>,
+# with the gate's ENA and SE nets
+set clone_count {}
+proc leda::tree_gate_driver {gate_name x y} {
+  upvar clone_count clone_count
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  set gated [[$gate findITerm GCLK] getNet]
+  if {![dict exists $clone_count $gate_name]} {
+    dict set clone_count $gate_name 0
+    if {![$gate swapMaster [leda::tree_master $::leda::tree_clone_master]]} {
+      error "leda: cannot make $gate_name a $::leda::tree_clone_master"
+    }
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+      }
+    }
+    leda::tree_place $gate $x $y
+    lappend ::leda::tree_cells $gate
+    return $gate
+  }
+  set index [expr {[dict get $clone_count $gate_name] + 1}]
+  dict set clone_count $gate_name $index
+  set clone [odb::dbInst_create $block [leda::tree_master $::leda::tree_clone_master] "${gate_name}_clone$index"]
+  set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
+  $net setSigType CLOCK
+  [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
+  [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
+  [$clone findITerm GCLK] connect $net
+  leda::tree_place $clone $x $y
+  lappend ::leda::tree_cells $clone
+  return $clone
+}
+set ::leda::tree_clone_master $clone_master
 set ::leda::tree_levels {}
 set level 0
 foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP) {
@@ -131,7 +215,17 @@ foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP)
   set index 0
   set longest 0.0
   set loads {}
-  if {$level <= $::env(LEDA_TREE_CHANNEL_LEVELS)} {
+  if {$level <= $gate_level} {
+    # Up to the gates' level a group holds the nodes of one gate only
+    set domains {}
+    foreach node $nodes {
+      dict lappend domains [lindex $node 5] $node
+    }
+    set groups {}
+    dict for {domain members} $domains {
+      lappend groups {*}[leda::tree_partition_regions $members $fanout $span]
+    }
+  } elseif {$level <= $::env(LEDA_TREE_CHANNEL_LEVELS)} {
     set groups [leda::tree_partition_regions $nodes $fanout $span]
   } else {
     set groups [leda::tree_partition $nodes $fanout $span]
@@ -140,6 +234,7 @@ foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP)
     lassign [leda::tree_box $group] x_low y_low x_high y_high
     set x [expr {($x_low + $x_high) / 2.0}]
     set y [expr {($y_low + $y_high) / 2.0}]
+    set domain [expr {$level <= $gate_level ? [lindex $group 0 5] : ""}]
     set total 0.0
     set sectors {}
     foreach item $group {
@@ -188,14 +283,22 @@ foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP)
       if {$member_index > 0} {
         append name _$member_index
       }
-      set driver [leda::tree_cell $master $name $x $y]
+      if {$level == $gate_level && $domain ne ""} {
+        set master $clone_master
+        set driver [leda::tree_gate_driver $domain $x $y]
+        if {[$driver getName] ne $domain} {
+          incr clones
+        }
+      } else {
+        set driver [leda::tree_cell $master $name $x $y]
+      }
       leda::tree_connect [[leda::tree_output $driver] getNet] $member_inputs
       lappend drivers [list $driver [lmap iterm $member_inputs {$iterm getInst}]]
       lappend bank_inputs [leda::tree_input $driver]
       set bank_cap [expr {$bank_cap + [dict get $::leda::tree_input_cap $master]}]
       incr member_index
     }
-    lappend next [list $driver $x $y $bank_inputs $bank_cap]
+    lappend next [list $driver $x $y $bank_inputs $bank_cap [expr {$level < $gate_level ? $domain : ""}]]
     incr index
   }
   set loads [lsort -real $loads]

@@ -110,6 +110,13 @@ set rows [concat [lreverse $::leda::tree_levels] [list [lmap leaf $::leda::tree_
 set depth [llength $rows]
 foreach row [lrange $rows 1 end] {
   incr depth -1
+  # Where the gates stand above the leaves, the rows at and above the gates
+  # toggle every cycle and the rows below them only while their gate is
+  # open, so those rows take no pads and pass their deficit down
+  if {$::env(LEDA_TREE_GATE_LEVEL) > 0 && $depth > $::env(LEDA_TREE_GATE_LEVEL)} {
+    puts "leda: no pad cells at depth $depth, at or above the gates"
+    continue
+  }
   set before $::leda::tree_pad_count
   foreach pass {1 2} {
     set leaf_arrivals [leda::tree_leaf_arrivals]
