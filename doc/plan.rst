@@ -1388,6 +1388,151 @@ release 1.0's stamps: release 1.0 is built from its own commit. After balancing 
 offsets, the tree's cells are held in place, the trunk gets the rule below,
 and the stage repairs timing exactly as release 1.0 does.
 
+Release 1.2 tree
+~~~~~~~~~~~~~~~~
+
+Release 1.1 met the tree targets but raised sign-off's clock network power
+at TT on the bench workload from 3.30 to 7.85 mW (runs/power-split.rst): its
+562 gate cells and every level above them toggle every cycle, while the
+gated registers are clocked in 10.0% of the cycles on average. Release 1.2
+keeps the tree targets and every figure of the plan above that this section
+does not change, and moves the gates up the tree. It is built as the flow
+variant ``CLOCK_TREE=gated`` (``flow/config_gated.mk``), which becomes the
+default only once it is signed off.
+
+Structure
+^^^^^^^^^
+
+From the pin down, every register's clock path has the same cells as in
+release 1.1: the pin buffer, the spine, the root, level 3, level 2, level 1
+and a leaf. What changes is which of them is a gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Gated registers
+     - Registers on ``clk`` itself
+     - Toggles
+   * - pin buffer, spine, root, level 3
+     - BUFx12f, BUFx16f or BUFx24 by load, as in release 1.1
+     - the same cells
+     - every cycle
+   * - level 2
+     - the gate and its clones (ICGx8DC)
+     - BUFx12f, BUFx16f or BUFx24
+     - the gate's clock input every cycle; its output while it is open
+   * - level 1
+     - BUFx12f or BUFx16f, one gate's nodes only
+     - the same cells
+     - while the gate is open
+   * - leaf
+     - BUFx12f, at most 20 registers of one gate in 40 um
+     - BUFx12f (``clk_leaf_<k>``)
+     - while the gate is open
+   * - pads
+     - only at the inputs of level 1 drivers and leaves
+     - the same rows
+     - while the gate is open
+
+``LEDA_TREE_GATE_LEVEL`` (2) sets the gates' level. Up to that level a group
+holds the nodes of one gate only, or only those of the free registers, so
+that no buffer below a gate carries another gate's clock. The gate's own
+level groups its level 1 nodes by the level's rule (at most 5 within
+120 um half-perimeter, never across a macro), and a group whose estimated
+load is over 30 fF gets gates side by side, as the levels' drivers do: the
+gate itself drives the first, and each further driver is a clone. The leaf
+rule's 30 fF and 43 ps aim stand below the gates unchanged. Above the gates
+every node is grouped with any other: on release 1.1's placement the gates
+and the free registers' level 2 drivers make 106 nodes where release 1.1
+had 30, so level 3 takes up to 8 loads within 200 um and the root up to
+16 within 400 um, its drivers side by side at the end of the spine.
+
+Clones keep release 1.1's names: clone k of gate G is ``G_clone<k>`` on the
+net ``<G's net>_clone<k>``, on the gate's own ``ENA`` and ``SE`` nets. The
+leaf buffers of gated registers are ``clk_gate_leaf_<k>``.
+
+Pads
+^^^^
+
+Balancing works top down as in release 1.1, but the rows at and above the
+gates take no pad: a pad there toggles every cycle, and in release 1.1 the
+251 pads, most of them in front of gate clones, drew 1.47 mW. A node of
+those rows that is early passes its deficit to the rows below, where each
+level 1 driver and leaf takes the pads it needs. Below a gate they toggle
+only while the gate is open.
+
+Enable timing
+^^^^^^^^^^^^^
+
+A clone's ``CLK`` now arrives two stages (the level 1 driver and the leaf,
+about 60 to 70 ps at SS) ahead of its registers, instead of one. The
+clock-gating setup at the clone is then about 1000 - 30 - 78 - 70 - 72 - 15
+= 735 ps for the enable's logic and fanout, by the figures of Enable timing
+above, against about 770 ps in release 1.1. The enable fans out to fewer
+clones (99 gates and clones in all, against 562). The flow repairs the
+clock-gating checks with the rest of the block, and sign-off's timing of
+both modes judges them. The hold check at a gate's ``ENA`` gains the same
+two stages of clock lateness at the registers that launch the enable, so it
+has more slack than in release 1.1.
+
+Hold across gated groups and into the SRAMs
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every register still sits at the same depth, and the balancing target, the
+register skew limit (40 ps) and the SRAM branch and offsets are those of
+release 1.1, so the hold windows between leaves and into the SRAMs are
+judged as before: by the tree stage's hold repair with ``scan_en`` free, the
+routed hold stage and sign-off at SS, TT and FF in both modes. A path from a
+register of one gate to a register of another now runs between two
+subtrees that part at level 3 or above instead of at a leaf; the clock
+report and sign-off's hold figures on the routed block are the test.
+
+Scan shift
+^^^^^^^^^^
+
+In ``shift`` mode ``scan_en`` opens every gate through its ``SE`` pin, so
+the subtrees below the gates carry the clock and the chains shift as
+before. The scan shift simulation runs on the final netlist twice, once as
+it stands and once with every gate's enable held low; the second run shows
+that ``SE`` alone opens each gate and clone.
+
+Checks of the netlist
+^^^^^^^^^^^^^^^^^^^^^
+
+The clones change the netlist after the RTL freeze, as in release 1.1, and
+now buffers stand between a gate and its registers. The clone check
+(``scripts/check_clones.py``) already follows buffers on the way from a
+gate to its registers and from the clock port to a gate, so its rules hold
+unchanged: each gate and its clones together drive, through buffers only,
+exactly the registers the gate drove in the synthesized netlist. It must be
+seen to fail on its broken copies on the release 1.2 netlist too.
+Sign-off's equivalence, the four-state reset check, the floorplan check and
+gate-level simulation judge the final netlist.
+
+Vt of the tree cells
+^^^^^^^^^^^^^^^^^^^^
+
+Every tree cell above the leaves and every leaf is SLVT, as in release 1.1.
+The balancing pads are BUFx6f, BUFx4f, BUFx3, BUFx5 and BUFx4 in SLVT and
+BUFx4 in LVT, the slowest pad (design review C15): the plan names the LVT
+pad, so the layout and the plan agree.
+
+Power of the tree, release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The tree stage judges an attempt by the power of its clock cells at SS on
+the placement estimate, with each cell below a gate counted at the gate's
+open fraction (``flow/gate_open.txt``) and each gate's internal power at
+full clock rate. On release 1.1's placement, before repair, release 1.1's
+tree reads 7.31 mW on that estimate (sign-off read 7.85 mW at TT on the
+routed block, a ratio of 1.07), and this structure 3.48 mW, or about
+3.75 mW at sign-off's scale: the free registers' leaves 1.01 mW, level 3
+0.67 mW, the 99 gates and clones 0.38 mW, the free registers' level 1
+0.31 mW, the root 0.24 mW, the cells below the gates 0.33 mW and the SRAM
+branch 0.25 mW. That is over release 1.0's 3.30 mW; the attempts that
+follow the first are recorded in runs/clock-tree-1.2.rst.
+
 Trunk rule
 ~~~~~~~~~~
 
