@@ -34,9 +34,15 @@ CHECKS_OFFSETS_MARKER ?= sram-clock-offsets:
 CHECKS_SPEF          ?= $(firstword $(wildcard $(CHECKS_INPUTS)/*.spef))
 CHECKS_PARASITICS    ?= $(or $(CHECKS_SPEF),extract)
 
+# The scan enable check reads the routed SPEF, and the cell Liberty of the
+# kit that the block was signed off with (the updated kit for the ECO)
+CHECKS_SCAN_EN_KIT   ?= $(FLOW_HOME)/platforms/asap7
+CHECKS_SCAN_EN_LABEL ?= leda_sic
+
 .PHONY: check-all check-xprop check-scan-shift check-scan-shift-gated check-clock check-slvt check-gate-idle check-clones
 .PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails
 .PHONY: check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails check-dont-use-fails
+.PHONY: check-scan-en check-scan-en-fails
 
 # Run every check, and fail at the end if any failed
 check-all:
@@ -92,6 +98,30 @@ check-clock: $(CHECKS_CLOCK_ODB)
 	cat $(CHECKS_DIR)/clock/table.txt 2>/dev/null || true; \
 	if [ $$status -ne 0 ]; then echo "FAIL check-clock"; exit 1; fi; \
 	echo "PASS check-clock"
+
+# Arrival and transition of scan_en at every SE pin at each corner
+# The shift constraints are read without their case analysis on scan_en, so
+# that it is timed as a shift input from the tester.
+check-scan-en: $(CHECKS_FINAL_ODB)
+	@test -n "$(CHECKS_SPEF)" -a -f "$(CHECKS_SPEF)" || { echo "FAIL check-scan-en: no routed SPEF (CHECKS_SPEF)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/scan_en
+	@rm -f $(CHECKS_DIR)/scan_en/table.txt
+	@status=0; \
+	for corner in $(CHECKS_CORNERS); do \
+	  log=$(CHECKS_DIR)/scan_en/$$corner.log; \
+	  echo "scan_en_report: $(CHECKS_SCAN_EN_LABEL) at $$corner, log $$log"; \
+	  FLOW_HOME=$(FLOW_HOME) SCAN_EN_ODB=$(CHECKS_FINAL_ODB) SCAN_EN_SPEF=$(CHECKS_SPEF) \
+	    SCAN_EN_SDC=$(CHECKS_SHIFT_SDC) SCAN_EN_CORNER=$$corner SCAN_EN_KIT=$(CHECKS_SCAN_EN_KIT) \
+	    SCAN_EN_LABEL=$(CHECKS_SCAN_EN_LABEL) SCAN_EN_BUILD=$(CHECKS_DIR)/scan_en \
+	    SCAN_EN_TABLE=$(CHECKS_DIR)/scan_en/table.txt \
+	    openroad -no_init -no_splash -threads 4 -exit scripts/scan_en_report.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(FAIL|PASS|latest|earliest|worst|budget|  [A-Z]+ SE pins)" $$log || true; \
+	  grep -q "^PASS scan_en_report" $$log || status=1; \
+	done; \
+	echo "block        cor  flops  gates   latest earliest    slew    setup    hold   budget     left result"; \
+	cat $(CHECKS_DIR)/scan_en/table.txt 2>/dev/null || true; \
+	if [ $$status -ne 0 ]; then echo "FAIL check-scan-en"; exit 1; fi; \
+	echo "PASS check-scan-en"
 
 # SLVT share of the standard cells
 check-slvt: $(CHECKS_SLVT_DESIGN)
@@ -190,6 +220,19 @@ check-dont-use-fails: $(CHECKS_FINAL_V)
 	! cmp -s $(CHECKS_FINAL_V) $(CHECKS_DIR)/dont_use_fails/final.v
 	$(call expect_failure,dont_use_fails,$(CHECKS_PYTHON) scripts/slvt_share.py $(CHECKS_DIR)/dont_use_fails/final.v \
 	  --dont-use "$(CHECKS_DONT_USE)" --allow "$(CHECKS_DONT_USE_ALLOW)",instances of don't-use cells: 1 HB4xp67_ASAP7_75t_R)
+
+# The scan enable check at SS with a budget of 100 ps, below the arrival,
+# and again with the SE pin of one scan flop disconnected
+SCAN_EN_FAILS_RUN = env FLOW_HOME=$(FLOW_HOME) SCAN_EN_ODB=$(CHECKS_FINAL_ODB) SCAN_EN_SPEF=$(CHECKS_SPEF) \
+  SCAN_EN_SDC=$(CHECKS_SHIFT_SDC) SCAN_EN_CORNER=SS SCAN_EN_KIT=$(CHECKS_SCAN_EN_KIT) \
+  SCAN_EN_LABEL=$(CHECKS_SCAN_EN_LABEL) SCAN_EN_BUILD=$(CHECKS_DIR)/scan_en_fails
+check-scan-en-fails: $(CHECKS_FINAL_ODB)
+	@test -n "$(CHECKS_SPEF)" -a -f "$(CHECKS_SPEF)" || { echo "FAIL check-scan-en-fails: no routed SPEF (CHECKS_SPEF)"; exit 1; }
+	$(call expect_failure,scan_en_fails/budget,$(SCAN_EN_FAILS_RUN) SCAN_EN_BUDGET=100 \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/scan_en_report.tcl,over the budget of 100.0 ps)
+	$(call expect_failure,scan_en_fails/cut,$(SCAN_EN_FAILS_RUN) SCAN_EN_CUT='SDFH*' \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/scan_en_report.tcl,\
+	  1 of the netlist's [0-9]+ SE pins are not reached from scan_en)
 
 # Power split and gate open fractions
 include scripts/power.mk
