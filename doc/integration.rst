@@ -714,6 +714,20 @@ synchronizers are scan flops too (``u_rst_sync`` ends chain 1 and
 ``u_cfg_rst_sync`` starts chain 8), so a loaded pattern sets the
 synchronized resets for capture.
 
+``scan_en`` reaches the ``SE`` pins of all 10,560 flops and all 562 clock
+gates and clones through 1,063 buffers. The ``shift`` constraints hold it
+constant, so a chip timed with them does not see its delay. Drive it from
+the tester like the other shift inputs, between 0 and 4 ns after a shift
+clock edge as the port budgets count (Port budgets), and hold it for at
+least one shift period before and after each capture edge (``doc/plan.rst``,
+Clocks and test, Test enable). The block then takes at most 643.6 ps at SS
+from your drive to the last ``SE`` pin, the port driver of the constraints
+included, against its budget of 6 ns, the shift period less your 4 ns. That
+leaves 5.36 ns. The slowest ``SE`` edge is 109.2 ps at SS, and a change at
+the clock edge itself meets the ``SE`` hold checks by 19.3 ps at FF. These
+are the ECO's figures from release 1.1, and the frozen block reads 622.6 ps,
+105.2 ps and 18.1 ps (``make check-scan-en``, runs/scan-en-1.1.rst).
+
 
 Power
 -----

@@ -923,12 +923,18 @@ margin like the rest of the block, and +379.0 ps at FF.
 Test enable
 ^^^^^^^^^^^
 
-``scan_en`` drives the 10,476 SDFH ``SE`` pins and the 562 gate ``SE`` pins.
-Both modes hold it constant by case analysis, so its own delay is not timed,
-and the repairs after the tree buffer it like any other net. The tester must
-therefore hold ``scan_en`` steady for at least one shift period (10 ns)
-before and after each capture edge. Its delay across the block has not been
-measured.
+``scan_en`` drives the 10,560 SDFH ``SE`` pins and the 562 gate ``SE`` pins.
+Both modes hold it constant by case analysis, so sign-off does not time its
+delay, and the repairs after the tree buffer it like any other net (1,063
+buffers in release 1.1). The tester must therefore hold ``scan_en`` steady
+for at least one shift period (10 ns) before and after each capture edge.
+Within a shift period the tester drives it like the other shift inputs, at
+most 4 ns after the clock edge, and the block must bring it to every ``SE``
+pin within the remaining 6 ns. ``make check-scan-en`` times it so, without
+the case analysis, and fails over that budget. On the routed blocks of
+release 1.1 it arrives at most 622.6 ps after the tester drives it on the
+frozen block and 643.6 ps on the ECO at SS, 5.36 ns inside the budget
+(runs/scan-en-1.1.rst).
 
 Sizes from the Liberty and the placement
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
