@@ -15,9 +15,19 @@ CTS_ARGS += -clk_nets cfg_clk
 # Level of the clock gates: 0 makes every leaf of a gate's registers a
 # clone of the gate (release 1.1)
 export LEDA_TREE_GATE_LEVEL = 0
+# 1 puts a gate whose nodes make one group below that level at that lower
+# level
+export LEDA_TREE_GATE_EARLY = 0
+# Estimated load (fF) up to which a gate above the leaves is ICGx5
+export LEDA_TREE_GATE_SMALL = 0
+# 1 adds spine edges while an edge other than the last is over the spacing
+export LEDA_TREE_SPINE_STRICT = 0
 
 # Registers of one leaf, and the half-perimeter (um) of their box
 export LEDA_TREE_LEAF = 20 40
+# Leaf buffer, and the Vt of each level's drivers above the leaves, bottom up
+export LEDA_TREE_LEAF_MASTER = BUFx12f_ASAP7_75t_SL
+export LEDA_TREE_LEVEL_VT = SL SL SL SL
 # Fanout and box half-perimeter (um) of each level above the leaves, bottom
 # up; the last level holds the root
 export LEDA_TREE_LEVELS = 5 60 5 120 5 200 8 400

@@ -11,9 +11,20 @@ set spine_spacing $::env(LEDA_TREE_SPINE_SPACING)
 # Input capacitance of the tree's cells at SS (fF, Liberty)
 set ::leda::tree_input_cap {
   ICGx8DC_ASAP7_75t_SL 5.94 BUFx12f_ASAP7_75t_SL 2.34 BUFx16f_ASAP7_75t_SL 2.34 BUFx24_ASAP7_75t_SL 2.35
+  BUFx12f_ASAP7_75t_L 2.26 BUFx16f_ASAP7_75t_L 2.26 BUFx24_ASAP7_75t_L 2.27 ICGx5_ASAP7_75t_SL 2.20
 }
 set clone_master ICGx8DC_ASAP7_75t_SL
-set leaf_master BUFx12f_ASAP7_75t_SL
+set leaf_master $::env(LEDA_TREE_LEAF_MASTER)
+# Vt of each level's drivers, bottom up (SL or L)
+set level_vts $::env(LEDA_TREE_LEVEL_VT)
+if {[llength $level_vts] != [llength $::env(LEDA_TREE_LEVELS)] / 2} {
+  error "leda: LEDA_TREE_LEVEL_VT gives [llength $level_vts] levels, LEDA_TREE_LEVELS [expr {[llength $::env(LEDA_TREE_LEVELS)] / 2}]"
+}
+foreach master [concat [list $leaf_master] [lmap vt $level_vts {string cat BUFx12f_ASAP7_75t_ $vt}]] {
+  if {![dict exists $::leda::tree_input_cap $master]} {
+    error "leda: no input capacitance for the tree cell $master"
+  }
+}
 set pin_master BUFx16f_ASAP7_75t_SL
 set wire_cap 0.1716
 
@@ -174,15 +185,15 @@ set nodes [lmap leaf $leaves {
 # first, then clone k of gate G as G_clone<k> on the net <G's net>_clone<k>,
 # with the gate's ENA and SE nets
 set clone_count {}
-proc leda::tree_gate_driver {gate_name x y} {
+proc leda::tree_gate_driver {gate_name master x y} {
   upvar clone_count clone_count
   set block [ord::get_db_block]
   set gate [$block findInst $gate_name]
   set gated [[$gate findITerm GCLK] getNet]
   if {![dict exists $clone_count $gate_name]} {
     dict set clone_count $gate_name 0
-    if {![$gate swapMaster [leda::tree_master $::leda::tree_clone_master]]} {
-      error "leda: cannot make $gate_name a $::leda::tree_clone_master"
+    if {![$gate swapMaster [leda::tree_master $master]]} {
+      error "leda: cannot make $gate_name a $master"
     }
     foreach iterm [$gated getITerms] {
       if {[$iterm isInputSignal]} {
@@ -195,7 +206,7 @@ proc leda::tree_gate_driver {gate_name x y} {
   }
   set index [expr {[dict get $clone_count $gate_name] + 1}]
   dict set clone_count $gate_name $index
-  set clone [odb::dbInst_create $block [leda::tree_master $::leda::tree_clone_master] "${gate_name}_clone$index"]
+  set clone [odb::dbInst_create $block [leda::tree_master $master] "${gate_name}_clone$index"]
   set net [odb::dbNet_create $block "[$gated getName]_clone$index"]
   $net setSigType CLOCK
   [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
@@ -205,7 +216,6 @@ proc leda::tree_gate_driver {gate_name x y} {
   lappend ::leda::tree_cells $clone
   return $clone
 }
-set ::leda::tree_clone_master $clone_master
 set ::leda::tree_levels {}
 set level 0
 foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP) {
@@ -215,15 +225,24 @@ foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP)
   set index 0
   set longest 0.0
   set loads {}
+  set early {}
   if {$level <= $gate_level} {
     # Up to the gates' level a group holds the nodes of one gate only
     set domains {}
     foreach node $nodes {
       dict lappend domains [lindex $node 5] $node
     }
+    # A gate whose nodes make one group below the gates' level stands at
+    # that level already (LEDA_TREE_GATE_EARLY), so that its node joins the
+    # free registers' nodes above it
     set groups {}
+    set early {}
     dict for {domain members} $domains {
-      lappend groups {*}[leda::tree_partition_regions $members $fanout $span]
+      set parts [leda::tree_partition_regions $members $fanout $span]
+      if {$::env(LEDA_TREE_GATE_EARLY) && $domain ne "" && $level < $gate_level && [llength $parts] == 1} {
+        dict set early $domain 1
+      }
+      lappend groups {*}$parts
     }
   } elseif {$level <= $::env(LEDA_TREE_CHANNEL_LEVELS)} {
     set groups [leda::tree_partition_regions $nodes $fanout $span]
@@ -235,6 +254,7 @@ foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP)
     set x [expr {($x_low + $x_high) / 2.0}]
     set y [expr {($y_low + $y_high) / 2.0}]
     set domain [expr {$level <= $gate_level ? [lindex $group 0 5] : ""}]
+    set gate_here [expr {$domain ne "" && ($level == $gate_level || [dict exists $early $domain])}]
     set total 0.0
     set sectors {}
     foreach item $group {
@@ -272,20 +292,24 @@ foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP)
       lappend loads $load
       # Liberty at SS: BUFx12f is the quickest up to about 30 fF, BUFx16f
       # above that, and BUFx24 keeps the edge sharper above 50 fF
+      set vt [lindex $level_vts [expr {$level - 1}]]
       if {$load <= 30.0} {
-        set master BUFx12f_ASAP7_75t_SL
+        set master BUFx12f_ASAP7_75t_$vt
       } elseif {$load <= 50.0} {
-        set master BUFx16f_ASAP7_75t_SL
+        set master BUFx16f_ASAP7_75t_$vt
       } else {
-        set master BUFx24_ASAP7_75t_SL
+        set master BUFx24_ASAP7_75t_$vt
       }
       set name clk_tree_l${level}_$index
       if {$member_index > 0} {
         append name _$member_index
       }
-      if {$level == $gate_level && $domain ne ""} {
-        set master $clone_master
-        set driver [leda::tree_gate_driver $domain $x $y]
+      if {$gate_here} {
+        # A gate on a light load is ICGx5 (2.20 fF of clock input), which
+        # takes 32 ps with a 28 ps edge into 10 fF at SS; ICGx8DC (5.94 fF)
+        # above LEDA_TREE_GATE_SMALL fF
+        set master [expr {$load <= $::env(LEDA_TREE_GATE_SMALL) ? "ICGx5_ASAP7_75t_SL" : $clone_master}]
+        set driver [leda::tree_gate_driver $domain $master $x $y]
         if {[$driver getName] ne $domain} {
           incr clones
         }
@@ -298,7 +322,7 @@ foreach {fanout span} $::env(LEDA_TREE_LEVELS) net_cap $::env(LEDA_TREE_NET_CAP)
       set bank_cap [expr {$bank_cap + [dict get $::leda::tree_input_cap $master]}]
       incr member_index
     }
-    lappend next [list $driver $x $y $bank_inputs $bank_cap [expr {$level < $gate_level ? $domain : ""}]]
+    lappend next [list $driver $x $y $bank_inputs $bank_cap [expr {$level < $gate_level && !$gate_here ? $domain : ""}]]
     incr index
   }
   set loads [lsort -real $loads]
@@ -335,21 +359,27 @@ proc leda::tree_chain {driver from_x from_y to_x to_y spacing master prefix end}
   set input [dict get $::leda::tree_input_cap $master]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set steps [expr {max(1, int(ceil($length / $spacing)))}]
-  set last $length
-  if {$steps > 1} {
-    set low 0.0
-    set high [expr {$length / $steps}]
-    for {set k 0} {$k < 40} {incr k} {
-      set last [expr {($low + $high) / 2.0}]
-      set other [expr {($length - $last) / ($steps - 1)}]
-      if {$r * $last * ($c * $last / 2.0 + $end) > $r * $other * ($c * $other / 2.0 + $input)} {
-        set high $last
-      } else {
-        set low $last
+  while 1 {
+    set last $length
+    if {$steps > 1} {
+      set low 0.0
+      set high [expr {$length / $steps}]
+      for {set k 0} {$k < 40} {incr k} {
+        set last [expr {($low + $high) / 2.0}]
+        set other [expr {($length - $last) / ($steps - 1)}]
+        if {$r * $last * ($c * $last / 2.0 + $end) > $r * $other * ($c * $other / 2.0 + $input)} {
+          set high $last
+        } else {
+          set low $last
+        }
       }
     }
+    set other [expr {$steps > 1 ? ($length - $last) / ($steps - 1) : 0.0}]
+    # A heavy far load shortens the last edge and lengthens the others; one
+    # edge more while any is over the spacing
+    if {$other <= $spacing || $::env(LEDA_TREE_SPINE_STRICT) == 0} break
+    incr steps
   }
-  set other [expr {$steps > 1 ? ($length - $last) / ($steps - 1) : 0.0}]
   set repeaters {}
   set down [expr {abs($to_y - $from_y)}]
   for {set k 1} {$k < $steps} {incr k} {

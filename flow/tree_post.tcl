@@ -128,6 +128,8 @@ foreach row [lrange $rows 1 end] {
       }
       set deficit [expr {$target - $latest}]
       if {$deficit < $half_step} continue
+      # A gate's clock input toggles every cycle: its deficit goes below it
+      if {$::env(LEDA_TREE_GATE_LEVEL) > 0 && [string match ICG* [[$node getMaster] getName]]} continue
       leda::tree_pad [leda::tree_input $node] [leda::tree_pad_cells $deficit]
     }
     estimate_parasitics -placement
