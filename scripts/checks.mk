@@ -236,3 +236,6 @@ check-scan-en-fails: $(CHECKS_FINAL_ODB)
 
 # Power split and gate open fractions
 include scripts/power.mk
+
+# Clock network power of a block database
+include scripts/clock_power.mk
