@@ -406,6 +406,7 @@ ci-flow:
 include flow/kit_update.mk
 include flow/kit_trial.mk
 include flow/eco_kit.mk
+include flow/trials.mk
 include flow/ff_gate_trace.mk
 include scripts/checks.mk
 include formal/formal.mk
