@@ -7,8 +7,11 @@ TRIAL        ?= B
 TRIAL_DIR    := build/trials
 TRIAL_THREADS ?= 4
 
+# The placed database is read as it stands: a trial does not build it, so
+# that trials side by side never rewrite the variant's stage stamps
 .PHONY: tree-trial
-tree-trial: $(RESULTS)/3_place.odb
+tree-trial:
+	@test -f $(RESULTS)/3_place.odb || { echo "FAIL tree-trial: no $(RESULTS)/3_place.odb; make place first"; exit 1; }
 	@test -f flow/trials/$(TRIAL).mk || { echo "FAIL tree-trial: no flow/trials/$(TRIAL).mk"; exit 1; }
 	@mkdir -p $(TRIAL_DIR)
 	rm -f $(TRIAL_DIR)/$(TRIAL).odb
