@@ -32,7 +32,11 @@ set setup_keep [expr {[info exists ::env(LEDA_ECO_SETUP_KEEP)] ? $::env(LEDA_ECO
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+# Read for each corner, so that the fast corner takes the extracted wires
+# too (runs/ff-gate-trace.rst)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
 
 # Worst slack of each kind at each corner
 proc leda::eco_slacks {} {

@@ -50,7 +50,13 @@ if {![info exists ::env(LEDA_SDC_FILE)] || ![file isfile $::env(LEDA_SDC_FILE)]}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 set block [ord::get_db_block]
-read_spef $spef
+# The SPEF is read for each corner: read once with no corner named, the
+# fast corner of this two-corner session took no extracted wire on most
+# nets, and sign-off read the clock gates up to 20 ps slower at FF than this
+# stage did (runs/ff-gate-trace.rst)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(LEDA_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl

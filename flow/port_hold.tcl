@@ -21,9 +21,17 @@
 # So an input port's hold path into a register whose clock pin a clock gate
 # drives must reach the margin plus the port margin below at the flow's fast
 # corner. leda::mend_port_hold puts hold buffers ahead of each such endpoint
-# (below). The port margin is the larger gap, B's 12.4 ps, rounded up.
+# (below). The port margin was the larger gap, B's 12.4 ps, rounded up to
+# 15 ps. The gap is now traced (runs/ff-gate-trace.rst): the stage read the
+# SPEF once in its two-corner session, so its fast corner took no extracted
+# wire on most nets, 15 ps of wire into that gate's CLK among them. With the
+# SPEF read for each corner (flow/eco_hold.tcl), every gate's stage at FF
+# equals sign-off's and every gated port end reads 0.07 ps below it, so the
+# port margin is 0 and the stage's own margin (LEDA_ECO_BUFFER_MARGIN, 3 ps)
+# covers what the session cannot see: the nets split by its new buffers,
+# which have no parasitics until the route that follows.
 namespace eval leda {}
-set ::leda::port_hold_margin 15.0
+set ::leda::port_hold_margin 0.0
 set ::leda::port_hold_count 0
 
 # The database instance that owns a timing pin
