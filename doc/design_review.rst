@@ -394,3 +394,119 @@ the M5 wire model unless named.
        and +12.0 ps at TT, the port path met (runs/clock-tree-1.1.rst); its
        kit-update ECO under the updated kit: hold +7.3 ps at FF and
        +16.0 ps at TT (runs/release-1.1.rst).
+
+The release 1.2 tree (doc/plan.rst, Clocks and test, Release 1.2 tree)
+changes the clock plan again. Its first text, with attempt A's structure,
+was reviewed against the requirements alone, without the repository's runs,
+with the aim of breaking it. The findings are below, with the attempts of
+runs/clock-tree-1.2.rst. Severity as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - Level 3 drives the gates under its 40 fF cap, with 5.94 fF of clock
+       input each and edges up to 76 um; on the M5 model three gates at
+       57 um already read about 62 ps, over the 43 ps aim and the 60 ps
+       limit.
+     - serious
+     - Gates on loads of at most 12 fF are ICGx5 (2.20 fF of clock input);
+       the spine gets an edge more while one is over its spacing
+       (attempt B).
+     - Tree-stage trials (``make tree-trial``): attempt A 49 tree inputs
+       over 60 ps, worst 102.6 ps at a gate's ``CLK``; attempt B 7 over,
+       worst 68.1 ps, all of them root edges of 78 to 90 um. Not met:
+       the routed run of attempt B gives the routed figures
+       (runs/clock-tree-1.2.rst).
+   * - G2
+     - The top of the tree was not specified: 106 nodes at level 2 give 14
+       at level 3 and 13 to 14 root drivers side by side, so the spine's
+       last edge carries about 33 fF, and root edges of 80 to 90 um stay.
+     - serious
+     - The spine's edge rule (above); level 3 carries less with the small
+       gates (27 drivers against 36).
+     - Trials A and B print each level's nodes, drivers, longest edge and
+       load, the insertion and the skew (runs/clock-tree-1.2.rst): B builds
+       308.8 ps and 24.2 ps at SS on the M5 model. The routed insertion is
+       the test.
+   * - G3
+     - The kit-update ECO freezes a tree whose edges may already sit near
+       60 ps, and it has never run on a 1.2 tree.
+     - serious
+     - None yet.
+     - Not run: the release run's ECO branch.
+   * - G4
+     - Sign-off's equivalence has never judged a netlist whose gates drive
+       buffers and clones.
+     - serious
+     - None needed if it passes.
+     - Not run: the release run's sign-off.
+   * - G5
+     - The enable's setup budget leaves out the pads below a gate, which
+       now lead its ``CLK`` further ahead of its registers.
+     - moderate
+     - The tree stage repairs the clock-gating checks with the rest.
+     - The routed run of attempt B reports the worst clock-gating setup
+       (runs/clock-tree-1.2.rst).
+   * - G6
+     - Paths between registers of different gates now part at level 3 or
+       above, so the 5% derate of each side's clock path applies to about
+       130 ps more, and hold needs more buffers.
+     - serious
+     - Attempt B-scan stitches each gate's flops together along the scan
+       chains, so that most shift links stay in one gate's subtree.
+     - Tree stage of attempt A: 6,880 hold buffers (release 1.1: 4,085),
+       3,278 ``SI`` pins against 2,445; over the target of 4,509 for the
+       whole flow. B-scan's tree stage is in runs/clock-tree-1.2.rst.
+   * - G7
+     - The SRAM offsets are aimed with release 1.1's routing shift.
+     - moderate
+     - None yet.
+     - Trial B builds every SRAM within 2 ps of its aim on the M5 model;
+       the routed clock report of attempt B is the test.
+   * - G8
+     - With every gate enable held low, a reset term could open the gates,
+       and a zero-delay shift could race on unequal clock paths.
+     - moderate
+     - The scan shift check forces ``ENA`` low at every gate and clone pin.
+     - Not run on a 1.2 netlist.
+   * - G9
+     - The clone check's broken copies test release 1.1's faults only.
+     - moderate
+     - None yet.
+     - Not run on a 1.2 netlist.
+   * - G10
+     - The clock-path slew report must read the new cells below the gates,
+       in both modes.
+     - moderate
+     - ``scripts/clock_report.tcl`` walks the tree from the clock ports,
+       not by names.
+     - Not run on a 1.2 netlist.
+   * - G11
+     - Static IR has not been read with the 1.2 tree's root drivers side
+       by side.
+     - moderate
+     - None yet.
+     - Not run: the release run's sign-off.
+   * - G12
+     - The first power figure did not add up (its parts 3.19 against
+       3.48 mW), named no target and did not say whether sign-off counts
+       the cells below a gate at the gate's rate.
+     - minor
+     - The estimate is now OpenSTA's at TT per part
+       (``flow/clock_power.tcl``); release 1.0's sign-off output shows cells
+       below a gate at the gate's rate (runs/power-split.rst); the target is
+       release 1.0's 3.30 mW.
+     - runs/clock-tree-1.2.rst.
+   * - G13
+     - Points of the text: cell sizes of the spine and pin buffer, the
+       gate's cap and placement, the names of level 1 drivers below a gate.
+     - minor
+     - The specification's Release 1.2 tree section.
+     - Read.

@@ -1420,26 +1420,44 @@ and a leaf. What changes is which of them is a gate.
      - Gated registers
      - Registers on ``clk`` itself
      - Toggles
-   * - pin buffer, spine, root, level 3
-     - BUFx12f, BUFx16f or BUFx24 by load, as in release 1.1
+   * - pin buffer, spine
+     - BUFx16f SLVT, as in release 1.1
+     - the same cells
+     - every cycle
+   * - root, level 3
+     - BUFx12f, BUFx16f or BUFx24 SLVT by load, as in release 1.1
      - the same cells
      - every cycle
    * - level 2
-     - the gate and its clones (ICGx8DC)
-     - BUFx12f, BUFx16f or BUFx24
+     - the gate and its clones: ICGx5 SLVT on an estimated load of at most
+       12 fF, ICGx8DC SLVT above
+     - BUFx12f, BUFx16f or BUFx24 SLVT
      - the gate's clock input every cycle; its output while it is open
-   * - level 1
-     - BUFx12f or BUFx16f, one gate's nodes only
+   * - level 1 (``clk_tree_l1_<k>``)
+     - BUFx12f, BUFx16f or BUFx24 LVT by load, one gate's nodes only
      - the same cells
      - while the gate is open
    * - leaf
-     - BUFx12f, at most 20 registers of one gate in 40 um
-     - BUFx12f (``clk_leaf_<k>``)
+     - BUFx12f LVT (``clk_gate_leaf_<k>``), at most 20 registers of one gate
+       in 40 um
+     - BUFx12f LVT (``clk_leaf_<k>``)
      - while the gate is open
    * - pads
      - only at the inputs of level 1 drivers and leaves
      - the same rows
      - while the gate is open
+
+Every driver stands at the centre of its loads' box and moves towards its
+parent as in release 1.1; a gate is a level 2 driver in this respect. ICGx5
+takes 32.1 ps with a 28.2 ps edge into 10 fF at SS (45 ps input edge) and
+ICGx8DC 20.8 and 18.2 ps, so the small gates cost about 11 ps where their
+subtrees are lightly loaded and early anyway; their 2.20 fF of clock input
+against 5.94 fF takes a quarter of level 3's drivers away (design review
+G1). The spine's edges are cut as in release 1.1, and the spine gets an edge
+more while an edge other than the last is over its spacing
+(``LEDA_TREE_SPINE_STRICT``), because the root's drivers now load the last
+edge with about 30 fF and the cut would otherwise leave a first edge of
+105 um.
 
 ``LEDA_TREE_GATE_LEVEL`` (2) sets the gates' level. Up to that level a group
 holds the nodes of one gate only, or only those of the free registers, so
@@ -1475,7 +1493,9 @@ A clone's ``CLK`` now arrives two stages (the level 1 driver and the leaf,
 about 60 to 70 ps at SS) ahead of its registers, instead of one. The
 clock-gating setup at the clone is then about 1000 - 30 - 78 - 70 - 72 - 15
 = 735 ps for the enable's logic and fanout, by the figures of Enable timing
-above, against about 770 ps in release 1.1. The enable fans out to fewer
+above, against about 770 ps in release 1.1. The pads below a gate lead its
+``CLK`` further, by up to about 70 ps where its subtree is early, which
+leaves about 665 ps (design review G5). The enable fans out to fewer
 clones (99 gates and clones in all, against 562). The flow repairs the
 clock-gating checks with the rest of the block, and sign-off's timing of
 both modes judges them. The hold check at a gate's ``ENA`` gains the same
@@ -1491,8 +1511,15 @@ release 1.1, so the hold windows between leaves and into the SRAMs are
 judged as before: by the tree stage's hold repair with ``scan_en`` free, the
 routed hold stage and sign-off at SS, TT and FF in both modes. A path from a
 register of one gate to a register of another now runs between two
-subtrees that part at level 3 or above instead of at a leaf; the clock
-report and sign-off's hold figures on the routed block are the test.
+subtrees that part at level 3 or above instead of at a leaf, so the 5%
+derate of each side's clock path covers about 130 ps more than in release
+1.1, and the hold repair needs more buffers: the tree stage of attempt A
+inserted 6,880 and that of attempt B 5,466, against 4,085 for release 1.1
+(design review G6, runs/clock-tree-1.2.rst). Most of them protect scan
+inputs, since the chains change gate every few flops. Stitching each gate's
+flops together along the chains (``LEDA_SCAN_BY_GATE``) keeps most shift
+links inside one gate's subtree; its tree stage is recorded with the
+attempts.
 
 Scan shift
 ^^^^^^^^^^
@@ -1519,25 +1546,37 @@ gate-level simulation judge the final netlist.
 Vt of the tree cells
 ^^^^^^^^^^^^^^^^^^^^
 
-Every tree cell above the leaves and every leaf is SLVT, as in release 1.1.
-The balancing pads are BUFx6f, BUFx4f, BUFx3, BUFx5 and BUFx4 in SLVT and
-BUFx4 in LVT, the slowest pad (design review C15): the plan names the LVT
-pad, so the layout and the plan agree.
+The kit's Liberty (runs/tree-cells.rst) gives the choice. For a buffer at
+20 to 40 fF the internal energy at equal delay is about even between SLVT
+and LVT, and LVT saves leakage, which is about 1% of a clock buffer's power;
+for the same cell, LVT takes about 25% less internal energy and 4 to 6 ps
+more at SS (BUFx12f into 25 fF: 28.1 ps SLVT, 34.6 ps LVT). Below the gates
+and at the free registers' leaves the cells switch most, relative to their
+delay, and the insertion can take their LVT delay: the leaves and level 1
+are LVT. Levels 3 and the root stay SLVT: LVT there as well saved 0.05 mW
+more in the trials and put the insertion 14 ps later (attempt B-lvt of
+runs/clock-tree-1.2.rst). The gates are SLVT: no LVT gate keeps the 43 ps
+edge above about 26 fF. The balancing pads are BUFx6f, BUFx4f, BUFx3, BUFx5
+and BUFx4 SLVT and BUFx4 LVT, the slowest (design review C15). This table
+and ``flow/config_gated.mk`` name every Vt of the tree, so the layout and
+the plan agree.
 
 Power of the tree, release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The tree stage judges an attempt by the power of its clock cells at SS on
-the placement estimate, with each cell below a gate counted at the gate's
-open fraction (``flow/gate_open.txt``) and each gate's internal power at
-full clock rate. On release 1.1's placement, before repair, release 1.1's
-tree reads 7.31 mW on that estimate (sign-off read 7.85 mW at TT on the
-routed block, a ratio of 1.07), and this structure 3.48 mW, or about
-3.75 mW at sign-off's scale: the free registers' leaves 1.01 mW, level 3
-0.67 mW, the 99 gates and clones 0.38 mW, the free registers' level 1
-0.31 mW, the root 0.24 mW, the cells below the gates 0.33 mW and the SRAM
-branch 0.25 mW. That is over release 1.0's 3.30 mW; the attempts that
-follow the first are recorded in runs/clock-tree-1.2.rst.
+An attempt is judged at the tree stage by ``make tree-trial``
+(``flow/tree_trial.tcl``), which builds and balances its tree on the placed
+database, and ``make clock-power`` (``flow/clock_power.tcl``), OpenSTA's
+power at TT with each net below a gate toggling at that gate's open fraction
+(``flow/gate_open.txt``, from the bench workload). That estimate reads 3%
+above sign-off at the tree stage of release 1.1 and within 0.2% of it on
+the routed blocks of releases 1.0 and 1.1 (runs/clock-power-model.rst).
+On release 1.1's placement, the structure above (attempt B) reads 3.84 mW,
+or 3.73 mW at sign-off's scale, against 8.08 mW for release 1.1's tree:
+2.78 mW in the cells that toggle every cycle and 1.06 mW at and below the
+gates (runs/clock-tree-1.2.rst). That is above release 1.0's 3.30 mW. The
+routed figure, and the arithmetic of the least power that reaches the
+registers within the tree targets, are in the same record.
 
 Trunk rule
 ~~~~~~~~~~
