@@ -127,9 +127,15 @@ Reading:
   came 25 ps earlier than its model, which is no margin for the kit update.
 - C gives fewer nodes to level 3 and the root but more pads and slower gate
   edges, and more power than B.
-- A trial with pads also in front of the free registers' level 2 drivers
-  (one line of ``flow/tree_post.tcl``, on B) read 3.819 mW against 3.844:
-  not taken.
+- Two more trials on B, each a change not kept in the flow, ran in a
+  separate checkout of 9bf4ebe with the change applied: pads also in front
+  of the free registers' level 2 drivers (one line of ``flow/tree_post.tcl``)
+  read 3.819 mW against 3.844 mW; leaves and level 1 drivers on an
+  estimated load of at most 16 fF made BUFx6f SLVT (at 20 fF as quick as
+  BUFx12f LVT for two thirds of its internal energy, runs/tree-cells.rst)
+  read 3.665 mW, about 3.56 mW at sign-off's scale, but put the insertion
+  at 317.5 ps and the skew at 31.8 ps, with a gate's ``CLK`` at 92.9 ps.
+  Neither is taken.
 
 Hold buffers
 ------------
@@ -142,5 +148,52 @@ between registers of two gates now parts at level 3 or above, so the 5%
 clock derate of each side covers about 130 ps more clock path (design
 review G6). Attempt B-scan stitches each gate's flops together along the
 scan chains (``LEDA_SCAN_BY_GATE``) so that most shift links stay inside
-one gate's subtree; its tree stage is below.
+one gate's subtree. Its full tree stage (variant ``tree12s``, a checkout of
+8b3e861 with the change, which placement then redoes from synthesis)
+inserted 2,060 hold buffers, protecting 453 ``SI`` pins, 318 ``D`` pins and
+496 other pins, against B's 5,466 (3,151 ``SI``, 275 ``D``, 509 other) on
+release 1.1's scan order. Its tree reads 319.6 ps of insertion and 32.9 ps
+of skew at SS on the M5 model (B on release 1.1's placement: 308.8 and
+24.2 ps), and 3.941 mW of clock power at TT after the stage's repair (B:
+3.859 mW).
 
+The least power that reaches the registers
+------------------------------------------
+
+The target is not reached by any attempt, and the arithmetic below does not
+show it out of reach; the best figure stands in ``signoff/pending``
+(``clock_power``). At TT, 0.70 V and 1 GHz, 1 pF switched every cycle draws
+0.49 mW. From attempt B's report (``build/checks/clock_power/trial_B.txt``):
+
+- The registers' clock pins and the leaf nets. The 1,306 registers on
+  ``clk`` itself and their leaf wires are 1.026 pF every cycle, and the
+  9,170 gated registers' leaf nets 7.50 pF at their gates' open fractions,
+  0.682 pF. With the leaf rule (20 registers within 40 um), these are set by
+  the placement: 1.71 pF, 0.84 mW.
+- The nets above the leaves. They must reach 93 free leaves, at least 99
+  gates and clones (a gate's registers span more than one level 1 group),
+  and the 7 SRAMs, over a register area of about 266 by 120 um. A Steiner
+  tree over about 200 points there is about 0.7 x sqrt(200 x 32,000 um2) =
+  1,770 um of wire, 0.30 pF on the M5 model, and their inputs at least
+  0.33 pF (BUFx6f 1.20 fF, ICGx5 2.20 fF): about 0.63 pF, 0.31 mW, before the
+  drivers that the 75 um edge and the 300 ps insertion require. B switches
+  1.70 pF there (0.83 mW), because each driver of a group split into sectors
+  runs its own net to its loads, and 40 level 3 and root drivers stand
+  between the spine and the gates.
+- The cells' internal energy. B's cells take 2.00 mW of internal power, 1.44
+  mW of it in cells that switch every cycle. With the smallest cells that
+  keep the 43 ps edge at their loads (the leaves' median load is 13.7 fF:
+  BUFx6f SLVT, 4.0 fJ a cycle; a closed gate about 1.6 fJ; about 40
+  drivers of 20 to 30 fF at about 6 fJ), the cells that switch every cycle
+  need about 0.36 + 0.16 + 0.24 mW and the SRAM branch 0.23 mW, and the
+  gated part about 0.3 mW.
+
+That floor, 0.84 + 0.31 + 1.29 mW and about 0.03 mW of leakage, about
+2.5 mW, lies below release 1.0's 3.30 mW, so the target is not shown out of
+reach. The attempts end 0.26 to 1.03 mW above the target at sign-off's
+scale; against the floor, B loses most in the upper nets (1.70 against
+about 0.7 pF) and in the cells' internal energy. The
+next structure has to cut both: fewer drivers side by side above the gates
+(a net per load group instead of per sector), leaf and level 1 cells sized
+to their measured load, and the free registers balanced by their cells
+rather than by pads.
