@@ -14,6 +14,43 @@ The picture is the routed ECO block of the release 1.1 run, cells and
 signal wiring without the supply nets (`make eco-picture`): the seven SRAMs
 in a row along the north edge, the stream pins along the south edge.
 
+## Release 1.2, in progress
+
+Release 1.2 is to bring the clock network's power back to release 1.0's
+(3.30 mW at TT on the bench workload, sign-off's `clock_power_mw`) while
+keeping release 1.1's tree targets. Nothing of it is signed off; release
+1.1 below is the released design, and the flow's default is still its tree.
+
+- **Where the power goes** (runs/power-split.rst, `make power-split`):
+  release 1.1's 7.85 mW clock network is 6.46 mW of cells above the gates,
+  which toggle every cycle, and 1.38 mW of its 562 gates and clones; the
+  gated registers are clocked in 10.0% of the cycles (`flow/gate_open.txt`,
+  `make gate-open`).
+- **The structure** (doc/plan.rst, Clocks and test, Release 1.2 tree): the
+  gates stand at level 2 and drive gated subtrees of buffers, built by the
+  flow variant `CLOCK_TREE=gated` (`flow/config_gated.mk`). Attempts are
+  judged at the tree stage (`make tree-trial`, `make clock-power`, calibrated
+  within 3% of sign-off at the tree stage and 0.2% routed,
+  runs/clock-power-model.rst). The best attempt that keeps the tree targets
+  reads about 3.73 mW at sign-off's scale against 8.08 mW for release 1.1's
+  tree on the same estimate: the target is not met, and
+  `signoff/pending` lists it (runs/clock-tree-1.2.rst).
+- **Hold:** stitching each gate's flops together along the scan chains cuts
+  the tree stage's hold buffers of the gated tree from 5,466 to 2,060
+  (release 1.1: 4,085).
+- **The clock-gate reading at FF** (design review C16) is traced
+  (runs/ff-gate-trace.rst, `make ff-gate-trace`): the routed ECO and hold
+  stages read the SPEF once in a two-corner session, so their fast corner
+  took no extracted wire on most nets. They now read it per corner and the
+  port margin is 0 ps; no release run has used the fix yet.
+- **`scan_en`** is measured on release 1.1's routed blocks
+  (runs/scan-en-1.1.rst, `make check-scan-en`): at most 622.6 ps (frozen)
+  and 643.6 ps (ECO) at SS to any of its 11,122 SE pins, inside the tester's
+  6 ns budget (doc/integration.rst).
+- The plan's review found 13 ways the first 1.2 plan could fail
+  (doc/design_review.rst, G1 to G13); the routed runs of the attempts are
+  in runs/clock-tree-1.2.rst.
+
 ## Release 1.1
 
 Release 1.1 replaces the tree builder's clock tree by a designed one
@@ -189,6 +226,12 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make views-trace` | the hold of one input at one corner (`chan_data[89]` at FF unless set), term by term from `write_timing_model`'s room to the block's own slack |
 | `make prove-packer`, `make prove-sequencer` (and `-fails`) | SBY proofs that the LLR packer never writes two beats in one cycle at LANES = 2 and that the encoder starts only with a legal K, and each failing on a broken harness (outside CI, about 5 minutes) |
 | `make eco ECO_FROM=VARIANT`, `make eco-banned-fails`, `make eco-netlist-fails` | the kit-update ECO of a routed block under build/eco, the banned-cell count failing on the frozen block, and the ECO's gate-level reference (`scripts/eco_netlist.py`) failing on a replacement list that names a cell of another function |
+| `make cts FLOW_VARIANT=tree12 CLOCK_TREE=gated` (and the later stages) | the release 1.2 candidate tree (`flow/config_gated.mk`) in a variant of its own |
+| `make tree-trial TRIAL=NAME` | an attempt's tree (`flow/trials/NAME.mk`) built and balanced on the variant's placed database without repair, with its levels, insertion, skew, worst clock-path edges and clock power |
+| `make clock-power`, `make clock-power-fails` | the clock network's power at TT of a tree-stage or routed database, by part of the tree, with each net below a gate at the gate's open fraction (runs/clock-power-model.rst) |
+| `make power-split`, `make gate-open`, `make check-gate-open` | sign-off's power of a block split by part (runs/power-split.rst), and the gates' open fractions on the bench workload (`flow/gate_open.txt`) written and checked |
+| `make ff-gate-trace` | the clock gates' stages at FF as the routed hold stage times them and as sign-off does, side by side (runs/ff-gate-trace.rst) |
+| `make check-scan-en` | `scan_en`'s arrival and transition at every SE pin of a routed block, against the tester's budget (runs/scan-en-1.1.rst) |
 | `make eco-picture ECO_FROM=VARIANT` | the picture of the ECO block at the top of this file (`runs/eco.png`), drawn by OpenROAD's offscreen viewer |
 
 ### CI time
@@ -240,7 +283,8 @@ floorplan check's legality items on unlegalized cells.
 
 ## Open items
 
-`signoff/pending` lists no open item. Known weaknesses and work not done:
+`signoff/pending` lists one open item, release 1.2's clock power target
+(clock_power). Known weaknesses and work not done:
 
 - Release 1.1's `make signoff` started from a build folder that held the
   frozen block's flow stages (same stage inputs, by content); no single run
@@ -252,11 +296,16 @@ floorplan check's legality items on unlegalized cells.
 - The routed hold stage costs a second full detailed route (about 1 hour):
   an incremental route of only the changed nets met 376 M2 spacing markers
   whose cause has not been traced.
-- Sign-off reads some clock gates about 17 ps slower at FF than their
-  Liberty table in the flow; the routed hold stage's port margin covers it
-  (hold at FF +1.9 ps on the frozen block). The cause has not been traced.
+- Sign-off reads some clock gates about 17 ps slower at FF than the flow's
+  routed hold stage in release 1.1; the stage's port margin covers it (hold
+  at FF +1.9 ps on the frozen block). The cause is traced: the stage read the
+  SPEF once in a two-corner session (runs/ff-gate-trace.rst). The flow now
+  reads it per corner and drops the margin, but no release run has used that
+  yet.
 - Power at TT is 4.3 mW above release 1.0's on the same workload, all of
-  it the clock network's (7.85 mW against 3.30 mW).
+  it the clock network's (7.85 mW against 3.30 mW). Release 1.2's attempts
+  reach about 3.73 mW at the tree stage, not 3.30 mW (`signoff/pending`,
+  clock_power; runs/clock-tree-1.2.rst).
 - The top-down H-tree with short edges was weighed on paper (doc/plan.rst)
   and not built.
 - The tree's pad buffers include BUFx4 LVT where the plan calls every tree
