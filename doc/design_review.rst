@@ -359,12 +359,16 @@ the M5 wire model unless named.
        7.85 mW, against 58.85 and 3.30 mW for release 1.0 on the same
        workload; drop 1.17% (runs/release-1.1.rst).
    * - C14
-     - ``scan_en`` drives 11,038 pins and is constant by case analysis in both
-       modes, so its delay after a shift-to-capture switch is never timed.
+     - ``scan_en`` drives 11,122 pins (10,560 SDFH and 562 gate ``SE`` pins)
+       and is constant by case analysis in both modes, so its delay after a
+       shift-to-capture switch is never timed.
      - minor
-     - The plan asks the tester to hold ``scan_en`` steady for one shift period
-       before and after each capture edge.
-     - None yet: no run measures the settling of ``scan_en``.
+     - The plan asks the tester to drive ``scan_en`` like the other shift
+       inputs and gives the block's settling time (doc/integration.rst).
+     - ``make check-scan-en`` times it as a shift input on the routed
+       block: release 1.1's frozen block at most 622.6 ps at SS and its ECO
+       643.6 ps, inside the 6 ns budget (runs/scan-en-1.1.rst); it fails on
+       a 100 ps budget and on one SE pin disconnected.
    * - C15
      - The plan called every tree cell SLVT but padded with BUFx4 LVT; quoted
        SDFHx1 clock-to-output figures of no flop in the layout; gave the port
@@ -386,14 +390,21 @@ the M5 wire model unless named.
        12.4 ps: ``scan_in[7]`` missed by 4.9 to 5.5 ps at FF on B, D and E.
      - serious
      - The routed hold stage holds input-port paths into gated registers
-       15 ps above its margin at the fast corner (``flow/port_hold.tcl``);
-       the cause in sign-off's reading is not traced.
+       15 ps above its margin at the fast corner (``flow/port_hold.tcl``).
+       Traced since (runs/ff-gate-trace.rst): the stage read the SPEF once in
+       its two-corner session, and its fast corner took no extracted wire on
+       most nets (15 ps of wire into that clone's ``CLK``). The ECO and hold
+       stages now read it for each corner and the port margin is 0 ps.
      - E's final database: 122 endpoints, 137 buffers in the session, none
        short of setup. The release 1.1 run's frozen block (137 port
        buffers, routed): sign-off's slack group passes, hold +1.9 ps at FF
        and +12.0 ps at TT, the port path met (runs/clock-tree-1.1.rst); its
        kit-update ECO under the updated kit: hold +7.3 ps at FF and
-       +16.0 ps at TT (runs/release-1.1.rst).
+       +16.0 ps at TT (runs/release-1.1.rst). ``make ff-gate-trace`` on
+       release 1.1's frozen block: with the SPEF read per corner every
+       gate's stage at FF equals sign-off's and every gated port end reads
+       0.07 ps below it. No routed run of the fixed stage has been signed
+       off yet.
 
 The release 1.2 tree (doc/plan.rst, Clocks and test, Release 1.2 tree)
 changes the clock plan again. Its first text, with attempt A's structure,
