@@ -14,10 +14,13 @@
 # - a gate and its clones together drive, through buffers only, exactly the
 #   registers that the gate drove in the synthesized netlist, each register
 #   from one of them, and nothing else.
-# With --mutate it writes three broken copies of the final netlist (two
-# clones of different gates with their outputs swapped, one clone's ENA
-# moved to another gate's enable, one clone's SE tied low) and exits 0 only
-# if the check fails on each of them.
+# With --mutate it writes broken copies of the final netlist (two clones of
+# different gates with their outputs swapped, one clone's ENA moved to
+# another gate's enable, one clone's SE tied low, a gated register moved onto
+# a leaf of the registers on clk itself, a gate clocked from below another
+# gate, and, where buffers stand between the gates and their registers, one
+# such buffer fed from another gate's subtree) and exits 0 only if the check
+# fails on each of them.
 
 import argparse
 import re
@@ -169,7 +172,7 @@ def connect(text, instance, pin, net):
 
 
 def broken_copies(final, folder, models):
-    """Write the three broken copies of the final netlist; return {kind: path}.
+    """Write the broken copies of the final netlist; return {kind: path}.
 
     The two clones belong to gates with different enables, since synthesis
     gives gates with the same enable logic one enable net."""
@@ -195,6 +198,32 @@ def broken_copies(final, folder, models):
         connect(text, one, "ENA", connection(text, other, "ENA")), f"{one} takes the ENA of {other}")
     copies["SE tied low"] = (connect(text, one, "SE", "1'b0"), f"{one}")
 
+    # Faults of the gated subtrees: a gated register on a free leaf, gates in
+    # series, and a buffer below one gate fed from below another
+    directions = model_pins(models)
+    instances, drivers, _ = read_netlist(final, directions)
+    free_leaves = sorted(instance for instance in instances if re.match(r"clk_leaf_\d+$", instance))
+    if not free_leaves:
+        raise CheckError(f"no leaf of the registers on clk itself (clk_leaf_<k>) in {final}")
+    register = sorted(after[first][1])[0][0]
+    copies["gated register on a free leaf"] = (
+        connect(text, register, "CLK", instances[free_leaves[0]][1]["Y"]),
+        f"{register} clocked by {free_leaves[0]}")
+    copies["gate clocked from below another gate"] = (
+        connect(text, first, "CLK", connection(text, second, "GCLK")), f"{first} clocked by {second}'s output")
+    below = {}
+    for gate in (first, second):
+        net = connection(text, gate, "GCLK")
+        below[gate] = sorted(instance for instance, (cell, pins) in instances.items()
+                             if BUFFER.match(cell) and pins.get("A") == net)
+    if below[first] and below[second]:
+        buffer = below[first][0]
+        copies["buffer below a gate fed from another gate"] = (
+            connect(text, buffer, "A", connection(text, second, "GCLK")), f"{buffer} fed by {second}")
+    else:
+        print(f"check_clones: no buffer stands below {first} and {second}, as in a tree whose gates "
+              f"drive their registers; the copy with a buffer fed from another gate is not written")
+
     paths = {}
     folder.mkdir(parents=True, exist_ok=True)
     for number, (kind, (body, where)) in enumerate(copies.items(), 1):
@@ -211,7 +240,7 @@ def main():
     parser.add_argument("--final", required=True, help="final netlist")
     parser.add_argument("--build", default="build/checks/clones")
     parser.add_argument("--mutate", action="store_true",
-                        help="check three broken copies of the final netlist; pass only if each fails")
+                        help="check the broken copies of the final netlist; pass only if each fails")
     args = parser.parse_args()
     folder = ROOT / args.build
     try:
