@@ -490,8 +490,10 @@ runs/clock-tree-1.2.rst. Severity as above.
    * - G9
      - The clone check's broken copies test release 1.1's faults only.
      - moderate
-     - None yet.
-     - Not run on a 1.2 netlist.
+     - Three more copies: a gated register on a free leaf, a gate clocked
+       from below another gate, a buffer below one gate fed from another.
+     - Release 1.1's netlists: passes, and fails on each of the five copies
+       that apply; the 1.2 netlist is in runs/clock-tree-1.2.rst.
    * - G10
      - The clock-path slew report must read the new cells below the gates,
        in both modes.

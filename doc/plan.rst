@@ -1539,7 +1539,13 @@ now buffers stand between a gate and its registers. The clone check
 gate to its registers and from the clock port to a gate, so its rules hold
 unchanged: each gate and its clones together drive, through buffers only,
 exactly the registers the gate drove in the synthesized netlist. It must be
-seen to fail on its broken copies on the release 1.2 netlist too.
+seen to fail on its broken copies on the release 1.2 netlist too, and
+``make check-clones-fails`` now adds the faults that a gated subtree makes
+possible: a gated register moved onto a leaf of the free registers, a gate
+clocked from below another gate, and a buffer below one gate fed from
+another gate's subtree (the last written only where buffers stand below the
+gates). On release 1.1's netlists the check still passes and fails on each
+of the five copies that apply there (design review G9).
 Sign-off's equivalence, the four-state reset check, the floorplan check and
 gate-level simulation judge the final netlist.
 
