@@ -106,7 +106,10 @@ LAYOUT_CONFIG = $(shell sed '/^\# Clock tree/,$$d' flow/config.mk)
 SYNTH_SETTINGS      = $(SYNTH_DONT_USE) | $(TOOL_VERSIONS) | $(SYNTH_CONFIG)
 ECO_SETTINGS        = $(LAYOUT_DONT_USE) | $(TOOL_VERSIONS)
 FLOORPLAN_SETTINGS := $(LAYOUT_DONT_USE) | $(TOOL_VERSIONS) | $(LAYOUT_CONFIG)
-PLACE_SETTINGS     := $(FLOORPLAN_SETTINGS)
+# The scan order by clock gate is a setting of the tree's variant, read from
+# its configuration, and placement stitches the chains
+SCAN_SETTING       := $(shell grep -h '^export LEDA_SCAN_BY_GATE' $(FLOW_CONFIG))
+PLACE_SETTINGS     := $(FLOORPLAN_SETTINGS) $(SCAN_SETTING)
 
 # Write a stamp: $(1) stamp, $(2) files, $(3) settings
 define write_stamp

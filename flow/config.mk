@@ -72,6 +72,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export LEDA_SCAN_CHAINS      = 9
+# 1 takes the flops of each clock gate together along a stripe's walk
+export LEDA_SCAN_BY_GATE    ?= 0
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2

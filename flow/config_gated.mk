@@ -27,3 +27,6 @@ export LEDA_TREE_SPINE_STRICT = 1
 # SLVT for the insertion
 export LEDA_TREE_LEAF_MASTER = BUFx12f_ASAP7_75t_L
 export LEDA_TREE_LEVEL_VT = L SL SL SL
+# The flops of each gate are stitched together along the scan chains, so
+# that most shift links stay inside one gate's subtree
+export LEDA_SCAN_BY_GATE = 1

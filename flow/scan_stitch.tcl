@@ -164,8 +164,40 @@ foreach inst [$block getInsts] {
     lappend members [dict get $second_stage $inst]
   }
   set box [$inst getBBox]
+  # The clock gate that drives the flop's clock, or none
+  set gate ""
+  set clock_driver [leda::driver [[$inst findITerm CLK] getNet]]
+  if {$clock_driver ne "NULL" && [string match ICG* [[[$clock_driver getInst] getMaster] getName]]} {
+    set gate [[$clock_driver getInst] getName]
+  }
   dict lappend units $port [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}] $members]
+    [expr {([$box yMin] + [$box yMax]) / 2}] $members $gate]
+}
+
+# Walk a stripe gate by gate
+# With the gates above the leaves (LEDA_SCAN_BY_GATE), a shift link between
+# two flops of different gates parts from the other's clock path at level 3
+# or above, and carries that much more on-chip variation into its hold
+# check. The stripe is walked as before, and the flops of each gate are then
+# taken together, in the order in which the walk first meets each gate.
+proc leda::walk_by_gate {units} {
+  set tokens {}
+  set index 0
+  foreach unit $units {
+    lassign $unit x y members gate
+    lappend tokens [list $x $y [list $index]]
+    incr index
+  }
+  set groups {}
+  foreach index [leda::walk $tokens] {
+    set unit [lindex $units $index]
+    dict lappend groups [lindex $unit 3] {*}[lindex $unit 2]
+  }
+  set order {}
+  dict for {gate members} $groups {
+    lappend order {*}$members
+  }
+  return $order
 }
 
 # Order the clk flops stripe by stripe, then cut them into chains
@@ -173,7 +205,11 @@ foreach inst [$block getInsts] {
 # synchronizer's first stage, the pair of stages moves one place earlier.
 set order {}
 foreach stripe [leda::stripes [dict get $units clk] [expr {$chain_count - 1}]] {
-  lappend order {*}[leda::walk $stripe]
+  if {$::env(LEDA_SCAN_BY_GATE)} {
+    lappend order {*}[leda::walk_by_gate $stripe]
+  } else {
+    lappend order {*}[leda::walk $stripe]
+  }
 }
 set clk_chains [expr {$chain_count - 1}]
 set base [expr {[llength $order] / $clk_chains}]
