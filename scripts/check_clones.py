@@ -213,7 +213,7 @@ def broken_copies(final, folder, models):
         connect(text, first, "CLK", connection(text, second, "GCLK")), f"{first} clocked by {second}'s output")
     below = {}
     for gate in (first, second):
-        net = connection(text, gate, "GCLK")
+        net = instances[gate][1]["GCLK"]
         below[gate] = sorted(instance for instance, (cell, pins) in instances.items()
                              if BUFFER.match(cell) and pins.get("A") == net)
     if below[first] and below[second]:
