@@ -157,6 +157,87 @@ of skew at SS on the M5 model (B on release 1.1's placement: 308.8 and
 24.2 ps), and 3.941 mW of clock power at TT after the stage's repair (B:
 3.859 mW).
 
+Attempt B routed
+----------------
+
+Attempt B went through the whole flow as variant ``tree12`` (``make route``
+and ``make final`` at eb72bd9 for the tree, with the routed ECO and hold
+stages of 394d08f, which read the SPEF per corner; NUM_CORES=8, tree stage
+13 min, global route 14 min, detailed route 41 min, routed hold stage with
+its full re-route 56 min). Sign-off's power group ran on its routed block
+(``signoff run signoff/leda_sic.toml --only power``, on the copies of
+``make gds``); the project's own checks ran on the same files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Attempt B
+     - Target
+   * - clock network power at TT (sign-off)
+     - 3.30 mW
+     - 7.85 mW
+     - 3.70 mW (``make clock-power`` on the routed block: 3.701 mW)
+     - at most 3.30 mW: not met
+   * - total power at TT (sign-off)
+     - 58.85 mW
+     - 63.11 mW
+     - 58.97 mW
+     - at most 58.85 mW: not met
+   * - leakage at TT (sign-off)
+     -
+     - 1.24 mW
+     - 1.20 mW
+     - at most 1.24 mW: met
+   * - register insertion / skew at SS (clock report, routed)
+     - 457.1 / 99.0 ps
+     - 268.5 / 32.6 ps
+     - 293.2 / 27.3 ps
+     - at most 300 / 40 ps: met
+   * - SRAM offsets from their designed values at SS
+     -
+     - within 12.8 ps
+     - within 15.1 ps (every macro 10 to 15 ps earlier than designed)
+     - within 20 ps: met
+   * - worst clock-path slew, SS / TT / FF, both modes
+     -
+     - 58.0 / 55.2 / 56.9 ps
+     - 61.8 / 59.9 / 62.6 ps: 6 pins over 60 ps at SS (the ``CLK`` of four
+       packer storage gates and one level 2 input), 15 at FF (the root
+       drivers' inputs at the spine's end)
+     - at most 60 ps: not met
+   * - hold buffers, tree stage + global route + routed hold stage
+     - about 15,100
+     - 4,085 + 277 + 147
+     - 5,466 + 260 + 1 (no port buffer)
+     - at most 4,509: not met
+   * - cells / cell area
+     - 120,857 / 15,278 um2
+     - 109,677 / 14,624 um2
+     - 111,007 / 14,506 um2
+     - at most 110,774 / 14,770 um2: cells not met
+   * - setup at SS / hold at FF before the hold stage (flow, routed)
+     -
+     -
+     - +52.9 / -4.6 ps, then one hold buffer
+     -
+
+The own checks on attempt B's final netlist: the clone check passes and
+fails on all six of its broken copies, the scan shift passes through the
+9 chains of 10,560 flops as built and with every gate enable held low, the
+four-state reset check passes on the RTL and both netlists, and the SLVT
+share is 14.5%. The clock report fails only on the slew limit, as above.
+
+So moving the gates up takes the clock network from 7.85 to 3.70 mW and
+the total to 0.12 mW above release 1.0's, with the insertion, skew and SRAM
+offsets kept and the leakage lower; the slew limit, the hold buffers and
+the clock power target are not met by this attempt. The slews over the
+limit are the two places that design review G1 and G2 named: gate inputs on
+level 3 nets, and the spine's last edge, which carries 13 root drivers.
+The hold buffers are answered by B-scan (below).
+
 The least power that reaches the registers
 ------------------------------------------
 
