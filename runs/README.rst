@@ -450,11 +450,24 @@ Area is the standard-cell area without macros.
      - 109,898
      - 14,632
 
+   * - ``tree12``, release 1.2 attempt B, gates at level 2 (clock-tree-1.2.rst)
+     - tree at eb72bd9, routed ECO and hold stages at 394d08f
+     - routed; sign-off's power group: 3.70 mW of clock power, 58.97 mW in all at TT; clock report 293.2 ps and 27.3 ps at SS, slew 61.8 ps at SS and 62.6 ps at FF (limit 60)
+     - +52.9, flow, routed
+     - 0
+     - -4.6 at FF before the hold stage, one hold buffer; 5,466 + 260 + 1 hold buffers
+     - 0
+     - 0 router markers
+     - 111,007
+     - 14,506
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.
 
-The picture release-1.1-frozen.png is the routed frozen block of the release
+The picture clock-tree-1.2-B.png is the clock nets of release 1.2's
+attempt B, routed (the final report's clock image, scaled). The picture
+release-1.1-frozen.png is the routed frozen block of the release
 1.1 run (the final report's routing image, scaled); clock-tree-1.1-B.png
 and clock-tree-1.1-E.png are attempts B and E. The picture eco.png at the top of the README is the routed ECO block of the
 release 1.1 run, the latest layout (drawn by ``flow/picture.tcl``, as ``make eco-picture`` does). The picture placed.png is the ``abcd`` placement, drawn by
