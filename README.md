@@ -31,10 +31,14 @@ keeping release 1.1's tree targets. Nothing of it is signed off; release
   flow variant `CLOCK_TREE=gated` (`flow/config_gated.mk`). Attempts are
   judged at the tree stage (`make tree-trial`, `make clock-power`, calibrated
   within 3% of sign-off at the tree stage and 0.2% routed,
-  runs/clock-power-model.rst). The best attempt that keeps the tree targets
-  reads about 3.73 mW at sign-off's scale against 8.08 mW for release 1.1's
-  tree on the same estimate: the target is not met, and
-  `signoff/pending` lists it (runs/clock-tree-1.2.rst).
+  runs/clock-power-model.rst). Attempt B, routed (variant `tree12`), reads
+  3.70 mW of clock power and 58.97 mW in all at TT in sign-off's power group
+  (release 1.1: 7.85 and 63.11 mW; release 1.0: 3.30 and 58.85 mW), with
+  293.2 ps of insertion, 27.3 ps of skew and every SRAM within 15.1 ps of
+  its offset at SS, but 61.8 ps of clock-path slew at SS and 62.6 ps at FF
+  against the 60 ps limit, and 5,727 hold buffers. The power target is not
+  met, and `signoff/pending` lists it (runs/clock-tree-1.2.rst, with the
+  arithmetic of a floor of about 2.5 mW).
 - **Hold:** stitching each gate's flops together along the scan chains cuts
   the tree stage's hold buffers of the gated tree from 5,466 to 2,060
   (release 1.1: 4,085).
@@ -303,9 +307,9 @@ floorplan check's legality items on unlegalized cells.
   reads it per corner and drops the margin, but no release run has used that
   yet.
 - Power at TT is 4.3 mW above release 1.0's on the same workload, all of
-  it the clock network's (7.85 mW against 3.30 mW). Release 1.2's attempts
-  reach about 3.73 mW at the tree stage, not 3.30 mW (`signoff/pending`,
-  clock_power; runs/clock-tree-1.2.rst).
+  it the clock network's (7.85 mW against 3.30 mW). Release 1.2's attempt B
+  reads 3.70 mW routed, not 3.30 mW (`signoff/pending`, clock_power;
+  runs/clock-tree-1.2.rst).
 - The top-down H-tree with short edges was weighed on paper (doc/plan.rst)
   and not built.
 - The tree's pad buffers include BUFx4 LVT where the plan calls every tree
