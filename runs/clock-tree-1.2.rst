@@ -278,3 +278,23 @@ next structure has to cut both: fewer drivers side by side above the gates
 (a net per load group instead of per sector), leaf and level 1 cells sized
 to their measured load, and the free registers balanced by their cells
 rather than by pads.
+
+What is open
+------------
+
+- The clock power target (3.30 mW; attempt B 3.70 mW signed-off figure of
+  its power group) and the total power target (58.85 mW; B 58.97 mW).
+- The 60 ps clock-path slew on B's routed block: the gates' ``CLK`` on
+  level 3 nets into packer storage gates (61.8 ps at SS) and the root
+  drivers' inputs on the spine's last edge, which carries 13 of them
+  (62.6 ps at FF). The next tree needs level 3 nets into gates held to the
+  level 1 rule (30 fF, the Elmore stop) and a root that does not hang all
+  its drivers on one spine edge.
+- The hold buffers: B's 5,727 are over 4,509; B-scan's tree stage cuts
+  them (above), but its routed count is not known at the time of writing.
+- No attempt of release 1.2 has been through sign-off's timing, equivalence,
+  IR, DRC or LVS, nor through the kit-update ECO (design review G3, G4,
+  G11), and no ``make signoff`` of it from an empty build folder has run.
+- The SRAM offsets of B came out 10 to 15 ps earlier than designed, within
+  the 20 ps limit; the tree stage's aim still subtracts release 1.1's
+  routing shift (design review G7).
