@@ -60,6 +60,20 @@ if {![string is integer -strict $gate_level] || $gate_level < 0 \
 set ::leda::tree_domain {}
 set leaves {}
 set clones 0
+# The registers that a gate drives, each {iterm x y}
+proc leda::tree_gate_registers {gate} {
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![regexp {^(SDF|DFF)} $master]} {
+      error "leda: [$gate getName] drives $master, not a register"
+    }
+    lassign [leda::tree_centre [$iterm getInst]] x y
+    lappend registers [list $iterm $x $y]
+  }
+  return $registers
+}
 if {$gate_level == 0} {
   # Each group of the gate's registers gets a clone of the gate at its centre,
   # on the gate's own CLK, ENA and SE nets. The gate itself serves the first
@@ -68,16 +82,7 @@ if {$gate_level == 0} {
     set gated [[$gate findITerm GCLK] getNet]
     set enable [[$gate findITerm ENA] getNet]
     set test [[$gate findITerm SE] getNet]
-    set registers {}
-    foreach iterm [$gated getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {![regexp {^(SDF|DFF)} $master]} {
-        error "leda: [$gate getName] drives $master, not a register"
-      }
-      lassign [leda::tree_centre [$iterm getInst]] x y
-      lappend registers [list $iterm $x $y]
-    }
+    set registers [leda::tree_gate_registers $gate]
     set groups [leda::tree_partition_regions $registers $leaf_registers $leaf_span]
     set index 0
     foreach group $groups {
@@ -115,17 +120,7 @@ if {$gate_level == 0} {
   # gate stays on its own output net until its level is built
   set gated_leaves 0
   foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set registers {}
-    foreach iterm [$gated getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[[$iterm getInst] getMaster] getName]
-      if {![regexp {^(SDF|DFF)} $master]} {
-        error "leda: [$gate getName] drives $master, not a register"
-      }
-      lassign [leda::tree_centre [$iterm getInst]] x y
-      lappend registers [list $iterm $x $y]
-    }
+    set registers [leda::tree_gate_registers $gate]
     foreach group [leda::tree_partition_regions $registers $leaf_registers $leaf_span] {
       lassign [leda::tree_box $group] x_low y_low x_high y_high
       set x [expr {($x_low + $x_high) / 2.0}]

@@ -42,7 +42,9 @@ All trials ran on release 1.1's placed database (the variant ``tree12``,
 whose synthesis, floorplan and placement are release 1.1's by the
 Makefile's content stamps), with the settings files of ``flow/trials``.
 Attempts A, B, B-lvt and C ran at commit 0edc875, attempt C's tree at
-8b3e861 with the same tree files.
+8b3e861 with the same tree files. R11 ran at the commit that added it, after
+``flow/tree_cts.tcl`` took its gates' register lists into one procedure;
+attempt B run again there gave the same tree and power to the last digit.
 
 The attempts
 ------------
@@ -69,12 +71,12 @@ The attempts
      - Worst tree input edge (ps), inputs over 60 ps
      - Clock power, ungated + gated (mW)
      - Sign-off scale (mW)
-   * - release 1.1
+   * - R11, release 1.1's tree (``flow/trials/R11.mk``)
      - 30 / 11 / 5
      - none / 251
-     - 268.5, 32.6 routed (release run)
-     - 58.0 routed (release run)
-     - 8.081 (tree stage)
+     - 285.1, 24.9 (routed release run: 268.5, 32.6)
+     - 59.3 at a level 3 input, 0 (routed release run: 58.0)
+     - 6.683 + 1.383 = 8.066
      - 7.85 (sign-off)
    * - A
      - 108 / 36 / 14
