@@ -432,9 +432,9 @@ runs/clock-tree-1.2.rst. Severity as above.
        (attempt B).
      - Tree-stage trials (``make tree-trial``): attempt A 49 tree inputs
        over 60 ps, worst 102.6 ps at a gate's ``CLK``; attempt B 7 over,
-       worst 68.1 ps, all of them root edges of 78 to 90 um. Not met:
-       the routed run of attempt B gives the routed figures
-       (runs/clock-tree-1.2.rst).
+       worst 68.1 ps, all of them root edges of 78 to 90 um. Routed (clock
+       report): B 61.8 ps at SS at four gates' ``CLK``, B-scan 74.9 ps at
+       two. Not met (runs/clock-tree-1.2.rst).
    * - G2
      - The top of the tree was not specified: 106 nodes at level 2 give 14
        at level 3 and 13 to 14 root drivers side by side, so the spine's
@@ -444,8 +444,9 @@ runs/clock-tree-1.2.rst. Severity as above.
        gates (27 drivers against 36).
      - Trials A and B print each level's nodes, drivers, longest edge and
        load, the insertion and the skew (runs/clock-tree-1.2.rst): B builds
-       308.8 ps and 24.2 ps at SS on the M5 model. The routed insertion is
-       the test.
+       308.8 ps and 24.2 ps at SS on the M5 model, and reads 293.2 ps and
+       27.3 ps routed, but the root drivers' inputs on the spine's last edge
+       read up to 62.6 ps at FF: not met.
    * - G3
      - The kit-update ECO freezes a tree whose edges may already sit near
        60 ps, and it has never run on a 1.2 tree.
@@ -473,20 +474,23 @@ runs/clock-tree-1.2.rst. Severity as above.
      - Attempt B-scan stitches each gate's flops together along the scan
        chains, so that most shift links stay in one gate's subtree.
      - Tree stage of attempt A: 6,880 hold buffers (release 1.1: 4,085),
-       3,278 ``SI`` pins against 2,445; over the target of 4,509 for the
-       whole flow. B-scan's tree stage is in runs/clock-tree-1.2.rst.
+       3,278 ``SI`` pins against 2,445. Routed: B 5,727 in all, over the
+       target of 4,509; B-scan 2,159 (453 ``SI`` pins at the tree stage).
    * - G7
      - The SRAM offsets are aimed with release 1.1's routing shift.
      - moderate
      - None yet.
      - Trial B builds every SRAM within 2 ps of its aim on the M5 model;
-       the routed clock report of attempt B is the test.
+       routed, B's macros come 10 to 15 ps earlier than designed (within
+       15.1 ps) and B-scan's within 8.1 ps. Met, with less margin than
+       release 1.1's 12.8 ps on B.
    * - G8
      - With every gate enable held low, a reset term could open the gates,
        and a zero-delay shift could race on unequal clock paths.
      - moderate
      - The scan shift check forces ``ENA`` low at every gate and clone pin.
-     - Not run on a 1.2 netlist.
+     - Attempt B's final netlist: the 9 chains shift as built and with every
+       gate's ``ENA`` held low.
    * - G9
      - The clone check's broken copies test release 1.1's faults only.
      - moderate
@@ -500,7 +504,9 @@ runs/clock-tree-1.2.rst. Severity as above.
      - moderate
      - ``scripts/clock_report.tcl`` walks the tree from the clock ports,
        not by names.
-     - Not run on a 1.2 netlist.
+     - Attempts B and B-scan routed: it reads 13,177 and 13,219 clock pins
+       in both modes at SS, TT and FF, the cells below the gates among them,
+       and fails on their slews.
    * - G11
      - Static IR has not been read with the 1.2 tree's root drivers side
        by side.

@@ -461,6 +461,17 @@ Area is the standard-cell area without macros.
      - 111,007
      - 14,506
 
+   * - ``tree12s``, release 1.2 attempt B-scan, scan chains by gate (clock-tree-1.2.rst)
+     - 8b3e861 with the scan order of 2671120, routed ECO and hold stages at 394d08f
+     - routed; sign-off's power group: 3.78 mW of clock power, 58.98 mW in all at TT; clock report 293.0 ps and 30.8 ps at SS, SRAMs within 8.1 ps, slew 74.9 ps at SS (limit 60)
+     - +46.4, flow, routed
+     - 0
+     - -9.6 at FF before the hold stage, five hold buffers; 2,060 + 94 + 5 hold buffers
+     - 0
+     - 0 router markers
+     - 107,440
+     - 14,245
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.

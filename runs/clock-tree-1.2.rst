@@ -177,31 +177,37 @@ its full re-route 56 min). Sign-off's power group ran on its routed block
      - Release 1.0
      - Release 1.1
      - Attempt B
+     - Attempt B-scan
      - Target
    * - clock network power at TT (sign-off)
      - 3.30 mW
      - 7.85 mW
      - 3.70 mW (``make clock-power`` on the routed block: 3.701 mW)
+     - 3.78 mW (3.776 mW)
      - at most 3.30 mW: not met
    * - total power at TT (sign-off)
      - 58.85 mW
      - 63.11 mW
      - 58.97 mW
+     - 58.98 mW
      - at most 58.85 mW: not met
    * - leakage at TT (sign-off)
      -
      - 1.24 mW
+     - 1.20 mW
      - 1.20 mW
      - at most 1.24 mW: met
    * - register insertion / skew at SS (clock report, routed)
      - 457.1 / 99.0 ps
      - 268.5 / 32.6 ps
      - 293.2 / 27.3 ps
+     - 293.0 / 30.8 ps
      - at most 300 / 40 ps: met
    * - SRAM offsets from their designed values at SS
      -
      - within 12.8 ps
      - within 15.1 ps (every macro 10 to 15 ps earlier than designed)
+     - within 8.1 ps
      - within 20 ps: met
    * - worst clock-path slew, SS / TT / FF, both modes
      -
@@ -209,22 +215,27 @@ its full re-route 56 min). Sign-off's power group ran on its routed block
      - 61.8 / 59.9 / 62.6 ps: 6 pins over 60 ps at SS (the ``CLK`` of four
        packer storage gates and one level 2 input), 15 at FF (the root
        drivers' inputs at the spine's end)
+     - 74.9 / 73.8 / 76.6 ps: 2 pins over 60 ps at every corner, the ``CLK``
+       of ``lane[0].combine``'s gate and of ``stream[0]``'s port gate
      - at most 60 ps: not met
    * - hold buffers, tree stage + global route + routed hold stage
      - about 15,100
      - 4,085 + 277 + 147
      - 5,466 + 260 + 1 (no port buffer)
-     - at most 4,509: not met
+     - 2,060 + 94 + 5 (no port buffer)
+     - at most 4,509: B not met, B-scan met
    * - cells / cell area
      - 120,857 / 15,278 um2
      - 109,677 / 14,624 um2
      - 111,007 / 14,506 um2
-     - at most 110,774 / 14,770 um2: cells not met
+     - 107,440 / 14,245 um2
+     - at most 110,774 / 14,770 um2: B not met, B-scan met
    * - setup at SS / hold at FF before the hold stage (flow, routed)
      -
      -
      - +52.9 / -4.6 ps, then one hold buffer
-     -
+     - +46.4 / -9.6 ps, then five hold buffers
+     - setup at least 40 ps
 
 The own checks on attempt B's final netlist: the clone check passes and
 fails on all six of its broken copies, the scan shift passes through the
@@ -232,13 +243,23 @@ fails on all six of its broken copies, the scan shift passes through the
 four-state reset check passes on the RTL and both netlists, and the SLVT
 share is 14.5%. The clock report fails only on the slew limit, as above.
 
+Attempt B-scan is B with the scan chains stitched gate by gate; placement
+ran again from synthesis for it (variant ``tree12s``, a checkout of 8b3e861
+with 2671120, routed ECO and hold stages of 394d08f; NUM_CORES=6). Sign-off's
+power group and the same own checks ran on its routed block: the clone check
+and its six broken copies, and the scan shift (as built and with every gate
+enable held low) pass, and the clock report fails on the slew alone.
+
 So moving the gates up takes the clock network from 7.85 to 3.70 mW and
 the total to 0.12 mW above release 1.0's, with the insertion, skew and SRAM
 offsets kept and the leakage lower; the slew limit, the hold buffers and
 the clock power target are not met by this attempt. The slews over the
 limit are the two places that design review G1 and G2 named: gate inputs on
 level 3 nets, and the spine's last edge, which carries 13 root drivers.
-The hold buffers are answered by B-scan (below).
+B-scan meets the hold buffers, cells and area as well (2,159 hold buffers,
+107,440 cells), with the SRAM offsets closer, but its new placement leaves
+two gates whose ``CLK`` reads 73.8 to 76.6 ps: the same kind of edge, a
+level 3 net into gates, further out.
 
 The least power that reaches the registers
 ------------------------------------------
@@ -292,8 +313,8 @@ What is open
   (62.6 ps at FF). The next tree needs level 3 nets into gates held to the
   level 1 rule (30 fF, the Elmore stop) and a root that does not hang all
   its drivers on one spine edge.
-- The hold buffers: B's 5,727 are over 4,509; B-scan's tree stage cuts
-  them (above), but its routed count is not known at the time of writing.
+- The hold buffers: B's 5,727 are over 4,509; B-scan's 2,159 meet it, so
+  the scan order by gate stays with the structure.
 - No attempt of release 1.2 has been through sign-off's timing, equivalence,
   IR, DRC or LVS, nor through the kit-update ECO (design review G3, G4,
   G11), and no ``make signoff`` of it from an empty build folder has run.

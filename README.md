@@ -36,12 +36,15 @@ keeping release 1.1's tree targets. Nothing of it is signed off; release
   (release 1.1: 7.85 and 63.11 mW; release 1.0: 3.30 and 58.85 mW), with
   293.2 ps of insertion, 27.3 ps of skew and every SRAM within 15.1 ps of
   its offset at SS, but 61.8 ps of clock-path slew at SS and 62.6 ps at FF
-  against the 60 ps limit, and 5,727 hold buffers. The power target is not
-  met, and `signoff/pending` lists it (runs/clock-tree-1.2.rst, with the
-  arithmetic of a floor of about 2.5 mW).
+  against the 60 ps limit, and 5,727 hold buffers. Attempt B-scan (variant
+  `tree12s`, the scan chains stitched gate by gate) reads 3.78 and 58.98 mW,
+  meets the hold-buffer (2,159), cell (107,440) and area targets, and misses
+  the slew limit at two gates (74.9 ps). The power target is not met, and
+  `signoff/pending` lists it (runs/clock-tree-1.2.rst, with the arithmetic
+  of a floor of about 2.5 mW).
 - **Hold:** stitching each gate's flops together along the scan chains cuts
-  the tree stage's hold buffers of the gated tree from 5,466 to 2,060
-  (release 1.1: 4,085).
+  the gated tree's hold buffers from 5,727 to 2,159 in the routed block
+  (release 1.1: 4,509).
 - **The clock-gate reading at FF** (design review C16) is traced
   (runs/ff-gate-trace.rst, `make ff-gate-trace`): the routed ECO and hold
   stages read the SPEF once in a two-corner session, so their fast corner
