@@ -1517,9 +1517,10 @@ derate of each side's clock path covers about 130 ps more than in release
 inserted 6,880 and that of attempt B 5,466, against 4,085 for release 1.1
 (design review G6, runs/clock-tree-1.2.rst). Most of them protect scan
 inputs, since the chains change gate every few flops. Stitching each gate's
-flops together along the chains (``LEDA_SCAN_BY_GATE``) keeps most shift
-links inside one gate's subtree; its tree stage is recorded with the
-attempts.
+flops together along the chains (``LEDA_SCAN_BY_GATE``, set in
+``flow/config_gated.mk``) keeps most shift links inside one gate's
+subtree: routed, attempt B-scan needs 2,159 hold buffers in all against
+B's 5,727 and release 1.1's 4,509.
 
 Scan shift
 ^^^^^^^^^^
@@ -1580,9 +1581,12 @@ the routed blocks of releases 1.0 and 1.1 (runs/clock-power-model.rst).
 On release 1.1's placement, the structure above (attempt B) reads 3.84 mW,
 or 3.73 mW at sign-off's scale, against 8.08 mW for release 1.1's tree:
 2.78 mW in the cells that toggle every cycle and 1.06 mW at and below the
-gates (runs/clock-tree-1.2.rst). That is above release 1.0's 3.30 mW. The
-routed figure, and the arithmetic of the least power that reaches the
-registers within the tree targets, are in the same record.
+gates (runs/clock-tree-1.2.rst). Routed, sign-off's power group reads
+3.70 mW of clock power and 58.97 mW in all for attempt B, and 3.78 and
+58.98 mW for B-scan, its scan order by gate: above release 1.0's 3.30 and
+58.85 mW, so the target is not met. The arithmetic of the least power that
+reaches the registers within the tree targets, about 2.5 mW, is in the same
+record.
 
 Trunk rule
 ~~~~~~~~~~
