@@ -286,10 +286,12 @@ The walk below a gate was checked on a copy of release 1.1's tree-stage
 database with two BUFx12f inserted in series between the gate
 ``u_datapath.lane[0].antenna0.gate.icg`` and its registers: both were found
 below the gate at its fraction 0.136, and the total rose by the 0.003 mW
-they add. No routed block of a tree with gated buffer subtrees exists yet,
-so the factor for such a tree is not measured. Release 1.0's builder
-subtrees below its gates are the nearest case, and there the routed run
-matched sign-off. The ECO blocks were not run. The enables' own toggles are
+they add. Release 1.2's attempts B and B-scan (runs/clock-tree-1.2.rst)
+are routed trees with gated buffer subtrees. On B the estimate reads
+3.844 mW in the trial, 3.859 mW on the tree stage's database and 3.701 mW
+routed, where sign-off's power group reads 3.703 mW (factors 0.963, 0.960
+and 1.001); on B-scan 3.941 mW on the tree stage's database and 3.776 mW
+routed, against sign-off's 3.778 mW (0.959 and 1.001). The ECO blocks were not run. The enables' own toggles are
 left out, and a gate's clones are given the gate's fraction rather than
 their own count (they share its enable). Gates in series would be taken as
 independent, their fractions multiplied. The design has none. SS power is
