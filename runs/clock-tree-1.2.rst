@@ -32,7 +32,7 @@ insertion and skew at SS on the tree stage's M5 wire model, the SRAM
 offsets and the worst clock-path edges, and runs ``make clock-power``
 (``flow/clock_power.tcl``), OpenSTA's power at TT with each net below a
 gate toggling at the gate's open fraction. On the tree stages of releases
-1.0 and 1.1 that estimate reads 3.5% and 2.8% above sign-off's routed
+1.0 and 1.1 that estimate reads 4.9% and 2.9% above sign-off's routed
 figure, and on their routed blocks within 0.2% of it
 (runs/clock-power-model.rst); the column "sign-off scale" below multiplies
 by 0.97. The tree stage's hold repair is not part of a trial: its count of

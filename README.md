@@ -30,7 +30,7 @@ keeping release 1.1's tree targets. Nothing of it is signed off; release
   gates stand at level 2 and drive gated subtrees of buffers, built by the
   flow variant `CLOCK_TREE=gated` (`flow/config_gated.mk`). Attempts are
   judged at the tree stage (`make tree-trial`, `make clock-power`, calibrated
-  within 3% of sign-off at the tree stage and 0.2% routed,
+  within 5% of sign-off at the tree stage and 0.2% routed,
   runs/clock-power-model.rst). Attempt B, routed (variant `tree12`), reads
   3.70 mW of clock power and 58.97 mW in all at TT in sign-off's power group
   (release 1.1: 7.85 and 63.11 mW; release 1.0: 3.30 and 58.85 mW), with
@@ -49,7 +49,8 @@ keeping release 1.1's tree targets. Nothing of it is signed off; release
   (runs/ff-gate-trace.rst, `make ff-gate-trace`): the routed ECO and hold
   stages read the SPEF once in a two-corner session, so their fast corner
   took no extracted wire on most nets. They now read it per corner and the
-  port margin is 0 ps; no release run has used the fix yet.
+  port margin is 0 ps; both routed 1.2 attempts then needed no port buffer,
+  but no signed-off run has used the fix yet.
 - **`scan_en`** is measured on release 1.1's routed blocks
   (runs/scan-en-1.1.rst, `make check-scan-en`): at most 622.6 ps (frozen)
   and 643.6 ps (ECO) at SS to any of its 11,122 SE pins, inside the tester's
