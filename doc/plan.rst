@@ -1575,9 +1575,10 @@ An attempt is judged at the tree stage by ``make tree-trial``
 (``flow/tree_trial.tcl``), which builds and balances its tree on the placed
 database, and ``make clock-power`` (``flow/clock_power.tcl``), OpenSTA's
 power at TT with each net below a gate toggling at that gate's open fraction
-(``flow/gate_open.txt``, from the bench workload). That estimate reads 3%
-above sign-off at the tree stage of release 1.1 and within 0.2% of it on
-the routed blocks of releases 1.0 and 1.1 (runs/clock-power-model.rst).
+(``flow/gate_open.txt``, from the bench workload). That estimate reads 2.9%
+above sign-off at the tree stage of release 1.1 (4.9% on release 1.0) and
+within 0.2% of it on the routed blocks of releases 1.0 and 1.1
+(runs/clock-power-model.rst).
 On release 1.1's placement, the structure above (attempt B) reads 3.84 mW,
 or 3.73 mW at sign-off's scale, against 8.08 mW for release 1.1's tree:
 2.78 mW in the cells that toggle every cycle and 1.06 mW at and below the
