@@ -177,7 +177,7 @@ def broken_copies(final, folder, models):
     The two clones belong to gates with different enables, since synthesis
     gives gates with the same enable logic one enable net."""
     text = Path(final).read_text()
-    after, _, _ = gates_of(final, models)
+    after, _, instances = gates_of(final, models)
     clones = {}
     for instance in sorted(after):
         match = CLONE.match(instance)
@@ -200,8 +200,6 @@ def broken_copies(final, folder, models):
 
     # Faults of the gated subtrees: a gated register on a free leaf, gates in
     # series, and a buffer below one gate fed from below another
-    directions = model_pins(models)
-    instances, drivers, _ = read_netlist(final, directions)
     free_leaves = sorted(instance for instance in instances if re.match(r"clk_leaf_\d+$", instance))
     if not free_leaves:
         raise CheckError(f"no leaf of the registers on clk itself (clk_leaf_<k>) in {final}")
