@@ -464,8 +464,11 @@ runs/clock-tree-1.2.rst. Severity as above.
        now lead its ``CLK`` further ahead of its registers.
      - moderate
      - The tree stage repairs the clock-gating checks with the rest.
-     - The routed run of attempt B reports the worst clock-gating setup
-       (runs/clock-tree-1.2.rst).
+     - The flow's worst routed setup at SS over every endpoint, the gates'
+       ``ENA`` pins among them: +52.9 ps on attempt B, +46.4 ps on B-scan
+       (the routed ECO's own timing, runs/clock-tree-1.2.rst). No worst
+       clock-gating path has been read on its own, and sign-off's timing has
+       not run on a 1.2 block.
    * - G6
      - Paths between registers of different gates now part at level 3 or
        above, so the 5% derate of each side's clock path applies to about
@@ -527,5 +530,7 @@ runs/clock-tree-1.2.rst. Severity as above.
      - Points of the text: cell sizes of the spine and pin buffer, the
        gate's cap and placement, the names of level 1 drivers below a gate.
      - minor
-     - The specification's Release 1.2 tree section.
-     - Read.
+     - The specification's Release 1.2 tree section: the structure table
+       names every cell and Vt, the gates' 12 fF rule and placement, and the
+       names of the leaves and level 1 drivers.
+     - None: a text point, with no test.

@@ -477,7 +477,9 @@ global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.
 
 The picture clock-tree-1.2-B.png is the clock nets of release 1.2's
-attempt B, routed (the final report's clock image, scaled). The picture
+attempt B, routed (the final report's clock image, scaled), and
+clock-tree-1.2-Bscan.png the routed block of attempt B-scan, the latest
+layout (the final report's routing image, scaled). The picture
 release-1.1-frozen.png is the routed frozen block of the release
 1.1 run (the final report's routing image, scaled); clock-tree-1.1-B.png
 and clock-tree-1.1-E.png are attempts B and E. The picture eco.png at the top of the README is the routed ECO block of the

@@ -261,6 +261,24 @@ B-scan meets the hold buffers, cells and area as well (2,159 hold buffers,
 two gates whose ``CLK`` reads 73.8 to 76.6 ps: the same kind of edge, a
 level 3 net into gates, further out.
 
+Tool lines of the routed attempts (``make check-clock`` on the routed
+blocks, and the stage logs)::
+
+    B       [INFO RSZ-0032] Inserted 5466 hold buffers.            (tree stage)
+    B       [INFO RSZ-0032] Inserted 260 hold buffers.             (global route)
+    B       leda: routed hold ECO: 1 hold buffers for 1 endpoints and 0 gated input-port endpoints (0 port hold buffers), 2 nets changed, 0 markers
+    B       clk: 10476 register clock pins: latest 293.2 ps ..., earliest 266.0 ps ..., median 283.9 ps
+    B       FAIL clock_report func SS: clk: slew 61.3 ps at u_datapath.packer.storage[0].gate.icg/CLK over the limit of 60.0 ps
+    B-scan  [INFO RSZ-0032] Inserted 2060 hold buffers.            (tree stage)
+    B-scan  [INFO RSZ-0032] Inserted 94 hold buffers.              (global route)
+    B-scan  leda: routed hold ECO: 5 hold buffers for 4 endpoints and 0 gated input-port endpoints (0 port hold buffers), 10 nets changed, 0 markers
+    B-scan  clk: 10476 register clock pins: latest 293.0 ps ..., earliest 262.2 ps ..., median 280.7 ps
+    B-scan  FAIL clock_report func SS: clk: slew 74.9 ps at u_datapath.lane[0].combine.gate.icg/CLK over the limit of 60.0 ps
+
+The pictures are runs/clock-tree-1.2-B.png (B's clock nets, routed) and
+runs/clock-tree-1.2-Bscan.png (B-scan routed, the final report's routing
+image), the latest layout of the project.
+
 The least power that reaches the registers
 ------------------------------------------
 

@@ -42,6 +42,26 @@ keeping release 1.1's tree targets. Nothing of it is signed off; release
   the slew limit at two gates (74.9 ps). The power target is not met, and
   `signoff/pending` lists it (runs/clock-tree-1.2.rst, with the arithmetic
   of a floor of about 2.5 mW).
+Release 1.2's targets against its two routed attempts. B is variant
+`tree12` (tree at eb72bd9, routed ECO and hold stages at 394d08f, on release
+1.1's placement); B-scan is variant `tree12s` (the same with the scan order
+of 37645d2, placed again). Power is sign-off's power group (`signoff run
+signoff/leda_sic.toml --only power`) on each routed block; the clock figures
+are `make check-clock`; the rest the flow's own (runs/clock-tree-1.2.rst).
+
+| Target | Required | Attempt B | Attempt B-scan | Closed? |
+|---|---|---|---|---|
+| Clock network power at TT | <= 3.30 mW | 3.70 mW | 3.78 mW | open |
+| Total power at TT | <= 58.85 mW | 58.97 mW | 58.98 mW | open |
+| Leakage at TT | <= 1.24 mW | 1.20 mW | 1.20 mW | met by both |
+| Register insertion / skew at SS | <= 300 / 40 ps | 293.2 / 27.3 ps | 293.0 / 30.8 ps | met by both |
+| SRAMs off their designed offsets at SS | <= 20 ps | 15.1 ps | 8.1 ps | met by both |
+| Clock-path slew, every corner and mode | <= 60 ps | 61.8 ps SS, 62.6 ps FF | 74.9 ps SS, 76.6 ps FF | open |
+| Hold buffers, tree + global route + routed hold stage | <= 4,509 | 5,466 + 260 + 1 | 2,060 + 94 + 5 | met by B-scan |
+| Cells / cell area | <= 110,774 / 14,770 um2 | 111,007 / 14,506 um2 | 107,440 / 14,245 um2 | met by B-scan |
+| Setup at SS | >= 40 ps | +52.9 ps (flow, routed) | +46.4 ps (flow, routed) | sign-off's timing not run |
+| Hold at SS, TT, FF; sign-off on both levels | >= 0; SIGNOFF PASS | not run | not run | open |
+
 - **Hold:** stitching each gate's flops together along the scan chains cuts
   the gated tree's hold buffers from 5,727 to 2,159 in the routed block
   (release 1.1: 4,509).
