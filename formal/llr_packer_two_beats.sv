@@ -90,10 +90,9 @@ module llr_packer_alone #(
   //   .cfg_mod    (cfg_mod),
   //   .in_valid   (demapped),
   // rtl/alloc_sequencer.sv discards a descriptor with the reserved code 3,
-  // and a discarded allocation issues no group:
+  // and a discarded allocation issues no group, since it never moves on:
   //   || set_mod == 2'd3);
-  //   if (move && load_discard) begin
-  //     run_state <= RUN_DROP;
+  //   assign move = load_state == LOAD_READY && !load_discard && run_state == RUN_IDLE;
   // cfg_mod changes only when an allocation moves on, which waits for the
   // previous allocation's last LLR beat (RUN_WAIT ends on alloc_done):
   //   end else if (move) begin
@@ -358,7 +357,7 @@ module llr_packer_in_system #(
   always_ff @(posedge clk) begin
     if (started) begin
       // Sequencer: a good allocation has a modulation and at least one RE
-      states_range : assert (u_sequencer.load_state != 2'd3 && u_sequencer.run_state <= 3'd4);
+      states_range : assert (u_sequencer.load_state != 2'd3 && u_sequencer.run_state <= 3'd3);
       index_closed : assert (u_sequencer.load_state == 2'd0 || u_sequencer.beat_index == 8'd0);
       cb_beats_range : assert (u_sequencer.load_cb_beats <= 8'd128);
       desc_bad_discarded : assert (!u_sequencer.load_desc_bad || u_sequencer.load_discard);

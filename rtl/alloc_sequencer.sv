@@ -91,8 +91,7 @@ module alloc_sequencer #(
     RUN_IDLE  = 3'd0,
     RUN_ISSUE = 3'd1,
     RUN_CHECK = 3'd2,
-    RUN_WAIT  = 3'd3,
-    RUN_DROP  = 3'd4
+    RUN_WAIT  = 3'd3
   } run_state_t;
 
   // Port register
@@ -161,8 +160,10 @@ module alloc_sequencer #(
   logic        run_first;
   logic        run_llr_done;
   logic        move;
+  logic        drop;
   logic        issue;
   logic        counts_ready;
+  logic        release_pending;
 
   // Port register
   clock_gate u_port_gate (
@@ -335,7 +336,7 @@ module alloc_sequencer #(
           end
         end
         default: begin
-          if (move) begin
+          if (move || drop) begin
             load_state    <= LOAD_OPEN;
             load_discard  <= 1'b0;
             load_desc_bad <= 1'b0;
@@ -389,7 +390,7 @@ module alloc_sequencer #(
   // dec_ready alternates so that a beat is decoded before the next one is
   // accepted, and it never depends on dec_valid.
   assign next_index   = packet_end ? 8'd0 : (beat_valid && beat_index != 8'hFF ? beat_index + 8'd1 : beat_index);
-  assign open_next    = load_state == LOAD_OPEN && !packet_end || load_state != LOAD_OPEN && move;
+  assign open_next    = load_state == LOAD_OPEN && !packet_end || load_state != LOAD_OPEN && (move || drop);
   assign encoder_idle = !start_wait && !enc_busy;
   assign buffer_free  = !rm_owner && encoder_idle;
   assign accept_next  = open_next
@@ -406,7 +407,17 @@ module alloc_sequencer #(
   end
 
   // Move a loaded allocation on once the previous one has finished
-  assign move = load_state == LOAD_READY && run_state == RUN_IDLE;
+  assign move = load_state == LOAD_READY && !load_discard && run_state == RUN_IDLE;
+
+  // Drop a discarded allocation once its grid and channel packets have
+  // ended. The grid store holds its packets from the previous allocation's
+  // release on, so the drop may come while that allocation still emits. A
+  // release is pending from the cycle it is given until the store has taken
+  // the next packet pair, which clears both done flags; no release is given
+  // while one is pending.
+  assign counts_ready = gs_grid_done && gs_chan_done && !release_pending;
+  assign drop = load_state == LOAD_READY && load_discard && (run_state == RUN_IDLE || run_state == RUN_WAIT)
+                && counts_ready;
 
   // Issue
   assign issue    = run_state == RUN_ISSUE && gs_valid && far_valid && dp_room && !(run_first && dp_busy);
@@ -422,28 +433,30 @@ module alloc_sequencer #(
   end
 
   // Allocation in encode or cancel
-  assign counts_ready = gs_grid_done && gs_chan_done;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       run_state       <= RUN_IDLE;
       run_first       <= 1'b0;
       run_llr_done    <= 1'b0;
       gs_release      <= 1'b0;
+      release_pending <= 1'b0;
       flag_grid_count <= 1'b0;
       flag_chan_count <= 1'b0;
     end else begin
-      gs_release      <= 1'b0;
+      gs_release      <= drop;
       flag_grid_count <= 1'b0;
       flag_chan_count <= 1'b0;
+      if (drop || run_state == RUN_CHECK && counts_ready) begin
+        release_pending <= 1'b1;
+      end else if (!(gs_grid_done && gs_chan_done)) begin
+        release_pending <= 1'b0;
+      end
       if (alloc_done) begin
         run_llr_done <= 1'b1;
       end
       case (run_state)
         RUN_IDLE: begin
-          if (move && load_discard) begin
-            run_state <= RUN_DROP;
-          end else if (move) begin
+          if (move) begin
             run_state    <= RUN_ISSUE;
             run_first    <= 1'b1;
             run_llr_done <= 1'b0;
@@ -471,8 +484,7 @@ module alloc_sequencer #(
           end
         end
         default: begin
-          gs_release <= 1'b1;
-          run_state  <= RUN_IDLE;
+          run_state <= RUN_IDLE;
         end
       endcase
     end
@@ -513,7 +525,7 @@ module alloc_sequencer #(
     end else begin
       flag_desc      <= take_second && desc_bad_now;
       flag_cb_length <= length_error;
-      count_discard  <= packet_end && discard_next;
+      count_discard  <= drop;
       if (take_second) begin
         status_carrier <= set_carrier;
         status_gen     <= set_gen;
