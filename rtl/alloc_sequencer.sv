@@ -53,6 +53,8 @@ module alloc_sequencer #(
   output logic                  gs_release,
   input  logic                  gs_grid_done,
   input  logic                  gs_chan_done,
+  input  logic                  gs_grid_next,
+  input  logic                  gs_chan_next,
   input  logic [10:0]           gs_grid_beats,
   input  logic [10:0]           gs_chan_beats,
 
@@ -106,6 +108,7 @@ module alloc_sequencer #(
   logic [1:0]  start_count;
   logic        load_discard;
   logic        load_desc_bad;
+  logic        load_counted;
   logic [12:0] load_k;
   logic [12:0] load_f1;
   logic [12:0] load_f2;
@@ -161,6 +164,9 @@ module alloc_sequencer #(
   logic        run_llr_done;
   logic        move;
   logic        drop;
+  logic        store_own;
+  logic        packets_ended;
+  logic        count_now;
   logic        issue;
   logic        counts_ready;
   logic        release_pending;
@@ -308,6 +314,7 @@ module alloc_sequencer #(
       start_count   <= 2'd0;
       load_discard  <= 1'b0;
       load_desc_bad <= 1'b0;
+      load_counted  <= 1'b0;
     end else begin
       case (load_state)
         LOAD_OPEN: begin
@@ -340,6 +347,9 @@ module alloc_sequencer #(
             load_state    <= LOAD_OPEN;
             load_discard  <= 1'b0;
             load_desc_bad <= 1'b0;
+            load_counted  <= 1'b0;
+          end else if (count_now) begin
+            load_counted <= 1'b1;
           end
         end
       endcase
@@ -416,8 +426,15 @@ module alloc_sequencer #(
   // the next packet pair, which clears both done flags; no release is given
   // while one is pending.
   assign counts_ready = gs_grid_done && gs_chan_done && !release_pending;
-  assign drop = load_state == LOAD_READY && load_discard && (run_state == RUN_IDLE || run_state == RUN_WAIT)
-                && counts_ready;
+  assign store_own    = (run_state == RUN_IDLE || run_state == RUN_WAIT) && !release_pending;
+  assign drop         = load_state == LOAD_READY && load_discard && store_own && counts_ready;
+
+  // Count a discarded allocation once its last packet has ended. While the
+  // store still holds the previous allocation's packets, a packet of one beat
+  // can already have ended in the port register that takes the next packet's
+  // first beat, so the count may come before the drop.
+  assign packets_ended = store_own ? gs_grid_done && gs_chan_done : gs_grid_next && gs_chan_next;
+  assign count_now     = load_state == LOAD_READY && load_discard && !load_counted && packets_ended;
 
   // Issue
   assign issue    = run_state == RUN_ISSUE && gs_valid && far_valid && dp_room && !(run_first && dp_busy);
@@ -525,7 +542,7 @@ module alloc_sequencer #(
     end else begin
       flag_desc      <= take_second && desc_bad_now;
       flag_cb_length <= length_error;
-      count_discard  <= drop;
+      count_discard  <= count_now;
       if (take_second) begin
         status_carrier <= set_carrier;
         status_gen     <= set_gen;

@@ -27,6 +27,8 @@ module grid_store #(
   input  logic                  gs_release,
   output logic                  gs_grid_done,
   output logic                  gs_chan_done,
+  output logic                  gs_grid_next,
+  output logic                  gs_chan_next,
   output logic [10:0]           gs_grid_beats,
   output logic [10:0]           gs_chan_beats
 );
@@ -90,6 +92,8 @@ module grid_store #(
   assign chan_ready    = ready[1];
   assign gs_grid_done  = ended[0];
   assign gs_chan_done  = ended[1];
+  assign gs_grid_next  = ended[0] && port_valid[0] && port_last[0];
+  assign gs_chan_next  = ended[1] && port_valid[1] && port_last[1];
   assign gs_grid_beats = beats[0];
   assign gs_chan_beats = beats[1];
 

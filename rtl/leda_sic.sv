@@ -147,6 +147,8 @@ module leda_sic #(
   logic                gs_release;
   logic                gs_grid_done;
   logic                gs_chan_done;
+  logic                gs_grid_next;
+  logic                gs_chan_next;
   logic [10:0]         gs_grid_beats;
   logic [10:0]         gs_chan_beats;
 
@@ -174,6 +176,8 @@ module leda_sic #(
     .gs_release    (gs_release),
     .gs_grid_done  (gs_grid_done),
     .gs_chan_done  (gs_chan_done),
+    .gs_grid_next  (gs_grid_next),
+    .gs_chan_next  (gs_chan_next),
     .gs_grid_beats (gs_grid_beats),
     .gs_chan_beats (gs_chan_beats)
   );
@@ -252,6 +256,8 @@ module leda_sic #(
     .gs_release      (gs_release),
     .gs_grid_done    (gs_grid_done),
     .gs_chan_done    (gs_chan_done),
+    .gs_grid_next    (gs_grid_next),
+    .gs_chan_next    (gs_chan_next),
     .gs_grid_beats   (gs_grid_beats),
     .gs_chan_beats   (gs_chan_beats),
     .dp_issue        (dp_issue),
