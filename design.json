@@ -66,6 +66,7 @@
       "+test=backpressure +seed=1",
       "+test=lategrid",
       "+test=malformed",
+      "+test=discards",
       "+test=commit",
       "+test=reset_core",
       "+test=reset_cfg",

@@ -145,7 +145,9 @@ it, and says where that test has not run yet.
        descriptor's skip flag discards that allocation's grid and channel
        packets.
      - Bench run ``malformed`` (case ``skip``) followed by a bit-exact
-       allocation. Passes.
+       allocation; bench run ``discards``: two discarded allocations in a row
+       with the channel slower than the grid, then bit-exact allocations, and
+       ``DISCARD_COUNT`` moving at the end of the last packet. Both pass.
    * - S3
      - A short core reset during a register read could let the register port
        sample the read data while the core repeated the read after reset.

@@ -60,7 +60,7 @@ module leda_sic_tb;
   localparam int SETTLE_EDGES = 3;
 
   // Idle windows, in clk cycles
-  // Measured in the eleven runs: every gate passed its last edge 2 cycles
+  // Measured in eleven of the runs: every gate passed its last edge 2 cycles
   // after a reset ended (the reset synchronizer), 22 to 23 cycles after
   // reg_req rose for the write that clears run (the port registers' gates
   // follow ready), and otherwise no later than the last LLR transfer. A
@@ -421,6 +421,7 @@ module leda_sic_tb;
   longint      item_dec_not_before [ITEMS];
   int          item_grid_delay [ITEMS];
   int          item_grid_stop [ITEMS];
+  bit          item_hold [2][ITEMS];
   int          item_dec_beats [ITEMS];
   int          item_extra_beats [ITEMS];
 
@@ -459,6 +460,8 @@ module leda_sic_tb;
       item_dec_not_before[n] = 0;
       item_grid_delay[n] = -1;
       item_grid_stop[n] = -1;
+      item_hold[0][n] = 1'b0;
+      item_hold[1][n] = 1'b0;
       item_extra_beats[n] = 0;
       item_dead[n] = 1'b0;
       item_folded[n] = 1'b0;
@@ -833,6 +836,7 @@ module leda_sic_tb;
       if (cycle < item_dec_last_cycle[n] + longint'(item_grid_delay[n])) return 0;
     end
     if (item_grid_stop[n] >= 0 && beat >= item_grid_stop[n]) return 0;
+    if (item_hold[g][n]) return 0;
     return 1;
   endfunction
 
@@ -1638,6 +1642,135 @@ module leda_sic_tb;
     end
   endtask
 
+  // DISCARD_COUNT of a skip allocation whose grid and channel packets are held back
+  // The count moves when the discarded allocation's last packet ends (interface guide,
+  // Registers), not when its dec packet ends.
+  task automatic discard_count_is(input int want, input string when);
+    logic [31:0] seen;
+    read_reg(A_DISCARD_COUNT, seen);
+    $display("[%0d] DISCARD_COUNT %0d %s", cycle, seen, when);
+    if (seen != 32'(want)) fail($sformatf("DISCARD_COUNT reads %0d %s, expected %0d", seen, when, want));
+  endtask
+
+  task automatic discard_held();
+    string stream_name [2] = '{"grid", "channel"};
+    int n;
+    int m;
+
+    agent_on = 1'b1;
+    for (int g = 0; g < 2; g++) begin
+      n = add_item("skip");
+      item_hold[0][n] = 1'b1;
+      item_hold[1][n] = 1'b1;
+      void'(add_item("k40"));
+      $display("[%0d] skip with its grid and channel packets held, the %s packet let go first", cycle,
+               stream_name[g]);
+      start_traffic(n, items);
+
+      // both packets held
+      while (!item_dec_done[n]) @(posedge clk);
+      wait_cycles(200);
+      discard_count_is(g, "200 cycles after the skip's dec packet, grid and channel packets held");
+
+      // one packet ended, the other held
+      item_hold[g][n] = 1'b0;
+      while (!item_pkt_done[g][n]) @(posedge clk);
+      wait_cycles(200);
+      discard_count_is(g, $sformatf("200 cycles after the skip's %s packet, %s packet held", stream_name[g],
+                                    stream_name[1 - g]));
+
+      // both ended, with a margin for the store's port register and the count's registers
+      item_hold[1 - g][n] = 1'b0;
+      while (!item_pkt_done[1 - g][n]) @(posedge clk);
+      wait_cycles(20);
+      discard_count_is(g + 1, "after both packets of the skip ended");
+      wait_complete(n, items);
+      check_reg(A_DISCARD_COUNT);
+      check_reg(A_ALLOC_COUNT);
+      check_reg(A_ERROR);
+    end
+
+    // a skip behind an allocation that still holds its LLRs is counted before that allocation ends
+    llr_hold = 1'b1;
+    n = add_item("k40");
+    m = add_item("skip");
+    $display("[%0d] skip behind %s, llr_ready held low", cycle, item_name(n));
+    start_traffic(n, items);
+    while (!item_dec_done[m] || !item_pkt_done[0][m] || !item_pkt_done[1][m]) @(posedge clk);
+    wait_cycles(20);
+    discard_count_is(3, $sformatf("after the skip's packets ended, %s holding its LLRs", item_name(n)));
+    check_reg(A_ALLOC_COUNT);
+    llr_hold = 1'b0;
+    wait_complete(n, items);
+
+    // the same with grid and channel packets of one beat: the store takes each beat into its
+    // port register while it still holds the allocation ahead's packets, and both packets have
+    // then ended (interface guide, Requests that meet), so the skip is counted before the
+    // allocation ahead has issued its REs
+    llr_hold = 1'b1;
+    n = add_item("k160");
+    m = add_item("skip");
+    item_extra_beats[m] = 1 - int'(meta[item_slot[m]][M_GRID]);
+    if (packet_beats(0, m) != 1 || packet_beats(1, m) != 1)
+      fail($sformatf("%s: packets of %0d and %0d beats, one beat each intended", item_name(m), packet_beats(0, m),
+                     packet_beats(1, m)));
+    $display("[%0d] skip with one-beat packets behind %s, llr_ready held low", cycle, item_name(n));
+    start_traffic(n, items);
+    while (!item_dec_done[m] || !item_pkt_done[0][m] || !item_pkt_done[1][m]) @(posedge clk);
+    wait_cycles(20);
+    if (item_complete(n)) fail($sformatf("%s ended before the skip's packets had ended", item_name(n)));
+    discard_count_is(4, $sformatf("after the skip's one-beat packets ended, %s holding its LLRs", item_name(n)));
+    check_reg(A_ALLOC_COUNT);
+    llr_hold = 1'b0;
+    wait_complete(n, items);
+  endtask
+
+  // Two discarded allocations in a row, with the channel slower than the grid and dec streams
+  // Each discard must leave the following allocation intact (interface guide, Malformed input),
+  // so the legal allocations after the pair are exact and raise no flag.
+  task automatic discard_pairs();
+    string first_bad [3] = '{"skip", "bad_k", "skip"};
+    string second_bad [3] = '{"skip", "bad_f", "cb_short"};
+    string good [3] = '{"k40", "k56", "rand2"};
+    int first;
+    logic [3:0] flags;
+
+    agent_on = 1'b1;
+    set_gaps(2, 60, 3, 6);
+    foreach (first_bad[i]) begin
+      first = items;
+      void'(add_item(first_bad[i]));
+      void'(add_item(second_bad[i]));
+      foreach (good[j]) void'(add_item(good[j]));
+      $display("[%0d] %s and %s discarded in a row, then k40, k56 and rand2, channel slow", cycle, first_bad[i],
+               second_bad[i]);
+      start_traffic(first, items);
+      wait_complete(first, items);
+
+      // check that the dec stream ran ahead of the channel in both discards
+      flags = 4'h0;
+      for (int n = first; n < first + 2; n++) begin
+        if (item_pkt_end[1][n] <= item_dec_last_cycle[n])
+          fail($sformatf("%s: channel packet ended in cycle %0d, before its dec packet (cycle %0d)", item_name(n),
+                         item_pkt_end[1][n], item_dec_last_cycle[n]));
+        flags = flags | item_flags[n];
+      end
+
+      // flags and counters, then clear the flags
+      check_reg(A_ERROR);
+      check_reg(A_DISCARD_COUNT);
+      check_reg(A_ALLOC_COUNT);
+      if (flags != 0) write_reg(A_ERROR, {28'h0, flags});
+      idle_window($sformatf("after %s and %s", first_bad[i], second_bad[i]));
+    end
+  endtask
+
+  // The held skips come first, so that their counts start from zero
+  task automatic test_discards();
+    discard_held();
+    discard_pairs();
+  endtask
+
   // Commit the other set while the commit case's descriptor arrives, at every offset in the window
   task automatic test_commit();
     int s;
@@ -2259,6 +2392,7 @@ module leda_sic_tb;
       "backpressure": test_backpressure();
       "lategrid": test_lategrid();
       "malformed": test_malformed();
+      "discards": test_discards();
       "commit": test_commit();
       "reset_core": test_reset_core();
       "reset_cfg": test_reset_cfg();
