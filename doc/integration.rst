@@ -287,9 +287,9 @@ the block's pin one insertion delay ahead of your own registers on the
 stream paths.
 
 Both resets are asynchronous at the pins. Each passes a two-flop synchronizer
-in its own clock domain and then acts synchronously. A reset acts from the
-second rising edge of its own clock after the pin falls until the second edge
-after it rises.
+in its own clock domain and then acts synchronously: the edges at which the
+registers take their reset values, and what happens to a transfer at the
+first of them, are in the interface guide, Resets.
 
 .. list-table::
    :header-rows: 1

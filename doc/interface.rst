@@ -11,7 +11,9 @@ Ports
 Streams transfer a beat when valid and ready are both high at a rising edge of
 ``clk``. A source never waits for ready before raising valid, and holds data and
 last while valid is high and ready is low. No stream accepts a beat while the
-core is in reset or while the ``run`` bit of the control register is clear. A
+``run`` bit of the control register is clear, which a core reset clears; a
+beat transferred at the edge at which a core reset takes effect is aborted
+(Resets). A
 16-bit sample is two's complement, and a complex sample has I in its low half.
 
 .. list-table::
@@ -156,7 +158,9 @@ zero and writes to them are ignored.
    * - 0x01
      - ``STATUS``
      - R
-     - bit 0 an allocation is in progress; bits 10:8 carrier and bits 23:16
+     - bit 0 an allocation is in progress: set from the acceptance of an
+       allocation's first ``dec`` beat until its final LLR beat is transferred
+       or it is counted as discarded; bits 10:8 carrier and bits 23:16
        generation of the configuration set taken by the last accepted
        descriptor
    * - 0x02
@@ -195,6 +199,15 @@ zero and writes to them are ignored.
      - ``ACTIVE_MOD`` of carrier c
      - R
      - the active set's modulation and scaling
+
+Reserved bits read as zero, and writes to them are ignored.
+
+``desc`` is raised at descriptor beat 1, ``cb_length`` at the beat that ends
+the packet early or at the first beat beyond its length, ``grid_count`` and
+``chan_count`` once the allocation has issued its last RE and the packet has
+ended. ``ALLOC_COUNT`` counts at the final LLR beat and ``DISCARD_COUNT`` at
+the end of the discarded allocation's last packet. Each moves within 4 ``clk``
+cycles of its event.
 
 The amplitudes are unsigned with 15 fraction bits, so 0x8000 is 1.0. A core
 reset sets every staging and active set to a_f = 0x5A82, a_n = 0x2D41, QPSK,
@@ -236,8 +249,10 @@ Where two requests can meet on one resource, the outcome is as follows.
        ``dec`` streams stop in turn when their stores fill. No beat is lost.
    * - Grid or channel beats of the next allocation while the current one is
        still cancelling
-     - ``grid_ready`` (``chan_ready``) stays low until the current allocation has
-       issued all its REs and both of its packets have ended.
+     - ``grid_ready`` (``chan_ready``) may take the first beat of the next packet
+       in the cycle after the current packet's last beat, and then stays low
+       until the current allocation has issued all its REs and both of its
+       packets have ended.
    * - A grid packet that arrives after its allocation's encode phase
      - The cancel phase waits for each RE's words. LLRs are exact.
    * - An ``ERROR`` write of one to a flag in the cycle that raises the flag
@@ -291,7 +306,8 @@ the three streams, and raises no ``grid_count`` or ``chan_count`` flag. Every
 packet has at least one beat, since its last beat carries ``*_last``.
 
 Where one packet breaks several rules, one flag is raised. A descriptor error
-gives ``desc`` alone, whatever the packet's length. The fields of a skip
+gives ``desc`` alone, whatever the packet's length. A packet that ends on its
+first beat gives ``cb_length``, whatever that beat holds. The fields of a skip
 descriptor are not checked, and a skip packet of more than two beats gives
 ``cb_length``.
 
@@ -300,9 +316,12 @@ Resets
 ------
 
 Both resets are asynchronous at the pins and are synchronized inside the
-block, so a reset acts from the second rising edge of its own clock after the
-pin falls until the second edge after it rises. The core is in reset while
-the synchronized ``rst_n`` is active.
+block. The registers take their reset values at the third rising edge of
+their own clock after the pin falls, and the outputs may move as in normal
+operation until then. A transfer at that edge is aborted with the traffic in
+flight. The registers keep taking their reset values up to the second edge
+after the pin rises. The core is in reset while the synchronized ``rst_n`` is
+active.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +343,9 @@ the synchronized ``rst_n`` is active.
      - 30 ns
      - Drops ``reg_ack``. The core and the streams are untouched. An access whose
        request has reached the core completes there. The port takes the next
-       request once the core's acknowledge of the last one has fallen.
+       request once the core's acknowledge of the last one has fallen. Drop
+       ``reg_req`` while ``cfg_rst_n`` is low. A request that is still high
+       after the reset ends is taken as a new one.
    * - both
      - as above
      - Each acts as above.

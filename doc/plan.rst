@@ -44,7 +44,8 @@ stall of the current allocation can delay the next encode once its last
 code-block bit is accepted.
 
 In steady state an allocation takes K + 3 + N_RE / LANES cycles plus the phase
-changes. At K = 6,144, N_RE = 2,048 and LANES = 2 that is about 7,200 cycles.
+changes, where the readout keeps up with the lanes (Rate matching). At K =
+6,144, N_RE = 2,048 and LANES = 2 that is about 7,200 cycles.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -65,9 +66,11 @@ The testbench prints two figures, and the sign-off limits hold both.
      - at most 7,300
    * - ``far_to_llr_cycles``
      - every run; for each allocation whose grid and channel packets were
-       complete when its encode phase ended, the cycles from the accepted
-       ``dec`` beat with ``dec_last`` to the allocation's first ``llr_valid``;
-       each run prints its largest value once, at its end
+       complete when its encode phase ended, and with ``llr_ready`` high from
+       then on, the cycles from the accepted ``dec`` beat with ``dec_last`` to
+       the allocation's first ``llr_valid``; each run prints its largest value
+       once, at its end (the bench does not leave out allocations that met
+       ``llr_ready`` low, which can only raise its figure)
      - at most 6,200
 
 The latency budget below leaves 53 cycles beyond the 6,147 encode cycles at
@@ -150,12 +153,16 @@ The readout gives E = 2 N_RE bits. It starts at k0 = R (2 ceil(Ncb / (8 R)) rv +
 takes w at positions (k0 + j) mod Ncb for j = 0, 1, 2, ..., and skips dummy
 bits. With Ncb from Kpi to Kw, k0 is always below Ncb.
 
-``rm_buffer`` is organized so that one read returns at least twice the bits that
-one cycle of the readout consumes (4 at LANES = 2). A word holds 8 rows of 16
-columns of v0, or 4 rows of 16 columns of both v1 and v2, so a read down a
-column gives 8 bits. The stream d2 is stored shifted by one position, because
-v2_k is the bit after the one in v1_k's place. The exact layout is in the
-memory layout section below.
+One cycle of the readout consumes 2 LANES bits of w. A word of ``rm_buffer``
+holds 8 rows of 16 columns of v0, or 4 rows of 16 columns of both v1 and v2, so
+a read down a column gives up to 8 bits. The readout spends a cycle on each word
+of a column, and a column of v0 holds only R bits, fewer where dummy bits are
+skipped. It keeps up with the lanes (within 1%) where the words of v0 carry on
+average at least 2 LANES bits of w: at LANES = 2 for K of 128 and above, at
+LANES = 3 for K of 192 to 248, 376 to 504 and 576 and above. Smaller code blocks
+run at down to about 0.69 REs per cycle, at K = 40 (runs/readout-rate.rst). The
+stream d2 is stored shifted by one position, because v2_k is the bit after the
+one in v1_k's place. The exact layout is in the memory layout section below.
 
 Scrambling and far mapping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,7 +238,8 @@ Section 3.3.2 Uniform Quantizer, with 2^6 levels of one step each:
    q = clamp((L m + 2^(s+3)) >>> (s + 4), -32, 31)
 
 where m and s are the LLR scale and shift of the allocation's configuration
-set, and q is written as a 6-bit two's-complement word.
+set, and q is written as a 6-bit two's-complement word. The levels are the
+step 2^(s+4) / m times -32 to 31, one of them zero (a mid-tread quantizer).
 
 
 Sequencing
@@ -242,11 +250,12 @@ cancel phase and the next in its load phase. ``alloc_sequencer`` keeps each
 one's descriptor and configuration set from the acceptance of its second
 descriptor beat until its final LLR beat.
 
-The grid store holds one allocation's grid and channel packets. It accepts the
-next packets once the current allocation has issued all its REs and both of its
-packets have ended. RE i of the cancel phase is issued only when the grid and
-channel words holding RE i have been written, or when the packet has ended
-early, so a late grid stalls the engine and never corrupts it.
+The grid store holds one allocation's grid and channel packets. It may take the
+first beat of each next packet in the cycle after the current packet's last
+beat, and accepts the rest once the current allocation has issued all its REs
+and both of its packets have ended. RE i of the cancel phase is issued only when
+the grid and channel words holding RE i have been written, or when the packet
+has ended early, so a late grid stalls the engine and never corrupts it.
 
 Back-pressure from ``llr_ready`` never reaches the lanes as a flop enable. The
 sequencer issues a group of LANES REs only when the packer's credit counter
@@ -259,10 +268,11 @@ A group takes its credits at the edge after issue and returns them when its
 beat leaves the output register 16 edges later. At LANES = 2 and 64QAM, 15
 groups (180 LLRs) are then in flight and the next issue needs 12 more, so the
 counter holds 192 credits: 15 FIFO entries and the output register. In
-general the FIFO has 14 + ceil(6 LANES / 12) entries. The engine therefore runs
-at full rate while ``llr_ready`` stays high. At LANES = 3 and 64QAM a group carries 18 LLRs against
-the 12 of one beat, and the credits then throttle the issue to two groups in
-three cycles.
+general the FIFO has 14 + ceil(6 LANES / 12) entries. The credits therefore
+never hold back the issue at LANES = 2 while ``llr_ready`` stays high, and the
+engine runs at full rate where the readout keeps up (Rate matching). At
+LANES = 3 and 64QAM a group carries 18 LLRs against the 12 of one beat, and the
+credits then throttle the issue to two groups in three cycles.
 
 The sequencer changes the datapath's configuration, and issues the next
 allocation's first group, only once the datapath pipeline is empty.

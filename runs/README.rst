@@ -505,6 +505,17 @@ Area is the standard-cell area without macros.
      - not read
      - not read
 
+   * - ``readout-rate``, cancel-phase rate at every legal K, LANES = 2 and 3 (readout-rate.rst)
+     - cd7c778
+     - RTL simulation (Verilator); full rate at LANES = 2 for K of 128 and above, at LANES = 3 for K of 192 to 248, 376 to 504 and 576 and above; slowest 0.689 REs per cycle at K = 40
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not run
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.

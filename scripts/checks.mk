@@ -43,6 +43,7 @@ CHECKS_SCAN_EN_LABEL ?= leda_sic
 .PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails
 .PHONY: check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails check-dont-use-fails
 .PHONY: check-scan-en check-scan-en-fails
+.PHONY: readout-rate
 
 # Run every check, and fail at the end if any failed
 check-all:
@@ -134,6 +135,11 @@ check-slvt: $(CHECKS_SLVT_DESIGN)
 # watchers to the bench and builds it on its own.
 check-gate-idle:
 	$(CHECKS_PYTHON) scripts/gate_idle.py --build $(CHECKS_DIR)/gate_idle
+
+# Cancel-phase rate at every legal K, at LANES = 2 and 3
+# A measurement rather than a check, so check-all does not run it
+readout-rate:
+	$(CHECKS_PYTHON) scripts/readout_rate.py --build build/readout_rate
 
 # Show each check failing on a broken input
 check-all-fails:

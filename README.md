@@ -281,6 +281,7 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make clock-power`, `make clock-power-fails` | the clock network's power at TT of a tree-stage or routed database, by part of the tree, with each net below a gate at the gate's open fraction (runs/clock-power-model.rst) |
 | `make power-split`, `make gate-open`, `make check-gate-open` | sign-off's power of a block split by part (runs/power-split.rst), and the gates' open fractions on the bench workload (`flow/gate_open.txt`) written and checked |
 | `make ff-gate-trace` | the clock gates' stages at FF as the routed hold stage times them and as sign-off does, side by side (runs/ff-gate-trace.rst) |
+| `make readout-rate` | the cancel phase's rate at every legal K at LANES = 2 and 3, by RTL simulation (runs/readout-rate.rst; outside CI, about 35 s) |
 | `make check-scan-en` | `scan_en`'s arrival and transition at every SE pin of a routed block, against the tester's budget (runs/scan-en-1.1.rst) |
 | `make eco-picture ECO_FROM=VARIANT` | the picture of the ECO block at the top of this file (`runs/eco.png`), drawn by OpenROAD's offscreen viewer |
 
