@@ -116,12 +116,16 @@ export LEDA_MAX_FANOUT        = 32
 export LEDA_SLEW_MARGIN       = 30
 # From the routed efgh block against its global route (run delta): at FF
 # the hold slack of the endpoints that the global route left under 20 ps
-# fell by up to 17.3 ps once routed, and none above 20 ps ended under 0; at
-# SS the worst setup endpoints gained 7.7 ps or more. The global-route stage
-# therefore repairs hold to 20 ps, and setup to 35 ps, which with that gain
-# gives the specification's 40 ps of setup at SS for the kit update.
+# fell by up to 17.3 ps once routed, and none above 20 ps ended under 0.
+# At SS the worst setup endpoints of efgh gained 7.7 ps or more once routed,
+# but on the routed block of the mended discard path (cd7c778, run
+# release-1.1.1 before this margin, runs/release-1.1.1.rst) the worst one,
+# a path of 880 ps into dec_ready, lost 35.6 ps (43.8 ps at global route,
+# 8.2 ps routed). The global-route stage therefore repairs hold to 20 ps and
+# setup to 80 ps, so that such a loss still leaves the specification's 40 ps
+# of setup at SS for the kit update.
 export LEDA_GRT_HOLD_MARGIN   = 20
-export LEDA_GRT_SETUP_MARGIN  = 35
+export LEDA_GRT_SETUP_MARGIN  = 80
 
 # Routing and finish
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
