@@ -51,13 +51,13 @@ FLOW_CONFIG := flow/config_tree.mk
 TREE_INPUTS := flow/config_tree.mk flow/tree_cts.tcl flow/tree_post.tcl flow/tree_procs.tcl
 TREE_CONFIG := flow/config_tree.mk
 TREE_ECO    := flow/eco_hold.tcl
-TREE_ECO_INPUTS := flow/eco_hold.tcl flow/port_hold.tcl
+TREE_ECO_INPUTS := flow/eco_hold.tcl flow/port_hold.tcl flow/via_keepout.tcl
 else ifeq ($(CLOCK_TREE),gated)
 FLOW_CONFIG := flow/config_gated.mk
 TREE_INPUTS := flow/config_gated.mk flow/config_tree.mk flow/tree_cts.tcl flow/tree_post.tcl flow/tree_procs.tcl
 TREE_CONFIG := flow/config_gated.mk flow/config_tree.mk
 TREE_ECO    := flow/eco_hold.tcl
-TREE_ECO_INPUTS := flow/eco_hold.tcl flow/port_hold.tcl
+TREE_ECO_INPUTS := flow/eco_hold.tcl flow/port_hold.tcl flow/via_keepout.tcl
 else
 $(error CLOCK_TREE is builder, designed or gated, not $(CLOCK_TREE))
 endif

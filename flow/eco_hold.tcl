@@ -18,13 +18,16 @@
 # with every other cell locked; the nets whose pins changed are routed
 # globally, every signal net is routed again in detail on the guides, the
 # rows are filled again, and the
-# database is written to 5_6_eco_hold.odb. With no endpoint under the margin
-# the database is written unchanged. The stage fails if the router leaves a
-# marker or a net unrouted.
+# database is written to 5_6_eco_hold.odb. The route runs with V1 keep-outs
+# over the clock gates' pin cuts (flow/via_keepout.tcl), also when no
+# endpoint is under the margin, so that every designed-tree block ends on a
+# route that has them. The stage fails if the router leaves a marker or a
+# net unrouted.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 namespace eval leda {}
 source [file join [file dirname [info script]] port_hold.tcl]
+source [file join [file dirname [info script]] via_keepout.tcl]
 foreach name {LEDA_ECO_BUFFER_MARGIN LEDA_ECO_BUFFER_SETUP_MARGIN} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     error "leda: $name is not set to a number"
@@ -115,11 +118,6 @@ if {$fast_scene eq ""} {
 set port_misses [leda::port_hold_misses $margin $fast_scene]
 puts "leda: [llength $port_misses] gated input-port endpoints under\
   [expr {$margin + $::leda::port_hold_margin}] ps at $fast_scene"
-if {[llength $under] == 0 && [llength $port_misses] == 0} {
-  puts "leda: routed hold ECO inserted 0 hold buffers"
-  orfs_write_db $::env(RESULTS_DIR)/5_6_eco_hold.odb
-  exit
-}
 
 # The nets' pins and the cells' places before the edit
 proc leda::net_signatures {block} {
@@ -209,8 +207,10 @@ foreach net [$block getNets] {
   }
 }
 puts "leda: $changed nets changed; all $released routed signal nets are routed again on the guides"
+set keepouts [leda::pin_cut_keepouts $block ICG* 0.024]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_6_eco_hold_drc.rpt -droute_end_iter 64 -verbose 1
 set markers [detailed_route_num_drvs]
+leda::remove_keepouts $keepouts
 if {$markers > 0} {
   error "leda: the routed hold ECO left $markers router markers"
 }

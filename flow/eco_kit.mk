@@ -57,7 +57,7 @@ $(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/start_updated.spef flow/eco_kit_edit.tcl
 	  ECO_KIT_UPDATED=$(ECO_UPDATED) ECO_KIT_BANNED=$(ECO_BANNED) \
 	  ECO_KIT_OUT=$(ECO_DIR) ECO_KIT_THREADS=$(ECO_THREADS))
 
-$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_placed.odb flow/eco_kit_route.tcl
+$(ECO_DIR)/5_route.odb: $(ECO_DIR)/eco_placed.odb flow/eco_kit_route.tcl flow/via_keepout.tcl
 	rm -f $@
 	$(call eco_run,flow/eco_kit_route.tcl,$(ECO_DIR)/eco_kit_route.log,ECO KIT ROUTE DONE, \
 	  ECO_KIT_OUT=$(ECO_DIR) ECO_KIT_LOG=$(ECO_DIR)/eco_kit_route.log ECO_KIT_THREADS=$(ECO_THREADS))

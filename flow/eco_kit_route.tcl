@@ -4,9 +4,11 @@
 # routes it in detail on the global route's guides (every signal net, or with
 # ECO_KIT_ROUTE_INCREMENTAL=1 only the nets without wires), fills the rows
 # and writes the routed database with the counts of what changed since the
-# frozen block.
+# frozen block. The route runs with V1 keep-outs over the clock gates' pin
+# cuts (flow/via_keepout.tcl).
 
 set started [clock seconds]
+source [file join [file dirname [info script]] via_keepout.tcl]
 
 proc progress {text} {
   puts [format "eco_kit_route: %5d s  %s" [expr {[clock seconds] - $::started}] $text]
@@ -133,6 +135,7 @@ proc release_all {block} {
 # guides meets neither. With ECO_KIT_ROUTE_INCREMENTAL=1 the nets keep their
 # wires; a stop on DRT-1231 then adds the pin to release_pins.txt and the
 # next attempt routes every net.
+set keepouts [leda::pin_cut_keepouts $block ICG* 0.024]
 set route_started [clock seconds]
 set full 0
 if {!$incremental} {
@@ -162,6 +165,7 @@ set route_minutes [expr {([clock seconds] - $route_started) / 60.0}]
 set markers [detailed_route_num_drvs]
 progress [format "detailed routing took %.1f minutes in %d attempts, %d router markers" \
   $route_minutes $attempt $markers]
+leda::remove_keepouts $keepouts
 
 # Fill the rows again and connect the supplies of the new cells
 filler_placement $fill_cells
