@@ -13,8 +13,9 @@
 # parasitics that flow/eco.tcl extracted and the project's constraints, and where an endpoint's hold
 # slack at either corner is under the margin (LEDA_ECO_BUFFER_MARGIN, ps),
 # inserts hold buffers with repair_timing; an input port's path into a
-# gated register gets more at the fast corner (flow/port_hold.tcl). Only the
-# new cells are legalized,
+# gated register gets more at the fast corner (flow/port_hold.tcl). A level
+# 1 tree driver more than 30 um from its loads' centroid moves onto it. Only
+# the new and moved cells are legalized,
 # with every other cell locked; the nets whose pins changed are routed
 # globally, every signal net is routed again in detail on the guides, the
 # rows are filled again, and the
@@ -159,10 +160,60 @@ foreach inst [$block getInsts] {
 }
 puts "leda: routed hold ECO inserted $inserted cells"
 
-# Legalize the new and resized cells with every other cell locked
+# Level 1 tree drivers far from their loads move onto the loads' centroid
+# On the routed block of aae5fca the tree stage had left two level 1
+# drivers 62 and 63 um from their clock gates' centroid (the gates in the
+# column east of the last SRAM, the drivers in the channel west of it), and
+# the gates' CLK pins read 77 to 91 ps of slew at SS against the
+# specification's 60 ps; every other level 1 driver lay within 21 um of its
+# loads' centroid (runs/release-1.1.1.rst). The nets of a moved driver are
+# routed again with the others below.
+set driver_reach 30.0
+proc leda::move_far_clock_drivers {block pattern reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} continue
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+      set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {$count == 0} continue
+    set box [$inst getBBox]
+    set cx [expr {$xs / $count}]
+    set cy [expr {$ys / $count}]
+    set distance [expr {hypot($cx - ([$box xMin] + [$box xMax]) / 2.0, $cy - ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
+    if {$distance <= $reach} continue
+    $inst setLocation [expr {round($cx - [$box getDX] / 2.0)}] [expr {round($cy - [$box getDY] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+    puts [format "leda: %s moved %.1f um onto its %d loads' centroid" [$inst getName] $distance $count]
+  }
+  return $moved
+}
+set moved [leda::move_far_clock_drivers $block clk_tree_l1_* $driver_reach]
+set moved_names {}
+foreach inst $moved {
+  lappend moved_names [$inst getName]
+}
+
+# Legalize the new, resized and moved cells with every other cell locked
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] &&
+  if {[dict exists $before_insts $name] && $name ni $moved_names &&
       [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName] && [$inst isPlaced]} {
     $inst setPlacementStatus LOCKED
   }
@@ -184,6 +235,16 @@ set changed 0
 dict for {name pins} $after_nets {
   if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
     set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
