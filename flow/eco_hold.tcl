@@ -14,7 +14,8 @@
 # slack at either corner is under the margin (LEDA_ECO_BUFFER_MARGIN, ps),
 # inserts hold buffers with repair_timing; an input port's path into a
 # gated register gets more at the fast corner (flow/port_hold.tcl). A level
-# 1 tree driver more than 30 um from its loads' centroid moves onto it. Only
+# 1 tree driver whose loads read over 50 ps of slew moves onto their
+# centroid. Only
 # the new and moved cells are legalized,
 # with every other cell locked; the nets whose pins changed are routed
 # globally, every signal net is routed again in detail on the guides, the
@@ -160,16 +161,17 @@ foreach inst [$block getInsts] {
 }
 puts "leda: routed hold ECO inserted $inserted cells"
 
-# Level 1 tree drivers far from their loads move onto the loads' centroid
-# On the routed block of aae5fca the tree stage had left two level 1
-# drivers 62 and 63 um from their clock gates' centroid (the gates in the
-# column east of the last SRAM, the drivers in the channel west of it), and
-# the gates' CLK pins read 77 to 91 ps of slew at SS against the
-# specification's 60 ps; every other level 1 driver lay within 21 um of its
-# loads' centroid (runs/release-1.1.1.rst). The nets of a moved driver are
-# routed again with the others below.
-set driver_reach 30.0
-proc leda::move_far_clock_drivers {block pattern reach} {
+# Level 1 tree drivers whose loads see a slow edge move onto the loads'
+# centroid
+# On the routed block of aae5fca three level 1 drivers gave their clock
+# gates' CLK pins 61 to 91 ps of slew at SS against the specification's
+# 60 ps: two stood 62 and 63 um from their gates' centroid (the gates in the
+# column east of the last SRAM, the drivers in the channel west of it), the
+# third 17 um, with gates up to 27 um away (runs/release-1.1.1.rst). A driver
+# whose worst load pin reads over 50 ps at either corner on the stage's
+# extracted wires moves; its nets are routed again with the others below.
+set driver_slew_trigger 50.0
+proc leda::move_far_clock_drivers {block pattern trigger} {
   set dbu [$block getDbUnitsPerMicron]
   set moved {}
   foreach inst [$block getInsts] {
@@ -192,19 +194,31 @@ proc leda::move_far_clock_drivers {block pattern reach} {
       incr count
     }
     if {$count == 0} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set slew [get_property $pin $property]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+    if {$worst <= $trigger} continue
     set box [$inst getBBox]
     set cx [expr {$xs / $count}]
     set cy [expr {$ys / $count}]
     set distance [expr {hypot($cx - ([$box xMin] + [$box xMax]) / 2.0, $cy - ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
-    if {$distance <= $reach} continue
-    $inst setLocation [expr {round($cx - [$box getDX] / 2.0)}] [expr {round($cy - [$box getDY] / 2.0)}]
     $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($cx - [$box getDX] / 2.0)}] [expr {round($cy - [$box getDY] / 2.0)}]
     lappend moved $inst
-    puts [format "leda: %s moved %.1f um onto its %d loads' centroid" [$inst getName] $distance $count]
+    puts [format "leda: %s moved %.1f um onto its %d loads' centroid (worst load slew %.1f ps)" \
+      [$inst getName] $distance $count $worst]
   }
   return $moved
 }
-set moved [leda::move_far_clock_drivers $block clk_tree_l1_* $driver_reach]
+set moved [leda::move_far_clock_drivers $block clk_tree_l1_* $driver_slew_trigger]
 set moved_names {}
 foreach inst $moved {
   lappend moved_names [$inst getName]
