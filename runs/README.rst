@@ -516,6 +516,39 @@ Area is the standard-cell area without macros.
      - not run
      - not run
 
+   * - ``base``, release 1.1.1 attempt at cd7c778, global-route setup margin 35 ps (release-1.1.1.rst)
+     - cd7c778
+     - routed hold stage; stopped
+     - +8.2 routed at SS (flow), the path into ``u_sequencer.dec_ready``; +43.8 on the global route's estimate
+     - 0
+     - FF -0.3 before the routed hold stage; 3,816 + 257 hold buffers
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+
+   * - ``base``, release 1.1.1 attempt at 0fdbbeb, setup margin 80 ps at global route (release-1.1.1.rst)
+     - cd7c778
+     - ``make signoff``, frozen level; stopped
+     - +71.3 routed at SS (flow)
+     - 0
+     - 3,816 + 256 + 2 hold buffers
+     - 0
+     - sign-off DRC fails: 2 markers of V1.S.2 (router VIA12 20.6 nm from a clock gate's pin cut)
+     - not read
+     - not read
+
+   * - ``base``, release 1.1.1 attempt at aae5fca, V1 keep-outs at the clock gates' pin cuts (release-1.1.1.rst)
+     - cd7c778
+     - ``make signoff``; frozen level SIGNOFF PASS (28 passed), the clock report fails on slew (97.3 ps at FF on 10 gate CLK pins); stopped in the ECO's sign-off
+     - +57.1, sign-off
+     - 0
+     - +4.4 / +7.3 / +2.8 at SS / TT / FF, both modes; 3,816 + 256 + 2 hold buffers
+     - 0
+     - 0 router markers; DRC 0, LVS pass
+     - 109,629
+     - 14,600
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.

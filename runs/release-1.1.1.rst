@@ -1,0 +1,184 @@
+Release 1.1.1: the mended discard path, laid out and signed off
+================================================================
+
+This record gives the run whose figures the README's table quotes for
+release 1.1.1: release 1.1's flow and designed clock tree on the RTL whose
+discard path is mended (0b0e42c, cd7c778; README, RTL freeze), laid out
+again from synthesis and signed off on both levels by ``make signoff``.
+Release 1.1's layout (runs/release-1.1.rst) is of the RTL before the mend.
+
+How the run was made
+--------------------
+
+One clone (``/work``'s ``rel29`` checkout) with its own build folder, empty
+at the start, 14 threads for the flow (``make gds NUM_CORES=14``), then
+``make signoff`` with its defaults (frozen branch 6 jobs, ECO 8 threads).
+The clone was moved forward four times; each time the Makefile's content
+stamps decided which stages were made again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stages made
+     - Why it stopped
+   * - 0b0e42c
+     - synthesis, into floorplanning (17:05 to 17:10 UTC)
+     - stopped by hand: the count of a discarded allocation with one-beat
+       packets was found late by reasoning, mended in cd7c778
+   * - cd7c778
+     - synthesis to the routed hold stage (17:11 to 18:18)
+     - stopped by hand: routed setup at SS +8.2 ps (below)
+   * - 0fdbbeb
+     - the tree stage to the stream (18:19 to 19:24), then ``make signoff``
+       (19:24 to 19:59)
+     - stopped by hand: sign-off's DRC failed on V1.S.2 (below); the
+       frozen branch had ended, the ECO branch was routing
+   * - aae5fca
+     - the routed ECO stage to the stream (19:59 to 20:27), then ``make
+       signoff`` (20:27 to 21:28)
+     - stopped by hand: sign-off passed the frozen block, but the clock
+       report failed on the clock-path slew (below); the ECO branch was in
+       its sign-off, every group so far passing
+   * - 9ec0baa
+     - the routed ECO stage to the stream, then ``make signoff``, in a copy
+       of the build folder (21:28 on)
+     - in progress when this record was last written (below)
+
+Synthesis, floorplan and placement were made once, at cd7c778, with the
+same stage inputs as at aae5fca (by content); the tree stage, global and
+detailed routing at 0fdbbeb, and the routed ECO and hold stages, final
+report and stream at aae5fca.
+
+Stage times at 14 threads: synthesis 3 min 14 s (104,516 cells), floorplan
+and scan flops 1 min 24 s, placement 8 min 12 s (cd7c778); the tree stage
+10 min 44 s (3,816 hold buffers), global route with repair 9 min 15 s (286
+cells resized, 20 buffers and 2 clones for setup to its 80 ps margin, 256
+hold buffers), detailed route 19 min 37 s (0 markers) (0fdbbeb); the routed ECO stage
+1 min 30 s (no cell to swap), the routed hold stage 20 min 29 s (2 hold
+buffers, every signal net routed again, 0 markers), final report and stream
+4 min 45 s (aae5fca). From the tree stage to the stream the flow took
+67 minutes; synthesis through placement 13.
+
+The routed block at cd7c778: +8.2 ps of setup at SS
+---------------------------------------------------
+
+With the global-route stage's setup margin at 35 ps, the routed block of
+cd7c778 read, in the routed ECO stage (OpenRCX, both corners)::
+
+    leda: routed slack before the ECO: slow setup 8.2 hold 4.4; fast setup 258.9 hold -0.3;
+
+Every endpoint but one read +60 ps or more at SS. The one, an 880 ps path
+from ``u_sequencer.beat_index[2]`` through the next-index compare into
+``u_sequencer.dec_ready``, read 43.8 ps on the global route's estimate and
+8.2 ps routed: each of its 14 stages came out 2 to 7 ps slower, and its
+clock 5.5 ps later, where the efgh block's worst endpoints had gained 7.7 ps
+or more once routed. Its INVx1 and AO21x1 drive six and eight loads at 158
+and 208 ps of slew. With release 1.1's 18.4 ps lost in the kit-update ECO,
+the ECO level would have missed setup, and the specification's 40 ps for
+the kit update was missed. 0fdbbeb raises the global-route stage's setup
+margin to 80 ps (flow/config.mk): the stage then repaired to +80.3 ps on
+its estimate and the routed block read +71.3 ps at SS.
+
+The routed block at 0fdbbeb: V1.S.2
+-----------------------------------
+
+Sign-off of that block (``make signoff`` at 0fdbbeb) passed 27 groups and
+failed DRC::
+
+    FAIL  drc          3 of 4 items passed, 1524 s
+            fail rule/V1.S.2: 2 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (240.90, 16.03) in leda_sic, (170.27, 137.33) in leda_sic; stock blocks have none
+
+Both markers lie between a VIA12 that the router dropped onto the M1 of an
+ICGx8DC's CLK pin and one of the V1 cuts under the pin's own M2 strap, 10
+nm apart in x and 18 nm in y (``clk_tree_l1_65_net`` at
+``u_datapath.packer.storage[4].gate.icg_clone3``, ``clk_tree_l1_110_net`` at
+``u_grid_store.one_word.u_buffer_gate.icg_clone22``). The router does not
+know the rule. A scan of the routed database (a script outside the
+repository, reading every router V1 cut against the V1 cuts of the cell
+pins around it) found four such cuts within 23 nm diagonally, all at clock
+gates' CLK pins; the DRC had run on 108 of the die's 540 windows. aae5fca
+routes the routed hold stage and the kit ECO with V1 keep-outs over every
+clock gate's pin cuts (flow/via_keepout.tcl, 6,672 on this block), taken off
+after the route, and makes the routed hold stage always route again.
+
+The block of aae5fca: sign-off passes, the clock report does not
+------------------------------------------------------------------
+
+With the keep-outs, the routed hold stage routed every net again with 0
+markers, and the scan above finds no router V1 cut within 23 nm of a cell
+pin's V1 cut. Sign-off of the frozen block (``signoff run
+signoff/leda_sic.toml --record``, 6 jobs beside the ECO, 20:27 to 20:57)::
+
+    SIGNOFF PASS leda_sic: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF
+     - Hold SS / TT / FF
+   * - ``func``
+     - +57.1 / +225.3 / +281.3 ps
+     - +4.4 / +7.3 / +2.8 ps
+   * - ``shift``
+     - +699.3 / +764.0 / +796.8 ps
+     - +4.4 / +7.3 / +2.8 ps
+
+and 104,509 synthesized and 109,629 placed cells, 14,600.4 um2 of cell
+area, 507,896 um of wire, 63.08 mW at TT (clock network 7.89 mW, macros
+45.78 mW, leakage 1.22 mW), drop 1.17% (8.21 mV), port skew 12.4 ps at SS,
+clock-pin slew 38.7 ps at TT, worst signal slew 271.7 ps at SS (limit
+320), DRC 0 violations on 108 of 540 windows (112,676 markers in the rules
+that stock blocks also break, not judged), LVS pass, 0 of 111,222 signal
+nets open, lines 99.5%, branches 98.6%, mutants 28 of 30 and 18 of 20 of
+control (survivors 10 and 15; 94 and 109), bench figures 7,180 and 6,176
+cycles.
+
+The project's checks in the frozen branch: the flow checks pass in both
+modes, the floorplan check passes (120 passed) and fails on its broken
+settings (117 passed, 3 failed); four-state reset on the RTL, the
+synthesized and the final netlist, scan shift through 9 chains of 10,561
+flops, the SLVT share (12.9% of 109,629 cells) and the gate-idle check (12
+runs) pass. The clock report fails on slew::
+
+    mode   cor clock      regs   pins insertion   skew    slew  limit unclk result
+    func   SS  clk       10477  12720     263.3   32.2    91.0   60.0     0 FAIL
+    func   TT  clk       10477  12720     216.1   29.0    91.5   60.0     0 FAIL
+    func   FF  clk       10477  12720     195.8   33.8    97.3   60.0     0 FAIL
+    shift  SS  clk        1307  12720     259.7   23.6    91.0   60.0  9170 FAIL
+
+Insertion, skew and the SRAM offsets (within 13.8 ps of their designed
+values at SS) meet the plan; the slew misses are 10 CLK pins of clock-gate
+clones. Nine of them hang on two level 1 drivers, ``clk_tree_l1_9``
+(BUFx16f, 5 gates) and ``clk_tree_l1_10`` (BUFx12f, 4 gates), which the
+tree stage left in the channel west of the last SRAM, 61.5 and 63.1 um from
+their gates' centroid in the column east of it, over about 72 um of mostly
+M6 wire; the drivers' own output slews read 32 and 34 ps, the gates 77 to
+91 ps at SS. The tenth, ``u_datapath.lane[0].combine.gate.icg`` (61.4 ps),
+hangs on ``clk_tree_l1_11``, 17 um from its gates' centroid with gates up
+to 27 um away. Release 1.1's block read at most 58.0 ps; the tree stage is
+the same, on the new netlist's placement.
+
+9ec0baa (after 2c4aa09) makes the routed hold stage move each level 1
+driver whose worst load pin reads over 50 ps of slew at either corner onto
+its loads' centroid, legalized with the new cells, its nets routed again
+with all the others. On this block that picks 8 drivers (worst load slews
+50.1 to 97.3 ps), moved 11.2 to 63.1 um.
+
+The ECO branch on this block: the kit-update ECO (8 threads) replaced 121
+banned instances (the new netlist holds 121 AOI221x1 where release 1.1's
+held 113), added 164 cells, moved none, and routed every signal net in
+30.9 minutes with the keep-outs, 0 markers; its own timing under the
+updated kit read +19.1 ps of setup at SS, the worst endpoint again
+``u_sequencer.dec_ready`` (38 ps under the frozen block's worst by sign-off), and
++6.4 ps of hold at FF. Its sign-off had passed 23 groups (routing, slack,
+clocks, LVS and the rest) when it was stopped; DRC, gate simulation and
+mutants had not reported.
+
+The run at 9ec0baa
+------------------
+
+In progress when this record was last written: the routed ECO stage, the
+routed hold stage with the driver moves, the final report and the stream,
+then ``make signoff`` of both levels.

@@ -14,13 +14,42 @@ The picture is the routed ECO block of the release 1.1 run, cells and
 signal wiring without the supply nets (`make eco-picture`): the seven SRAMs
 in a row along the north edge, the stream pins along the south edge.
 
+## Release 1.1.1
+
+Release 1.1.1 is release 1.1's designed clock tree and flow on the RTL with
+the discard path mended (RTL freeze, below), laid out again from synthesis:
+two discarded allocations in a row no longer shift every later allocation
+onto the previous one's grid and channel words, and `DISCARD_COUNT` counts
+when the discarded allocation's last packet ends. It keeps the ports, pin
+positions, outline, macros and every other function of release 1.1. Two
+flow changes came with the run: the global-route stage repairs setup to
+80 ps (it was 35 ps, which left +8.2 ps at SS routed on one path of the new
+netlist), and the routed hold stage and the kit ECO route with V1
+keep-outs over the clock gates' pin cuts (sign-off's DRC found two router
+vias 20.6 nm from a pin's own cut, against the kit's 23 nm). The run, its
+stopped attempts and their causes are in runs/release-1.1.1.rst.
+
+**Status:** no release 1.1.1 block has yet passed both sign-offs with every
+own check. The block of aae5fca passed the frozen level's sign-off
+(SIGNOFF PASS, 28 groups: setup +57.1 ps and hold +4.4 / +7.3 / +2.8 ps at
+SS / TT / FF, DRC 0, LVS, equivalence, gate simulation, 109,629 cells,
+14,600 um2, 63.08 mW at TT), but the project's clock report failed it on
+the 60 ps clock-path slew: 10 clock-gate CLK pins at up to 91.0 ps at SS
+and 97.3 ps at FF, behind three level 1 tree drivers that the tree stage
+had left away from their gates. The routed hold stage now moves such a
+driver onto its loads' centroid (9ec0baa), and the release run on it was
+still running at this commit (runs/release-1.1.1.rst). Until it ends,
+release 1.1 below stays the released design.
+
 ## Release 1.2, in progress
 
 Release 1.2 is to bring the clock network's power back to release 1.0's
 (3.30 mW at TT on the bench workload, sign-off's `clock_power_mw`) while
 keeping release 1.1's tree targets. Nothing of it is signed off by a
-release run; release 1.1 below is the released design, and the flow's
-default is still its tree.
+release run; release 1.1 is the released design, and the flow's default is
+release 1.1's tree. The attempts below are layouts of the RTL
+before the discard path's mend (RTL freeze), with the global-route stage's
+earlier setup margin of 35 ps.
 
 - **Where the power goes** (runs/power-split.rst, `make power-split`):
   release 1.1's 7.85 mW clock network is 6.46 mW of cells above the gates,
@@ -163,15 +192,25 @@ signoff` ended with FAIL on the clock report of both levels. Release 1.0 is
 built from its commit; its figures are in runs/release-1.0.rst, and set
 beside release 1.1's in runs/release-1.1.rst.
 
-Later commits change the bench, the RTL's assertions and the documents,
-not the function: the flow's synthesis of the RTL at 95b5e44 and at the
-head gives the same netlist (same MD5 without source-line attributes; RTL
-freeze, below).
+Later commits up to release 1.1 changed the bench, the RTL's assertions
+and the documents, not the function: the flow's synthesis of the RTL at
+95b5e44 and at release 1.1's commit gave the same netlist (same MD5 without
+source-line attributes); release 1.1.1 changes the function (RTL freeze,
+below).
 
 ## RTL freeze
 
-The RTL was frozen at commit ca6288d. Since then `rtl/` changed twice, in
-checks only. Commit c4d3845 gave each clock gate an assertion that its gated
+The RTL was frozen at commit ca6288d. Since then `rtl/` changed twice in
+checks only and once in function. The function change (0b0e42c and
+cd7c778) mends the discard path: `alloc_sequencer` drops a discarded
+allocation only once its grid and channel packets have ended and no
+grid-store release is pending, so that two discards in a row no longer put
+the grid store one allocation behind, and it counts the allocation in
+`DISCARD_COUNT` when its last packet ends, which `grid_store` now shows also
+for a one-beat packet held in its port register (interface guide, Malformed
+input and Registers; bench run `discards`). Release 1.1.1 is the layout of
+that RTL; releases 1.0 and 1.1 and the release 1.2 attempts are layouts of
+the RTL before it. The two checks-only changes: commit c4d3845 gave each clock gate an assertion that its gated
 clock runs only with work for its unit, because the bench could not see a
 gate held open at the ports, and two such mutants survived. The next change
 (51e34eb) guards every assertion: each unit's checks start only once it has been in
@@ -185,8 +224,8 @@ synthesis of the guarded RTL (variant `guard2`) gives a netlist identical to
 that of the release run (and of the earlier clean build `base`) once the
 source-line attributes are stripped (same
 MD5; the frozen RTL of ca6288d itself was not compared); sign-off's design, bench
-and coverage groups pass on it (lines 99.7%, branches 98.8%). The frozen
-outline is:
+and coverage groups passed on it (lines 99.7%, branches 98.8%). The frozen
+outline, the same in every release, is:
 
 | Item | Value |
 |---|---|
@@ -197,7 +236,10 @@ outline is:
 
 ## Targets and results
 
-Every figure is from the release 1.1 run (runs/release-1.1.rst): commit
+Release 1.1.1's run had not ended at this commit (Release 1.1.1, above);
+until it does, the table is release 1.1's, the layout of the RTL before the
+discard path's mend. Every figure is from the release 1.1 run
+(runs/release-1.1.rst): commit
 bb780fb, variant `base`; the frozen block's from `signoff run
 signoff/leda_sic.toml`, the ECO's from `signoff run
 signoff/leda_sic_eco.toml` under the updated kit, both with `--record`
@@ -337,22 +379,36 @@ floorplan check's legality items on unlegalized cells.
 `signoff/pending` lists one open item, release 1.2's clock power target
 (clock_power). Known weaknesses and work not done:
 
-- Release 1.1's `make signoff` started from a build folder that held the
-  frozen block's flow stages (same stage inputs, by content); no single run
-  has yet taken release 1.1 from an empty build folder through both
-  sign-offs. The stages themselves were made in one run from an empty
-  folder (runs/clock-tree-1.1.rst, The release run).
+- Release 1.1.1's build folder started empty, but its clone was moved
+  forward across four commits as the run met faults, and each flow stage
+  was made once, at the commit named in runs/release-1.1.1.rst (synthesis
+  to placement at cd7c778, the tree stage to detailed routing at 0fdbbeb,
+  the routed ECO stages on at aae5fca, all with the same stage inputs by
+  content as at aae5fca); no single invocation has taken it from an empty
+  folder through both sign-offs. The same holds for release 1.1
+  (runs/release-1.1.rst).
 - Hold at TT has no flow margin, since the flow loads only SS and FF; the
   frozen block reads +12.0 ps there.
-- The routed hold stage costs a second full detailed route (about 1 hour):
-  an incremental route of only the changed nets met 376 M2 spacing markers
-  whose cause has not been traced.
+- The routed hold stage costs a second full detailed route (20 minutes at
+  14 threads in release 1.1.1), now on every designed-tree block, since it
+  carries the V1 keep-outs: an incremental route of only the changed nets
+  met 376 M2 spacing markers whose cause has not been traced.
+- The V1 keep-outs cover the clock gates' pin cuts only (flow/via_keepout.tcl).
+  On the block before them, a scan of every router V1 cut against the V1
+  cuts of the cell pins around it found the four within 23 nm all at clock
+  gates, and on release 1.1.1's block it finds none; the scan is a script
+  outside the repository, not a check of the project, and sign-off's DRC
+  judges 108 of the die's 540 windows.
+- The global-route stage's setup margin of 80 ps comes from one path that
+  lost 35.6 ps from its estimate once routed (runs/release-1.1.1.rst); the
+  loss of the other endpoints was not measured.
 - Sign-off reads some clock gates about 17 ps slower at FF than the flow's
   routed hold stage in release 1.1; the stage's port margin covers it (hold
   at FF +1.9 ps on the frozen block). The cause is traced: the stage read the
   SPEF once in a two-corner session (runs/ff-gate-trace.rst). The flow now
-  reads it per corner and drops the margin, but no release run has used that
-  yet.
+  reads it per corner and drops the margin; release 1.1.1 is the first
+  release run to use that (no port buffer; hold at FF +2.8 ps on the frozen
+  block of aae5fca by sign-off).
 - Power at TT is 4.3 mW above release 1.0's on the same workload, all of
   it the clock network's (7.85 mW against 3.30 mW). Release 1.2's attempt B
   reads 3.70 mW routed, not 3.30 mW (`signoff/pending`, clock_power;
