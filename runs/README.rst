@@ -549,6 +549,17 @@ Area is the standard-cell area without macros.
      - 109,629
      - 14,600
 
+   * - ``base``, release 1.1.1 run at 9ec0baa, level 1 tree drivers moved in the routed hold stage (release-1.1.1.rst)
+     - cd7c778
+     - ``make signoff``; the clock report passes (262.4 ps insertion, 27.3 ps skew, 59.0 ps slew at SS); frozen sign-off's slack group fails
+     - +71.3 routed at SS (flow, before the moves)
+     - 0
+     - FF -1.3 by sign-off (one shift path of the turbo encoder's writer); 3,816 + 256 + 2 hold buffers
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.

@@ -179,6 +179,49 @@ mutants had not reported.
 The run at 9ec0baa
 ------------------
 
-In progress when this record was last written: the routed ECO stage, the
-routed hold stage with the driver moves, the final report and the stream,
-then ``make signoff`` of both levels.
+A copy of the build folder (its stamps and dates kept) in a clone of
+9ec0baa; the stages up to detailed routing and fill are the 0fdbbeb ones.
+The routed ECO stage (21:28 to 21:30) read as before; the routed hold
+stage (21:30 to 21:52) put 2 hold buffers in and moved 7 level 1 drivers::
+
+    leda: clk_tree_l1_120 moved 12.5 um onto its 5 loads' centroid (worst load slew 55.3 ps)
+    leda: clk_tree_l1_9 moved 61.5 um onto its 5 loads' centroid (worst load slew 97.3 ps)
+    leda: clk_tree_l1_10 moved 63.1 um onto its 4 loads' centroid (worst load slew 80.3 ps)
+    leda: clk_tree_l1_11 moved 17.1 um onto its 5 loads' centroid (worst load slew 61.7 ps)
+    leda: clk_tree_l1_58 moved 16.2 um onto its 5 loads' centroid (worst load slew 53.2 ps)
+    leda: clk_tree_l1_64 moved 15.9 um onto its 5 loads' centroid (worst load slew 57.7 ps)
+    leda: clk_tree_l1_63 moved 13.7 um onto its 5 loads' centroid (worst load slew 53.7 ps)
+    leda: 18 nets changed; all 111206 routed signal nets are routed again on the guides
+    leda: 6672 V1 keep-outs over the pin cuts of 1 masters matching ICG*
+
+and routed every net again with 0 markers; the stream was written at
+21:58 and ``make signoff`` started. ``make check-clock`` on the streamed
+block, run beside it into a folder of its own, passes at every corner in
+both modes::
+
+    mode   cor clock      regs   pins insertion   skew    slew  limit unclk result
+    func   SS  clk       10477  12720     262.4   27.3    59.0   60.0     0 ok
+    func   TT  clk       10477  12720     211.7   23.1    56.2   60.0     0 ok
+    func   FF  clk       10477  12720     187.2   24.9    56.4   60.0     0 ok
+    shift  SS  clk        1307  12720     259.2   23.4    59.0   60.0  9170 ok
+
+with every SRAM within 14.2 ps of its designed offset at SS (``rm_buffer``).
+The worst clock-path slew is now at ``clk_tree_l3_5_1/A``, a level 3
+buffer's input, 59.0 ps at SS: 1.0 ps of room, where release 1.1's ECO read
+0.9 ps more than its frozen block.
+
+Sign-off of this frozen block (``make signoff``, 6 jobs, from 21:58) failed
+its slack group at FF::
+
+    FAIL  slack        34 of 36 items passed, 273 s
+            fail hold/func/FF: -0.001319 ns (at least 0), u_turbo_encoder.writer.y2_low[36]$_DFF_P_/QN to u_turbo_encoder.writer.y1_low[42]$_DFF_P_/SI; 1 of 22960 endpoints miss, by 0.001319 ns in all
+            fail hold/shift/FF: -0.001319 ns (at least 0), u_turbo_encoder.writer.y2_low[36]$_DFF_P_/QN to u_turbo_encoder.writer.y1_low[42]$_DFF_P_/SI; 1 of 22960 endpoints miss, by 0.001319 ns in all
+
+A shift path between two registers of the writer's gated groups, whose
+level 1 drivers moved. The routed hold stage repairs hold before it moves
+the drivers, on the parasitics extracted before the move, so a move that
+shifts one group's clock against another's can leave a hold miss that no
+later stage repairs. The mend is to move the drivers ahead of the hold
+repair, with the moved nets routed and extracted first; it has not been
+made. The rest of this sign-off and the ECO branch were still running when
+this record was last written.

@@ -37,9 +37,13 @@ SS / TT / FF, DRC 0, LVS, equivalence, gate simulation, 109,629 cells,
 the 60 ps clock-path slew: 10 clock-gate CLK pins at up to 91.0 ps at SS
 and 97.3 ps at FF, behind three level 1 tree drivers that the tree stage
 had left away from their gates. The routed hold stage now moves such a
-driver onto its loads' centroid (9ec0baa), and the release run on it was
-still running at this commit (runs/release-1.1.1.rst). Until it ends,
-release 1.1 below stays the released design.
+driver onto its loads' centroid (9ec0baa). On the block of 9ec0baa the
+clock report passes (262.4 ps of insertion, 27.3 ps of skew and 59.0 ps of
+slew at SS), but sign-off's slack group fails hold at FF by 1.3 ps on one
+shift path of the turbo encoder's writer (`y2_low[36]` to `y1_low[42]/SI`),
+since the stage moves the drivers after its own hold repair; that run's
+other groups were still running at this commit (runs/release-1.1.1.rst).
+Release 1.1 below stays the released design.
 
 ## Release 1.2, in progress
 
