@@ -16,3 +16,30 @@ foreach rule [[ord::get_db_block] getNonDefaultRules] {
   }
   puts "leda: rule [$rule getName] routes at the layers' own widths"
 }
+
+# Level 1 tree drivers whose loads read a slow edge on the global route's
+# estimate move onto their loads' centroid (flow/clock_driver_move.tcl); the
+# moved cells are legalized with every other cell locked and their nets
+# routed globally again, so that detailed routing takes the new guides
+source [file join [file dirname [info script]] clock_driver_move.tcl]
+set_propagated_clock [all_clocks]
+set_cmd_units -time ps -capacitance fF
+estimate_parasitics -global_routing
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set moved [leda::move_far_clock_drivers [ord::get_db_block] clk_tree_l1_* 50.0]
+if {[llength $moved] > 0} {
+  set status {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst in $moved || ![$inst isPlaced]} continue
+    dict set status $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  dict for {inst placement} $status {
+    $inst setPlacementStatus $placement
+  }
+  check_placement -verbose
+}
+global_route -end_incremental
+puts "leda: [llength $moved] level 1 tree drivers moved before detailed routing"

@@ -13,10 +13,8 @@
 # parasitics that flow/eco.tcl extracted and the project's constraints, and where an endpoint's hold
 # slack at either corner is under the margin (LEDA_ECO_BUFFER_MARGIN, ps),
 # inserts hold buffers with repair_timing; an input port's path into a
-# gated register gets more at the fast corner (flow/port_hold.tcl). A level
-# 1 tree driver whose loads read over 50 ps of slew moves onto their
-# centroid. Only
-# the new and moved cells are legalized,
+# gated register gets more at the fast corner (flow/port_hold.tcl). Only the
+# new cells are legalized,
 # with every other cell locked; the nets whose pins changed are routed
 # globally, every signal net is routed again in detail on the guides, the
 # rows are filled again, and the
@@ -161,73 +159,10 @@ foreach inst [$block getInsts] {
 }
 puts "leda: routed hold ECO inserted $inserted cells"
 
-# Level 1 tree drivers whose loads see a slow edge move onto the loads'
-# centroid
-# On the routed block of aae5fca three level 1 drivers gave their clock
-# gates' CLK pins 61 to 91 ps of slew at SS against the specification's
-# 60 ps: two stood 62 and 63 um from their gates' centroid (the gates in the
-# column east of the last SRAM, the drivers in the channel west of it), the
-# third 17 um, with gates up to 27 um away (runs/release-1.1.1.rst). A driver
-# whose worst load pin reads over 50 ps at either corner on the stage's
-# extracted wires moves; its nets are routed again with the others below.
-set driver_slew_trigger 50.0
-proc leda::move_far_clock_drivers {block pattern trigger} {
-  set dbu [$block getDbUnitsPerMicron]
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
-    set net "NULL"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-    if {$net eq "NULL"} continue
-    set xs 0.0
-    set ys 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set box [[$iterm getInst] getBBox]
-      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-      set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
-    }
-    if {$count == 0} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      foreach property {slew_max_rise slew_max_fall} {
-        set slew [get_property $pin $property]
-        if {$slew > $worst} {
-          set worst $slew
-        }
-      }
-    }
-    if {$worst <= $trigger} continue
-    set box [$inst getBBox]
-    set cx [expr {$xs / $count}]
-    set cy [expr {$ys / $count}]
-    set distance [expr {hypot($cx - ([$box xMin] + [$box xMax]) / 2.0, $cy - ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {round($cx - [$box getDX] / 2.0)}] [expr {round($cy - [$box getDY] / 2.0)}]
-    lappend moved $inst
-    puts [format "leda: %s moved %.1f um onto its %d loads' centroid (worst load slew %.1f ps)" \
-      [$inst getName] $distance $count $worst]
-  }
-  return $moved
-}
-set moved [leda::move_far_clock_drivers $block clk_tree_l1_* $driver_slew_trigger]
-set moved_names {}
-foreach inst $moved {
-  lappend moved_names [$inst getName]
-}
-
-# Legalize the new, resized and moved cells with every other cell locked
+# Legalize the new and resized cells with every other cell locked
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && $name ni $moved_names &&
+  if {[dict exists $before_insts $name] &&
       [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName] && [$inst isPlaced]} {
     $inst setPlacementStatus LOCKED
   }
@@ -249,16 +184,6 @@ set changed 0
 dict for {name pins} $after_nets {
   if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins} {
     set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
-  }
-}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
