@@ -42,7 +42,12 @@ stamps decided which stages were made again:
        its sign-off, every group so far passing
    * - 9ec0baa
      - the routed ECO stage to the stream, then ``make signoff``, in a copy
-       of the build folder (21:28 on)
+       of the build folder (21:28 to 22:15)
+     - stopped by hand: the clock report passed, sign-off's hold at FF
+       failed by 1.3 ps (below)
+   * - 51d3c9c
+     - detailed routing to the stream, then ``make signoff``, in a copy of
+       that folder (22:19 on)
      - in progress when this record was last written (below)
 
 Synthesis, floorplan and placement were made once, at cd7c778, with the
@@ -221,7 +226,19 @@ A shift path between two registers of the writer's gated groups, whose
 level 1 drivers moved. The routed hold stage repairs hold before it moves
 the drivers, on the parasitics extracted before the move, so a move that
 shifts one group's clock against another's can leave a hold miss that no
-later stage repairs. The mend is to move the drivers ahead of the hold
-repair, with the moved nets routed and extracted first; it has not been
-made. The rest of this sign-off and the ECO branch were still running when
-this record was last written.
+later stage repairs. The run was stopped at 22:15, its ECO branch in the
+kit ECO's route.
+
+The run at 51d3c9c
+------------------
+
+51d3c9c moves the drivers in the hook before detailed routing instead
+(flow/detail_route.tcl, flow/clock_driver_move.tcl), on the global route's
+estimate, where the same rule picks 9 drivers (the 8 above and
+``clk_tree_l1_13``; worst load slews 50.0 to 110.1 ps on the estimate),
+legalizes them with every other cell locked and routes their nets globally
+again; detailed routing, the routed ECO and the routed hold stage follow as
+in the flow, so every hold repair sees the moved tree. A dry run of the
+hook on 0fdbbeb's global route moved those 9 and passed the placement
+check. The run (a copy of the build folder, from detailed routing on)
+started at 22:19 and was still running when this record was last written.

@@ -41,9 +41,11 @@ driver onto its loads' centroid (9ec0baa). On the block of 9ec0baa the
 clock report passes (262.4 ps of insertion, 27.3 ps of skew and 59.0 ps of
 slew at SS), but sign-off's slack group fails hold at FF by 1.3 ps on one
 shift path of the turbo encoder's writer (`y2_low[36]` to `y1_low[42]/SI`),
-since the stage moves the drivers after its own hold repair; that run's
-other groups were still running at this commit (runs/release-1.1.1.rst).
-Release 1.1 below stays the released design.
+since the stage moved the drivers after its own hold repair. The move now
+runs before detailed routing (51d3c9c), so that the routed ECO and hold
+stages time and repair the moved tree; the run on it was still running at
+this commit (runs/release-1.1.1.rst). Release 1.1 below stays the released
+design.
 
 ## Release 1.2, in progress
 
