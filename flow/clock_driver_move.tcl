@@ -64,3 +64,64 @@ proc leda::move_far_clock_drivers {block pattern trigger} {
   }
   return $moved
 }
+
+# Tree buffers whose own input reads a slow edge move toward their driver
+#
+# The kit update's extraction rules add about 7% to the slew of the long
+# trunk nets. On the block of 51d3c9c, clk_tree_l3_5_1/A, 87 um of trunk from
+# clk_tree_l4_0_3 (the five level 4 drivers stand together at the spine's
+# tap), read 59.0 ps at SS routed, 63.3 ps under the updated rules after the
+# kit ECO, and 74.7 ps on the global route's estimate; the next tree inputs
+# read 68.1 ps or less there and 55.8 ps or less under the updated rules. A
+# buffer whose input reads over the trigger moves onto the midpoint between
+# its driver and its own loads' centroid, so that half of the far wire leaves
+# the driver's shared net for the buffer's own, which has few loads. Moved so
+# in the kit ECO, that buffer's input read 48.4 ps under the updated rules.
+proc leda::move_slow_clock_buffers {block pattern trigger} {
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set input "NULL"
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} continue
+    set pin [get_pins [$input getName]]
+    set worst [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$worst <= $trigger} continue
+    set xs 0.0
+    set ys 0.0
+    set count 0
+    foreach load [$output getITerms] {
+      if {![$load isInputSignal]} continue
+      set box [[$load getInst] getBBox]
+      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+      set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {$count == 0} continue
+    set driver "NULL"
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} continue
+    set dbox [$driver getBBox]
+    set tx [expr {(([$dbox xMin] + [$dbox xMax]) / 2.0 + $xs / $count) / 2.0}]
+    set ty [expr {(([$dbox yMin] + [$dbox yMax]) / 2.0 + $ys / $count) / 2.0}]
+    set box [$inst getBBox]
+    set distance [expr {hypot($tx - ([$box xMin] + [$box xMax]) / 2.0, $ty - ([$box yMin] + [$box yMax]) / 2.0) / [$block getDbUnitsPerMicron]}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {round($tx - [$box getDX] / 2.0)}] [expr {round($ty - [$box getDY] / 2.0)}]
+    lappend moved $inst
+    puts [format "leda: %s moved %.1f um toward its driver %s (input slew %.1f ps)" \
+      [$inst getName] $distance [$driver getName] $worst]
+  }
+  return $moved
+}

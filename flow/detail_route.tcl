@@ -18,7 +18,8 @@ foreach rule [[ord::get_db_block] getNonDefaultRules] {
 }
 
 # Level 1 tree drivers whose loads read a slow edge on the global route's
-# estimate move onto their loads' centroid (flow/clock_driver_move.tcl); the
+# estimate move onto their loads' centroid, and higher tree buffers whose
+# input reads one move toward their driver (flow/clock_driver_move.tcl); the
 # moved cells are legalized with every other cell locked and their nets
 # routed globally again, so that detailed routing takes the new guides
 source [file join [file dirname [info script]] clock_driver_move.tcl]
@@ -28,6 +29,7 @@ estimate_parasitics -global_routing
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set moved [leda::move_far_clock_drivers [ord::get_db_block] clk_tree_l1_* 50.0]
+set moved [concat $moved [leda::move_slow_clock_buffers [ord::get_db_block] clk_tree_l\[2-9\]* 70.0]]
 if {[llength $moved] > 0} {
   set status {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -42,4 +44,4 @@ if {[llength $moved] > 0} {
   check_placement -verbose
 }
 global_route -end_incremental
-puts "leda: [llength $moved] level 1 tree drivers moved before detailed routing"
+puts "leda: [llength $moved] tree buffers moved before detailed routing"

@@ -50,7 +50,7 @@ eco-before: $(ECO_START)/6_final.odb
 	  ECO_KIT_REPORT=$(ECO_DIR)/start_installed_func.txt)
 
 # Replace, repair and route globally, then route in detail and fill
-$(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/start_updated.spef flow/eco_kit_edit.tcl flow/eco_clock_move.tcl flow/clock_procs.tcl
+$(ECO_DIR)/eco_placed.odb: $(ECO_DIR)/start_updated.spef flow/eco_kit_edit.tcl
 	rm -f $@
 	$(call eco_run,flow/eco_kit_edit.tcl,$(ECO_DIR)/eco_kit_edit.log,ECO KIT EDIT DONE, \
 	  ECO_KIT_ODB=$(ECO_START)/6_final.odb ECO_KIT_SPEF=$(ECO_DIR)/start_updated.spef \

@@ -1,13 +1,12 @@
 # Kit-update ECO on the frozen routed database
 #
-# Replaces every instance that the kit update bans, moves the clock buffers
-# whose input edge the updated rules slow past a trigger, repairs setup and
-# hold at SS and FF under the updated Liberty with the routed parasitics of
-# the updated extraction rules (ECO_KIT_SPEF, written by
-# flow/eco_kit_extract.tcl in a session of its own), legalizes the new and
-# moved cells, takes the wires off the changed nets and routes them
-# globally. flow/eco_kit_route.tcl routes them in detail. This session never
-# extracts, so the database it writes keeps the router's wires as they were.
+# Replaces every instance that the kit update bans, repairs setup and hold at
+# SS and FF under the updated Liberty with the routed parasitics of the
+# updated extraction rules (ECO_KIT_SPEF, written by flow/eco_kit_extract.tcl
+# in a session of its own), legalizes the new cells, takes the wires off the
+# changed nets and routes them globally. flow/eco_kit_route.tcl routes them in
+# detail. This session never extracts, so the database it writes keeps the
+# router's wires as they were.
 
 set started [clock seconds]
 
@@ -53,9 +52,6 @@ require_file $spef "SPEF of the start database"
 require_file $banned_list "banned cell list"
 set_thread_count $threads
 file mkdir $out
-namespace eval leda {}
-source $project/flow/clock_procs.tcl
-source $project/flow/eco_clock_move.tcl
 
 # Read the banned cells
 set banned {}
@@ -275,24 +271,6 @@ proc slack_line {} {
   }
   return $text
 }
-
-# Clock buffers whose input edge is slow under the updated rules move toward
-# their drivers (flow/eco_clock_move.tcl), ahead of the repairs; their two
-# nets keep the start's parasitics in this session and are routed again
-set clock_trigger [setting ECO_KIT_CLOCK_SLEW 56]
-if {[catch {leda::move_slow_clock_buffers $block $clock_trigger} clock_moves]} {
-  fail $clock_moves
-}
-set clock_moved {}
-set stream [open $out/clock_moves.txt w]
-puts $stream "# clock buffers whose input read over $clock_trigger ps at SS or FF: instance pin slew move driver"
-foreach line $clock_moves {
-  puts $stream $line
-  dict set clock_moved [lindex $line 0] 1
-}
-close $stream
-progress "[llength $clock_moves] clock buffers over $clock_trigger ps moved toward their drivers (clock_moves.txt)"
-
 set slack_start [slack_line]
 progress "slack after the replacement, before repair:$slack_start"
 
@@ -307,7 +285,7 @@ progress "slack after hold repair:$slack_repaired"
 set unlocked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && ![dict exists $clock_moved $name] &&
+  if {[dict exists $before_insts $name] &&
       [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]} {
     if {[$inst isPlaced]} {
       $inst setPlacementStatus LOCKED
@@ -316,7 +294,7 @@ foreach inst [$block getInsts] {
     lappend unlocked $name
   }
 }
-progress "[llength $unlocked] new, resized or moved instances to legalize"
+progress "[llength $unlocked] new or resized instances to legalize"
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
