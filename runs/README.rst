@@ -560,6 +560,28 @@ Area is the standard-cell area without macros.
      - not read
      - not read
 
+   * - ``base``, release 1.1.1 run at 51d3c9c, level 1 tree drivers moved before detailed routing (release-1.1.1.rst)
+     - cd7c778
+     - ``make signoff``; both levels SIGNOFF PASS (28 and 29 passed), every own check of the frozen branch passes; the ECO level's clock report fails (63.3 ps at ``clk_tree_l3_5_1/A`` at SS)
+     - +56.3 frozen, +17.1 ECO, sign-off
+     - 0
+     - frozen +5.3 / +9.3 / +1.8 at SS / TT / FF; 15 hold buffers in the routed hold stage
+     - 0
+     - 0 router markers; DRC 0, LVS pass on both levels
+     - 109,642 frozen, 109,868 ECO
+     - 14,601 frozen, 14,609 ECO
+
+   * - ``base``, kit ECO at dca63c4 on the 51d3c9c block, a slow clock buffer moved in the ECO (release-1.1.1.rst)
+     - cd7c778
+     - ECO sign-off fails its frozen group (clock tree and placement changed); stopped
+     - +4.6 ECO (its own timing)
+     - 0
+     - FF +6.9 (its own timing)
+     - 0
+     - 0 router markers
+     - not read
+     - not read
+
 Setup and hold after the tree are the flow's own figures with placement or
 global-routing parasitics, propagated clocks and both corners loaded; they
 are not sign-off's.

@@ -47,8 +47,18 @@ stamps decided which stages were made again:
        failed by 1.3 ps (below)
    * - 51d3c9c
      - detailed routing to the stream, then ``make signoff``, in a copy of
-       that folder (22:19 on)
-     - in progress when this record was last written (below)
+       that folder (22:19 to 00:35)
+     - ended: both levels SIGNOFF PASS, the frozen branch's own checks
+       pass, the ECO level's clock report fails on slew (below)
+   * - dca63c4
+     - the kit ECO and ``make signoff``, in a copy of the 51d3c9c folder
+       (02:41 to about 04:00, 29 December)
+     - stopped by hand: the ECO level's sign-off failed its frozen group
+       (below)
+   * - 0ba31c6
+     - detailed routing to the stream, then ``make signoff``, in the
+       dca63c4 folder (04:10 on)
+     - below
 
 Synthesis, floorplan and placement were made once, at cd7c778, with the
 same stage inputs as at aae5fca (by content); the tree stage, global and
@@ -240,5 +250,57 @@ legalizes them with every other cell locked and routes their nets globally
 again; detailed routing, the routed ECO and the routed hold stage follow as
 in the flow, so every hold repair sees the moved tree. A dry run of the
 hook on 0fdbbeb's global route moved those 9 and passed the placement
-check. The run (a copy of the build folder, from detailed routing on)
-started at 22:19 and was still running when this record was last written.
+check.
+
+Detailed routing ended with 0 markers. The routed block read +61.0 ps of
+setup at SS and -1.6 ps of hold at FF before the routed hold stage, which
+put 15 hold buffers in for 16 endpoints under its 3 ps margin and routed
+every net again with 0 markers. Sign-off of the frozen block (28 passed,
+SIGNOFF PASS) read setup +56.3 ps at SS and hold +5.3 / +9.3 / +1.8 ps at
+SS / TT / FF, and every project check of the frozen branch passed, the
+clock report at every corner in both modes among them::
+
+    mode   cor clock      regs   pins insertion   skew    slew  limit unclk result
+    func   SS  clk       10477  12720     262.9   27.7    59.0   60.0     0 ok
+    func   FF  clk       10477  12720     188.2   25.9    56.5   60.0     0 ok
+
+The kit ECO's level also passed sign-off (29 passed; setup +17.1 ps at SS,
+hold +6.1 ps at FF), but its clock report failed::
+
+    func   SS  clk       10477  12720     268.5   27.9    63.3   60.0     0 FAIL
+    func   TT  clk       10477  12720     216.1   24.3    60.3   60.0     0 FAIL
+    func   FF  clk       10477  12720     191.0   26.0    60.4   60.0     0 FAIL
+
+The pin is ``clk_tree_l3_5_1/A``, 87 um of trunk wire (M4 and M5) from
+``clk_tree_l4_0_3``. The five level 4 drivers stand together at the spine's
+tap, and this one drives four loads over 139.5 um. The updated extraction
+rules add 4.3 ps there. No other clock pin of the ECO read over 56 ps. A
+BUFx24 in place of the BUFx16f driver gives 61.8 ps by the timer, so the
+wire, not the driver, sets the slew.
+
+The run at dca63c4 and its cause
+--------------------------------
+
+dca63c4 made the kit ECO's edit stage move a clock buffer whose input read
+over 56 ps under the updated rules onto the midpoint between its driver
+and its own loads' centroid. On this block it moved ``clk_tree_l3_5_1``
+26.7 um, and the routed ECO read 48.4 ps at that pin and at most 49.1 ps on
+the net at SS under the updated rules. The ECO's sign-off failed its frozen
+group::
+
+    FAIL  frozen       4 of 6 items passed, 279 s
+            fail clock_tree: 1 changes: clk_tree_l3_5_1 (was BUFx12f_ASAP7_75t_SL on clk_tree_l4_0_3.Y at 179.442 146.34 R0, is BUFx12f_ASAP7_75t_SL on clk_tree_l4_0_3.Y at 162.0 126.63 MX)
+            fail placement: 1 changes: clk_tree_l3_5_1 (was 179.442 146.34 R0, is 162.0 126.63 MX)
+
+The ECO's configuration keeps the frozen block's clock tree and every
+placed cell, so the margin must come with the frozen block. The ECO's own
+setup at SS there was +4.6 ps (the ``dec_ready`` path, whose data part came
+out 16 ps slower on the ECO's new routing of every net). The run was
+stopped at about 04:00 in the ECO branch's own checks.
+
+0ba31c6 takes the edit out of the ECO and puts the same move in the hook
+before detailed routing, for tree buffers above level 1 whose input reads
+over 70 ps on the global route's estimate. On 0fdbbeb's global route the
+estimate reads 74.7 ps at ``clk_tree_l3_5_1/A`` and 68.1 ps or less at every
+other tree input; after the move it reads 62.2 ps.
+

@@ -30,22 +30,18 @@ vias 20.6 nm from a pin's own cut, against the kit's 23 nm). The run, its
 stopped attempts and their causes are in runs/release-1.1.1.rst.
 
 **Status:** no release 1.1.1 block has yet passed both sign-offs with every
-own check. The block of aae5fca passed the frozen level's sign-off
-(SIGNOFF PASS, 28 groups: setup +57.1 ps and hold +4.4 / +7.3 / +2.8 ps at
-SS / TT / FF, DRC 0, LVS, equivalence, gate simulation, 109,629 cells,
-14,600 um2, 63.08 mW at TT), but the project's clock report failed it on
-the 60 ps clock-path slew: 10 clock-gate CLK pins at up to 91.0 ps at SS
-and 97.3 ps at FF, behind three level 1 tree drivers that the tree stage
-had left away from their gates. The routed hold stage now moves such a
-driver onto its loads' centroid (9ec0baa). On the block of 9ec0baa the
-clock report passes (262.4 ps of insertion, 27.3 ps of skew and 59.0 ps of
-slew at SS), but sign-off's slack group fails hold at FF by 1.3 ps on one
-shift path of the turbo encoder's writer (`y2_low[36]` to `y1_low[42]/SI`),
-since the stage moved the drivers after its own hold repair. The move now
-runs before detailed routing (51d3c9c), so that the routed ECO and hold
-stages time and repair the moved tree; the run on it was still running at
-this commit (runs/release-1.1.1.rst). Release 1.1 below stays the released
-design.
+own check. The run at 51d3c9c came nearest: both levels gave SIGNOFF PASS
+(frozen block setup +56.3 ps at SS, hold +5.3 / +9.3 / +1.8 ps at SS / TT /
+FF; kit-update ECO setup +17.1 ps, hold +6.1 ps at FF), and every own check
+of the frozen block passed, but the ECO level's clock report read 63.3 ps
+of slew at SS at one level 3 tree buffer's input (`clk_tree_l3_5_1/A`),
+against 60 ps, where the frozen block read 59.0 ps. The updated extraction
+rules add the difference on that pin's 87 um of trunk wire. The ECO keeps
+the frozen clock tree and placement (its sign-off's frozen group), so the
+fix is in the frozen flow: the stage before detailed routing moves such a
+buffer toward its driver (0ba31c6). The run of 0ba31c6 was still running at
+this commit. The earlier attempts and their causes are in
+runs/release-1.1.1.rst. Release 1.1 below stays the released design.
 
 ## Release 1.2, in progress
 
