@@ -571,6 +571,17 @@ Area is the standard-cell area without macros.
      - 109,642 frozen, 109,868 ECO
      - 14,601 frozen, 14,609 ECO
 
+   * - ``base``, release 1.1.1 run at 0ba31c6, a slow level 3 tree buffer also moved before detailed routing (release-1.1.1.rst)
+     - cd7c778
+     - ``make signoff`` passes: both levels SIGNOFF PASS (28 and 29 passed), every own check passes (clock report 49.8 / 52.2 ps slew at SS)
+     - +58.5 frozen, +9.8 ECO, sign-off
+     - 0
+     - frozen +3.0 / +6.5 / +3.1, ECO +10.1 / +12.1 / +6.0 at SS / TT / FF; 13 hold buffers in the routed hold stage
+     - 0
+     - 0 router markers; DRC 0, LVS pass on both levels
+     - 109,640 frozen, 109,843 ECO
+     - 14,601 frozen, 14,607 ECO
+
    * - ``base``, kit ECO at dca63c4 on the 51d3c9c block, a slow clock buffer moved in the ECO (release-1.1.1.rst)
      - cd7c778
      - ECO sign-off fails its frozen group (clock tree and placement changed); stopped

@@ -57,8 +57,8 @@ stamps decided which stages were made again:
        (below)
    * - 0ba31c6
      - detailed routing to the stream, then ``make signoff``, in the
-       dca63c4 folder (04:10 on)
-     - below
+       dca63c4 folder (04:10 to 06:51)
+     - the release run: both levels SIGNOFF PASS, every own check passes
 
 Synthesis, floorplan and placement were made once, at cd7c778, with the
 same stage inputs as at aae5fca (by content); the tree stage, global and
@@ -304,3 +304,40 @@ over 70 ps on the global route's estimate. On 0fdbbeb's global route the
 estimate reads 74.7 ps at ``clk_tree_l3_5_1/A`` and 68.1 ps or less at every
 other tree input; after the move it reads 62.2 ps.
 
+
+The run at 0ba31c6: release 1.1.1
+---------------------------------
+
+A fresh clone of 0ba31c6 with the dca63c4 build folder: ``make gds
+NUM_CORES=14`` (04:10 to 05:08; the content stamps remade detailed routing
+and everything after it) and ``make signoff`` (05:08 to 06:51), which ended
+``PASS make signoff``. The hook moved the 9 level 1 drivers and
+``clk_tree_l3_5_1`` (26.7 um, 74.7 ps on the estimate). Detailed routing
+ended with 0 markers; routed setup at SS +58.6 ps and hold at FF -1.5 ps
+before the routed hold stage, which put 13 hold buffers in and routed every
+net again with 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS / TT / FF (``func``)
+     - Hold SS / TT / FF
+     - Clock report at SS: insertion, skew, slew
+   * - ``leda_sic``
+     - +58.5 / +224.9 / +281.5 ps
+     - +3.0 / +6.5 / +3.1 ps
+     - 262.4, 27.1, 49.8 ps
+   * - ``leda_sic_eco``
+     - +9.8 / +217.8 / +274.8 ps
+     - +10.1 / +12.1 / +6.0 ps
+     - 267.8, 26.5, 52.2 ps
+
+Sign-off: ``SIGNOFF PASS leda_sic: 28 passed`` and ``SIGNOFF PASS
+leda_sic_eco-base: 29 passed``. The kit ECO replaced 121 banned cells,
+added 203, moved none (its frozen group passes), and routed every signal
+net in 37.5 minutes with 0 markers. The ECO level's setup at SS, +9.8 ps,
+is on the ``dec_ready`` path again; it was +17.1 ps on the 51d3c9c block
+and +4.6 ps on the dca63c4 ECO, since the ECO routes every net again and
+that path's 14 stages move by some ps with each route. ``make release`` was
+not run.

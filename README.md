@@ -10,7 +10,7 @@ ECO of it, `leda_sic_eco`, which is the block that ships.
 
 ![The ECO block, routed](runs/eco.png)
 
-The picture is the routed ECO block of the release 1.1 run, cells and
+The picture is the routed ECO block of the release 1.1.1 run, cells and
 signal wiring without the supply nets (`make eco-picture`): the seven SRAMs
 in a row along the north edge, the stream pins along the south edge.
 
@@ -21,27 +21,25 @@ the discard path mended (RTL freeze, below), laid out again from synthesis:
 two discarded allocations in a row no longer shift every later allocation
 onto the previous one's grid and channel words, and `DISCARD_COUNT` counts
 when the discarded allocation's last packet ends. It keeps the ports, pin
-positions, outline, macros and every other function of release 1.1. Two
+positions, outline, macros and every other function of release 1.1. Three
 flow changes came with the run: the global-route stage repairs setup to
 80 ps (it was 35 ps, which left +8.2 ps at SS routed on one path of the new
-netlist), and the routed hold stage and the kit ECO route with V1
-keep-outs over the clock gates' pin cuts (sign-off's DRC found two router
-vias 20.6 nm from a pin's own cut, against the kit's 23 nm). The run, its
-stopped attempts and their causes are in runs/release-1.1.1.rst.
+netlist), the routed hold stage and the kit ECO route with V1 keep-outs
+over the clock gates' pin cuts (sign-off's DRC found two router vias
+20.6 nm from a pin's own cut, against the kit's 23 nm), and the stage
+before detailed routing moves the tree buffers whose clock edge reads slow
+on the global route's estimate (10 on this block), so that the 60 ps
+clock-path slew holds on both levels. The run, its stopped attempts and
+their causes are in runs/release-1.1.1.rst.
 
-**Status:** no release 1.1.1 block has yet passed both sign-offs with every
-own check. The run at 51d3c9c came nearest: both levels gave SIGNOFF PASS
-(frozen block setup +56.3 ps at SS, hold +5.3 / +9.3 / +1.8 ps at SS / TT /
-FF; kit-update ECO setup +17.1 ps, hold +6.1 ps at FF), and every own check
-of the frozen block passed, but the ECO level's clock report read 63.3 ps
-of slew at SS at one level 3 tree buffer's input (`clk_tree_l3_5_1/A`),
-against 60 ps, where the frozen block read 59.0 ps. The updated extraction
-rules add the difference on that pin's 87 um of trunk wire. The ECO keeps
-the frozen clock tree and placement (its sign-off's frozen group), so the
-fix is in the frozen flow: the stage before detailed routing moves such a
-buffer toward its driver (0ba31c6). The run of 0ba31c6 was still running at
-this commit. The earlier attempts and their causes are in
-runs/release-1.1.1.rst. Release 1.1 below stays the released design.
+**Status: released.** Release 1.1.1 is the design at commit 0ba31c6 as
+judged by one `make gds NUM_CORES=14` and `make signoff` in a fresh clone
+of that commit, 04:10 to 06:51 UTC on 29 December: both levels SIGNOFF PASS
+and every project check passes (Targets and results, below). Its build
+folder held the stages through global routing from the earlier runs of
+release 1.1.1 with the same stage inputs (the Makefile's content stamps),
+so the run started at detailed routing. `make release` was not run on it.
+Release 1.1 is the layout of the RTL before the mend.
 
 ## Release 1.2, in progress
 
@@ -238,47 +236,44 @@ outline, the same in every release, is:
 
 ## Targets and results
 
-Release 1.1.1's run had not ended at this commit (Release 1.1.1, above);
-until it does, the table is release 1.1's, the layout of the RTL before the
-discard path's mend. Every figure is from the release 1.1 run
-(runs/release-1.1.rst): commit
-bb780fb, variant `base`; the frozen block's from `signoff run
+Every figure is from the release 1.1.1 run (runs/release-1.1.1.rst): commit
+0ba31c6, variant `base`; the frozen block's from `signoff run
 signoff/leda_sic.toml`, the ECO's from `signoff run
 signoff/leda_sic_eco.toml` under the updated kit, both with `--record`
 (`runs/signoff.csv`), and the project's checks from `make check-all` and
-`make eco-checks` in the same run. Times in ps at the corner named; SS is
-0.63 V and 100 C, with OCV. Release 1.0's figures are in
-runs/release-1.0.rst.
+`make eco-checks` in the same `make signoff`. Times in ps at the corner
+named; SS is 0.63 V and 100 C, with OCV. Release 1.1's figures are in
+runs/release-1.1.rst and release 1.0's in runs/release-1.0.rst.
 
 | Target | Required | `leda_sic` (frozen, installed kit) | `leda_sic_eco` (updated kit) |
 |---|---|---|---|
-| Core clock at SS with OCV | setup slack >= 0 at 1.0 ns | +57.4 ps in `func` | +39.0 ps in `func` |
-| Setup margin for the kit update (plan) | >= 40 ps at SS on the frozen block | +57.4 ps | (lost 18.4 ps in the ECO) |
-| Setup, other corners and modes | >= 0 | `func` TT +213.5 ps, FF +285.0 ps; `shift` SS +696.6 ps, TT +762.7 ps, FF +795.7 ps | `func` TT +204.4 ps, FF +277.2 ps; `shift` SS +691.4 ps, TT +758.2 ps, FF +791.7 ps |
-| Hold at SS, TT and FF, both modes | >= 0 | SS +27.7 ps, TT +12.0 ps, FF +1.9 ps in both modes | SS +28.0 ps, TT +16.0 ps, FF +7.3 ps in both modes |
+| Core clock at SS with OCV | setup slack >= 0 at 1.0 ns | +58.5 ps in `func` | +9.8 ps in `func` |
+| Setup margin for the kit update (plan) | >= 40 ps at SS on the frozen block | +58.5 ps | (lost 48.7 ps in the ECO, on the `dec_ready` path) |
+| Setup, other corners and modes | >= 0 | `func` TT +224.9 ps, FF +281.5 ps; `shift` SS +699.9 ps, TT +765.0 ps, FF +798.3 ps | `func` TT +217.8 ps, FF +274.8 ps; `shift` SS +693.9 ps, TT +759.8 ps, FF +793.5 ps |
+| Hold at SS, TT and FF, both modes | >= 0 | SS +3.0 ps, TT +6.5 ps, FF +3.1 ps in both modes | SS +10.1 ps, TT +12.1 ps, FF +6.0 ps in both modes |
 | Register port clock | 100 MHz, asynchronous | constrained, crossings pass | constrained, crossings pass |
-| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 13.6 ps at SS against 50 ps | held; port skew 12.5 ps |
+| Port budgets | 450, 500, 400 ps and 4 ns | held; port skew 10.7 ps at SS against 50 ps | held; port skew 10.5 ps |
 | Throughput `alloc_cycles` | <= 7,300 | 7,180 (bench group) | 7,180 |
 | Latency `far_to_llr_cycles` | <= 6,200 | 6,176 | 6,176 |
-| Coverage of lines and branches | >= 90% | 99.7% and 98.8% | 99.7% and 98.8% |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30 (90%), 18 of 20 of control (90%); survivors 10, 94 and 108 shown unreachable (runs/survivors-1.0.rst) | 27 of 30 (90%), 18 of 20 (90%) |
-| SLVT share | <= 35% (plan 30%) | 15.2% of 109,677 cells in the final layout, no cell of the flow's don't-use list (`make check-all`) | 15.2% of 109,898 cells, no cell of the don't-use list (`make eco-checks`) |
+| Coverage of lines and branches | >= 90% | 99.5% and 98.6% | 99.5% and 98.6% |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30 (93%), 18 of 20 of control (90%); survivors 10 and 15, and 94 and 109 | 28 of 30, 18 of 20 |
+| SLVT share | <= 35% (plan 30%) | 12.9% of 109,640 cells in the final layout, no cell of the flow's don't-use list (`make check-all`) | 12.9% of 109,843 cells, no cell of the don't-use list (`make eco-checks`) |
 | Die aspect and area (frozen outline) | 1.386 to 1.414; <= 52,100 um2 | 1.400 (269.892 x 192.780 um), 52,030 um2 | the same outline (frozen check) |
-| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,131 synthesized, 109,677 in the final layout, 14,624 um2 | 104,244 in the reference netlist, 109,898 in the final layout, 14,632 um2 |
+| Cells | about 50,000 placed (requirements' estimate); about 105,000 synthesized (corrected plan, doc/plan.rst) | 104,509 synthesized, 109,640 in the final layout, 14,601 um2 | 104,630 in the reference netlist, 109,843 in the final layout, 14,607 um2 |
 | Static IR drop | <= 3% per rail | 1.17% (8.2 mV) at worst, at the 165 VDD and 180 VSS bump feed points | 1.07% (7.5 mV) |
-| Power | | 63.1 mW from the workload at TT, 45.8 mW of it the macros' own figures, 7.9 mW the clock network, 1.2 mW leakage | 63.3 mW, clock network 7.9 mW, leakage 1.2 mW |
-| Clock-pin slew | <= 60 ps at TT (sign-off); <= 60 ps on the clock path at every corner (both mode SDCs) | 33.5 ps at worst at TT (sign-off); 58.0 ps at SS (clock report) | 35.9 ps at TT (sign-off); 58.9 ps at SS (clock report) |
-| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 268.5 ps, register skew 32.6 ps, every SRAM within 12.8 ps of its designed offset (`scripts/clock_report.tcl`, OpenRCX parasitics) | register insertion 272.6 ps, register skew 31.1 ps, every SRAM within 10.5 ps of its designed offset (the ECO's own extraction under the updated rules) |
-| Global and detailed routing | no overflow, no marker | 0 overflow, 0 router markers | every signal net routed again in detail on the incremental global route's guides, 48,354 nets with new wiring (sign-off's count), 0 router markers |
+| Power | | 63.0 mW from the workload at TT, 45.8 mW of it the macros' own figures, 7.9 mW the clock network, 1.2 mW leakage | 63.3 mW, clock network 7.9 mW, leakage 1.2 mW |
+| Clock-pin slew | <= 60 ps at TT (sign-off); <= 60 ps on the clock path at every corner (both mode SDCs) | 38.0 ps at worst at TT (sign-off); 49.8 ps at SS, 50.3 ps at FF (clock report) | 41.3 ps at TT (sign-off); 52.2 ps at SS (clock report) |
+| Clock tree at SS (plan's own) | register skew <= 40 ps, insertion <= 300 ps, each SRAM within 20 ps of its designed offset | register insertion 262.4 ps, register skew 27.1 ps, every SRAM within 14.1 ps of its designed offset (`scripts/clock_report.tcl`, OpenRCX parasitics) | register insertion 267.8 ps, register skew 26.5 ps, every SRAM within 11.8 ps (the ECO's own extraction under the updated rules) |
+| Global and detailed routing | no overflow, no marker | 0 overflow, 0 router markers | every signal net routed again in detail on the incremental global route's guides, 48,901 nets with new wiring (sign-off's count), 0 router markers |
 | Signals on M1 to M7 (ECO) | | | 0 nets above M7 (sign-off routing check) |
-| DRC, LVS | clean | DRC 0 violations (113,754 markers in rules that stock blocks also break, not judged); LVS passes | DRC 0 violations (114,008 markers in the rules not judged); LVS passes |
-| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes (worst signal slew 234.7 ps at SS against 320 ps) | pass at SS, TT and FF in both modes (worst signal slew 254.4 ps at SS) |
-| Banned instances (R7) | none | (the frozen block holds 113 (all AOI221x1); `make eco-banned-fails` fails on it) | 0 (`make eco-banned`; sign-off's cell LEF holds none of them) |
-| Cells changed by the ECO | outline, pins, pin order and macros kept | | 113 resized in place (the banned cells), 221 added, 0 removed, 0 moved; the frozen check passes |
-| Project checks | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,560 flops) and with every clock gate's enable held low, clock report, SLVT and don't-use, gated clocks idle in the idle windows, clones against the synthesized netlist (562 gates and clones): all pass (`make check-all`); each fails on its broken input (`make check-all-fails`); the flow checks and the floorplan check (120 passed) pass, and the floorplan check fails on broken settings | the same checks on the ECO netlist and database pass (`make eco-checks`), with the banned-cell count; the banned-cell count fails on the frozen block (`make eco-banned-fails`) and the ECO's reference netlist script on a broken list (`make eco-netlist-fails`) |
-| Hand-off views | built and held to each other | built (`make -j3 views`), views check passes: LEF, netlist, 6 Liberty, 3 SPEF and 2 SDC files agree, and 11,952 model arcs in 3 corners are within 1 ps of the block's own timing or pessimistic | the same, with the updated Liberty and rules |
+| DRC, LVS | clean | DRC 0 violations (112,831 markers in rules that stock blocks also break, not judged); LVS passes | DRC 0 violations (112,646 markers in the rules not judged); LVS passes |
+| Electrical | Liberty and SDC limits | pass at SS, TT and FF in both modes (worst signal slew 263.6 ps at SS against 320 ps) | pass at SS, TT and FF in both modes (worst signal slew 281.2 ps at SS) |
+| Banned instances (R7) | none | (the frozen block holds 121 (all AOI221x1); `make eco-banned-fails` fails on it) | 0 (`make eco-banned`) |
+| Cells changed by the ECO | outline, pins, pin order and macros kept | | 121 resized in place (the banned cells), 203 added, 0 removed, 0 moved; the frozen check passes (clock tree and placement kept) |
+| Project checks | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,561 flops) and with every clock gate's enable held low, clock report, SLVT and don't-use, gated clocks idle in the idle windows, clones against the synthesized netlist: all pass (`make check-all`); each fails on its broken input (`make check-all-fails`); the flow checks and the floorplan check pass, and the floorplan check fails on broken settings | the same checks on the ECO netlist and database pass (`make eco-checks`), with the banned-cell count; the banned-cell count fails on the frozen block (`make eco-banned-fails`) and the ECO's reference netlist script on a broken list (`make eco-netlist-fails`) |
+| Hand-off views | built and held to each other | built, views check passes: LEF, netlist, 6 Liberty, 3 SPEF and 2 SDC files agree, and 11,952 model arcs in 3 corners are within 1 ps of the block's own timing or pessimistic | the same, with the updated Liberty and rules |
 | Full sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; not applicable: antenna, rebuilt, levels, faults, record) |
-| Release bars (`make release`, same build, judged at dc35186) | SIGNOFF PASS, nothing open | **SIGNOFF PASS** (29 passed, record: 18 figures equal to the recorded ones) | **SIGNOFF PASS** (30 passed, record: 18 figures equal) |
+| Release bars (`make release`) | SIGNOFF PASS, nothing open | not run on release 1.1.1 | not run on release 1.1.1 |
 
 
 The frozen block of release 1.1 carries release 1.0's synthesized netlist
@@ -381,14 +376,20 @@ floorplan check's legality items on unlegalized cells.
 `signoff/pending` lists one open item, release 1.2's clock power target
 (clock_power). Known weaknesses and work not done:
 
-- Release 1.1.1's build folder started empty, but its clone was moved
-  forward across four commits as the run met faults, and each flow stage
-  was made once, at the commit named in runs/release-1.1.1.rst (synthesis
-  to placement at cd7c778, the tree stage to detailed routing at 0fdbbeb,
-  the routed ECO stages on at aae5fca, all with the same stage inputs by
-  content as at aae5fca); no single invocation has taken it from an empty
-  folder through both sign-offs. The same holds for release 1.1
-  (runs/release-1.1.rst).
+- Release 1.1.1's stages were each made once, at the commit named in
+  runs/release-1.1.1.rst (synthesis to placement at cd7c778, the tree stage
+  and global routing at 0fdbbeb, detailed routing on at 0ba31c6, all with
+  the same stage inputs by content as at 0ba31c6); no single invocation has
+  taken it from an empty folder through both sign-offs. The same holds for
+  release 1.1 (runs/release-1.1.rst). `make release` was not run on
+  release 1.1.1.
+- The kit ECO level's setup at SS is +9.8 ps, on the `dec_ready` path,
+  which moves by about 15 ps between ECO routes of every net (+17.1 ps and
+  +4.6 ps on the two earlier ECOs of release 1.1.1).
+- The tree-buffer move's trigger (70 ps on the global route's estimate)
+  rests on one block, where the estimate read 74.7 ps at the pin that the
+  updated rules took to 63.3 ps routed, and 68.1 ps or less at every other
+  tree input.
 - Hold at TT has no flow margin, since the flow loads only SS and FF; the
   frozen block reads +12.0 ps there.
 - The routed hold stage costs a second full detailed route (20 minutes at
@@ -398,7 +399,7 @@ floorplan check's legality items on unlegalized cells.
 - The V1 keep-outs cover the clock gates' pin cuts only (flow/via_keepout.tcl).
   On the block before them, a scan of every router V1 cut against the V1
   cuts of the cell pins around it found the four within 23 nm all at clock
-  gates, and on release 1.1.1's block it finds none; the scan is a script
+  gates, and on the block of aae5fca it finds none (not run on the release block); the scan is a script
   outside the repository, not a check of the project, and sign-off's DRC
   judges 108 of the die's 540 windows.
 - The global-route stage's setup margin of 80 ps comes from one path that
