@@ -410,8 +410,8 @@ floorplan check's legality items on unlegalized cells.
   at FF +1.9 ps on the frozen block). The cause is traced: the stage read the
   SPEF once in a two-corner session (runs/ff-gate-trace.rst). The flow now
   reads it per corner and drops the margin; release 1.1.1 is the first
-  release run to use that (no port buffer; hold at FF +2.8 ps on the frozen
-  block of aae5fca by sign-off).
+  release run to use that (no port buffer; hold at FF +3.1 ps on the frozen
+  block by sign-off).
 - Power at TT is 4.3 mW above release 1.0's on the same workload, all of
   it the clock network's (7.85 mW against 3.30 mW). Release 1.2's attempt B
   reads 3.70 mW routed, not 3.30 mW (`signoff/pending`, clock_power;
