@@ -206,7 +206,8 @@ the M5 wire model unless named.
        root driver per level 3 input (planning run p14) gives 52.2 ps there but
        298.2 ps of insertion. Routed (attempt B, OpenRCX): every pin of both
        trees at most 55.3 ps at SS, 52.1 ps at TT and 53.4 ps at FF, against
-       59.3 ps on the M5 model; under the updated kit: not run yet.
+       59.3 ps on the M5 model. Under the updated kit, release 1.1.1's ECO
+       (0ba31c6): at most 52.2 ps at SS (runs/release-1.1.1.rst).
    * - C2
      - The stage table summed to 252 to 266 ps while the text said 255 to 285,
        no rule bounded the insertion below 300 ps when every stage sits at its
@@ -219,7 +220,8 @@ the M5 wire model unless named.
        the kit update's 12 to 15 ps.
      - Attempt B 285.1 ps, attempt C 292.2 ps at the tree stage. Attempt B
        routed: 266.6 ps and 30.9 ps at SS (runs/clock-tree-1.1.rst). Under the
-       updated kit: not run yet.
+       updated kit, release 1.1.1's ECO (0ba31c6): 267.8 ps and 26.5 ps at SS,
+       5.4 ps over its frozen block's insertion.
    * - C3
      - A tree built to 45 ps on the M5 model and read up to 1.3 times that once
        routed sits at 58.5 ps; the kit update's 12% on the wire adds about 7%,
@@ -232,9 +234,14 @@ the M5 wire model unless named.
        count), worst 60.1 ps at a root edge; insertion 292.2 ps, about 305 ps
        under the update (est.). Attempt B routed: at most 55.3 ps at SS where
        the M5 model read 59.3 ps, so the routed factor is at most 1.0 on the
-       worst pins, not 1.3; attempt E routed: at most 57.9 ps at SS. Under the updated kit: not run yet (the
-       kit-update script on a copy of the kit, the routed block extracted with
-       its rules, ``scripts/clock_report.tcl`` at SS, TT and FF).
+       worst pins, not 1.3; attempt E routed: at most 57.9 ps at SS. Under
+       the updated kit (``make eco-checks``, the clock report at SS, TT and FF
+       on the ECO's own extraction): release 1.1 58.9 ps; release 1.1.1 at
+       51d3c9c 63.3 ps at ``clk_tree_l3_5_1/A`` (frozen 59.0 ps), which the
+       ECO may not move, so the stage before detailed routing now moves a
+       tree buffer whose input reads over 70 ps on the global route's
+       estimate toward its driver; at 0ba31c6 49.8 ps frozen and 52.2 ps in
+       the ECO (runs/release-1.1.1.rst).
    * - C4
      - The leaf rule (20 registers, 40 um) did not bound a clone's load, and
        ICGx8DC's edge reaches 48 ps at 35 fF at SS.
