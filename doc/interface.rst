@@ -159,10 +159,10 @@ zero and writes to them are ignored.
      - ``STATUS``
      - R
      - bit 0 an allocation is in progress: set from the acceptance of an
-       allocation's first ``dec`` beat until its final LLR beat is transferred
-       or it is counted as discarded; bits 10:8 carrier and bits 23:16
-       generation of the configuration set taken by the last accepted
-       descriptor
+       allocation's first ``dec`` beat until its final LLR beat has been
+       transferred and its grid and channel packets have ended, or until it is
+       counted as discarded; bits 10:8 carrier and bits 23:16 generation of the
+       configuration set taken by the last accepted descriptor
    * - 0x02
      - ``ERROR``
      - R/W1C
@@ -204,10 +204,10 @@ Reserved bits read as zero, and writes to them are ignored.
 
 ``desc`` is raised at descriptor beat 1, ``cb_length`` at the beat that ends
 the packet early or at the first beat beyond its length, ``grid_count`` and
-``chan_count`` once the allocation has issued its last RE and the packet has
-ended. ``ALLOC_COUNT`` counts at the final LLR beat and ``DISCARD_COUNT`` at
-the end of the discarded allocation's last packet. Each moves within 4 ``clk``
-cycles of its event.
+``chan_count`` once the allocation has issued its last RE and both of its
+packets have ended. ``ALLOC_COUNT`` counts at the final LLR beat and
+``DISCARD_COUNT`` at the end of the discarded allocation's last packet. Each of
+these, and ``STATUS``, moves within 4 ``clk`` cycles of its event.
 
 The amplitudes are unsigned with 15 fraction bits, so 0x8000 is 1.0. A core
 reset sets every staging and active set to a_f = 0x5A82, a_n = 0x2D41, QPSK,
@@ -250,9 +250,8 @@ Where two requests can meet on one resource, the outcome is as follows.
    * - Grid or channel beats of the next allocation while the current one is
        still cancelling
      - ``grid_ready`` (``chan_ready``) may take the first beat of the next packet
-       in the cycle after the current packet's last beat, and then stays low
-       until the current allocation has issued all its REs and both of its
-       packets have ended.
+       once the current packet has ended, and then stays low until the current
+       allocation has issued all its REs and both of its packets have ended.
    * - A grid packet that arrives after its allocation's encode phase
      - The cancel phase waits for each RE's words. LLRs are exact.
    * - An ``ERROR`` write of one to a flag in the cycle that raises the flag

@@ -251,11 +251,11 @@ one's descriptor and configuration set from the acceptance of its second
 descriptor beat until its final LLR beat.
 
 The grid store holds one allocation's grid and channel packets. It may take the
-first beat of each next packet in the cycle after the current packet's last
-beat, and accepts the rest once the current allocation has issued all its REs
-and both of its packets have ended. RE i of the cancel phase is issued only when
-the grid and channel words holding RE i have been written, or when the packet
-has ended early, so a late grid stalls the engine and never corrupts it.
+first beat of each next packet once the current packet has ended, and accepts
+the rest once the current allocation has issued all its REs and both of its
+packets have ended. RE i of the cancel phase is issued only when the grid and
+channel words holding RE i have been written, or when the packet has ended
+early, so a late grid stalls the engine and never corrupts it.
 
 Back-pressure from ``llr_ready`` never reaches the lanes as a flop enable. The
 sequencer issues a group of LANES REs only when the packer's credit counter
