@@ -95,7 +95,7 @@ CTS_INPUTS       := flow/config.mk flow/setup.tcl flow/cts.tcl flow/cts_post.tcl
                     $(TREE_INPUTS)
 GRT_INPUTS       := flow/config.mk flow/repair_limits.tcl flow/global_route.tcl flow/global_route_post.tcl \
                     $(TREE_CONFIG)
-DRT_INPUTS       := flow/detail_route.tcl flow/clock_driver_move.tcl
+DRT_INPUTS       := flow/detail_route.tcl flow/clock_driver_move.tcl flow/clock_procs.tcl
 ECO_INPUTS       := flow/eco.tcl flow/eco_apply.tcl $(TREE_ECO_INPUTS) $(TREE_CONFIG)
 FINAL_INPUTS     := flow/final_report.tcl
 

@@ -13,6 +13,26 @@
 # 50 ps picks the same 8 drivers there as on the routed wires.
 
 namespace eval leda {}
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# The centroid of the cells whose input pins a net drives, in database units;
+# returns {x y count}, or an empty list where the net has no load
+proc leda::load_centroid {net} {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}] $count]
+}
 
 # Move each driver matching pattern whose worst load pin reads over trigger
 # (ps, at either corner, on the session's parasitics) onto its loads'
@@ -29,17 +49,9 @@ proc leda::move_far_clock_drivers {block pattern trigger} {
       }
     }
     if {$net eq "NULL"} continue
-    set xs 0.0
-    set ys 0.0
-    set count 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set box [[$iterm getInst] getBBox]
-      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-      set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
-    }
-    if {$count == 0} continue
+    set centroid [leda::load_centroid $net]
+    if {[llength $centroid] == 0} continue
+    lassign $centroid cx cy count
     set worst 0.0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -53,8 +65,6 @@ proc leda::move_far_clock_drivers {block pattern trigger} {
     }
     if {$worst <= $trigger} continue
     set box [$inst getBBox]
-    set cx [expr {$xs / $count}]
-    set cy [expr {$ys / $count}]
     set distance [expr {hypot($cx - ([$box xMin] + [$box xMax]) / 2.0, $cy - ([$box yMin] + [$box yMax]) / 2.0) / $dbu}]
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {round($cx - [$box getDX] / 2.0)}] [expr {round($cy - [$box getDY] / 2.0)}]
@@ -94,27 +104,13 @@ proc leda::move_slow_clock_buffers {block pattern trigger} {
     set pin [get_pins [$input getName]]
     set worst [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$worst <= $trigger} continue
-    set xs 0.0
-    set ys 0.0
-    set count 0
-    foreach load [$output getITerms] {
-      if {![$load isInputSignal]} continue
-      set box [[$load getInst] getBBox]
-      set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-      set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
-    }
-    if {$count == 0} continue
-    set driver "NULL"
-    foreach iterm [[$input getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} continue
+    set centroid [leda::load_centroid $output]
+    if {[llength $centroid] == 0} continue
+    lassign $centroid cx cy
+    set driver [[leda::clock_driver [$input getNet]] getInst]
     set dbox [$driver getBBox]
-    set tx [expr {(([$dbox xMin] + [$dbox xMax]) / 2.0 + $xs / $count) / 2.0}]
-    set ty [expr {(([$dbox yMin] + [$dbox yMax]) / 2.0 + $ys / $count) / 2.0}]
+    set tx [expr {(([$dbox xMin] + [$dbox xMax]) / 2.0 + $cx) / 2.0}]
+    set ty [expr {(([$dbox yMin] + [$dbox yMax]) / 2.0 + $cy) / 2.0}]
     set box [$inst getBBox]
     set distance [expr {hypot($tx - ([$box xMin] + [$box xMax]) / 2.0, $ty - ([$box yMin] + [$box yMax]) / 2.0) / [$block getDbUnitsPerMicron]}]
     $inst setPlacementStatus PLACED

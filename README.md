@@ -389,11 +389,12 @@ floorplan check's legality items on unlegalized cells.
 - The kit ECO level's setup at SS is +9.8 ps, on the `dec_ready` path,
   which moves by about 15 ps between ECO routes of every net (+17.1 ps and
   +4.6 ps on the two earlier ECOs of release 1.1.1).
-- flow/clock_driver_move.tcl's buffer move repeats the loads' centroid
-  loop of the driver move and the driver lookup of `leda::clock_driver`
-  (flow/clock_procs.tcl). The file is a detailed-routing input of the
-  released block, so sharing them would remake every stage from detailed
-  routing on; left as is.
+- flow/clock_driver_move.tcl's two moves now share `leda::load_centroid`
+  and `leda::clock_driver` (flow/clock_procs.tcl). The change is a
+  detailed-routing input, so the stamps remake every stage from detailed
+  routing on. Run on release 1.1.1's global-route database (4 threads),
+  the changed hook made the same 10 moves with the same slews, and left all
+  191 tree cells where release 1.1.1's routed block has them.
 - The tree-buffer move's trigger (70 ps on the global route's estimate)
   rests on one block, where the estimate read 74.7 ps at the pin that the
   updated rules took to 63.3 ps routed, and 68.1 ps or less at every other
