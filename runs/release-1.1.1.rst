@@ -339,5 +339,12 @@ added 203, moved none (its frozen group passes), and routed every signal
 net in 37.5 minutes with 0 markers. The ECO level's setup at SS, +9.8 ps,
 is on the ``dec_ready`` path again; it was +17.1 ps on the 51d3c9c block
 and +4.6 ps on the dca63c4 ECO, since the ECO routes every net again and
-that path's 14 stages move by some ps with each route. ``make release`` was
-not run.
+that path's 14 stages move by some ps with each route.
+
+``make release`` on the same build folder, in a fresh clone of b7483f7
+(documents only since 0ba31c6), 15:15 to 16:06 UTC on 29 December, ended
+``PASS make release``: ``SIGNOFF PASS leda_sic: 29 passed`` (not applicable:
+frozen, antenna, rebuilt, levels, faults) and ``SIGNOFF PASS
+leda_sic_eco-base: 30 passed`` (not applicable: antenna, rebuilt, levels,
+faults), with the figures of the table above (setup, hold, 63.0 mW, IR
+1.17%, DRC 0, mutants 28 of 30 and 18 of 20).

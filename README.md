@@ -38,7 +38,10 @@ of that commit, 04:10 to 06:51 UTC on 29 December: both levels SIGNOFF PASS
 and every project check passes (Targets and results, below). Its build
 folder held the stages through global routing from the earlier runs of
 release 1.1.1 with the same stage inputs (the Makefile's content stamps),
-so the run started at detailed routing. `make release` was not run on it.
+so the run started at detailed routing. `make release` on that build
+folder, in a clone of b7483f7 (documents only since 0ba31c6), 15:15 to
+16:06 UTC on 29 December: SIGNOFF PASS on both levels with the release
+bars (29 and 30 passed), the same figures.
 Release 1.1 is the layout of the RTL before the mend.
 
 ## Release 1.2, in progress
@@ -276,7 +279,7 @@ target stays open (`signoff/pending`, Release 1.2 above).
 | Project checks | each passes | four-state reset (RTL, synthesized and final netlists), scan shift through all 9 chains (10,561 flops) and with every clock gate's enable held low, clock report, SLVT and don't-use, gated clocks idle in the idle windows, clones against the synthesized netlist: all pass (`make check-all`); each fails on its broken input (`make check-all-fails`); the flow checks and the floorplan check pass, and the floorplan check fails on broken settings | the same checks on the ECO netlist and database pass (`make eco-checks`), with the banned-cell count; the banned-cell count fails on the frozen block (`make eco-banned-fails`) and the ECO's reference netlist script on a broken list (`make eco-netlist-fails`) |
 | Hand-off views | built and held to each other | built, views check passes: LEF, netlist, 6 Liberty, 3 SPEF and 2 SDC files agree, and 11,952 model arcs in 3 corners are within 1 ps of the block's own timing or pessimistic | the same, with the updated Liberty and rules |
 | Full sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record) | **SIGNOFF PASS** (29 passed; not applicable: antenna, rebuilt, levels, faults, record) |
-| Release bars (`make release`) | SIGNOFF PASS, nothing open | not run on release 1.1.1 | not run on release 1.1.1 |
+| Release bars (`make release`) | SIGNOFF PASS, nothing open | **SIGNOFF PASS** (29 passed; not applicable: frozen, antenna, rebuilt, levels, faults) | **SIGNOFF PASS** (30 passed; not applicable: antenna, rebuilt, levels, faults) |
 
 
 The frozen block of release 1.1 carries release 1.0's synthesized netlist
@@ -384,8 +387,7 @@ floorplan check's legality items on unlegalized cells.
   and global routing at 0fdbbeb, detailed routing on at 0ba31c6, all with
   the same stage inputs by content as at 0ba31c6); no single invocation has
   taken it from an empty folder through both sign-offs. The same holds for
-  release 1.1 (runs/release-1.1.rst). `make release` was not run on
-  release 1.1.1.
+  release 1.1 (runs/release-1.1.rst).
 - The kit ECO level's setup at SS is +9.8 ps, on the `dec_ready` path,
   which moves by about 15 ps between ECO routes of every net (+17.1 ps and
   +4.6 ps on the two earlier ECOs of release 1.1.1).
