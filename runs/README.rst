@@ -362,6 +362,17 @@ Area is the standard-cell area without macros.
      - 109,640 and 109,843
      - 14,601 and 14,607
 
+   * - ``base`` (release 1.1.1), one command from an empty folder to ``make release`` (release-1.1.1.rst)
+     - ce939a3
+     - release bars
+     - +58.5 (``leda_sic``), +9.8 (``leda_sic_eco``), sign-off
+     - 0
+     - +3.1 and +6.0 at FF, sign-off
+     - 0
+     - 0 violations
+     - 109,640 and 109,843
+     - 14,601 and 14,607
+
    * - ``base views`` and ``ECO of base views``, models with the block's margins (integration.rst)
      - 95b5e44 build, views files of fc51a94
      - hand-off views

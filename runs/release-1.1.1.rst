@@ -348,3 +348,29 @@ frozen, antenna, rebuilt, levels, faults) and ``SIGNOFF PASS
 leda_sic_eco-base: 30 passed`` (not applicable: antenna, rebuilt, levels,
 faults), with the figures of the table above (setup, hold, 63.0 mW, IR
 1.17%, DRC 0, mutants 28 of 30 and 18 of 20).
+
+
+From an empty folder at ce939a3
+-------------------------------
+
+ce939a3 makes the hook's two moves share ``leda::load_centroid`` and
+``leda::clock_driver``, a detailed-routing input. Before the run, the
+changed hook was run on the 0ba31c6 folder's global-route database (ORFS
+``run`` at 4 threads): the same 10 moves with the same slews, and all 191
+tree cells where the released routed block has them.
+
+A fresh clone of ce939a3 with an empty build folder, one command:
+``make gds NUM_CORES=14 && make signoff && make release``, 15:31 to 19:52
+UTC on 29 December (the flow to the stream 15:31 to 17:08, beside the
+release-bar run above until 16:06; ``make signoff`` 17:08 to 18:59; ``make
+release`` 18:59 to 19:52). It ended ``PASS make signoff`` and ``PASS make
+release``: ``SIGNOFF PASS leda_sic: 28 passed`` and ``SIGNOFF PASS
+leda_sic_eco-base: 29 passed``, then 29 and 30 passed with the release bars.
+
+Against the 0ba31c6 folder (md5 of each file): the placed, tree, global-route,
+routed and final databases, the final netlist and DEF, and the ECO's final
+database and netlist are identical; the synthesized netlist differs only in
+its source-path attributes, and the streams only in their BGNLIB and BGNSTR
+date records (150 records, every other record equal). The ``--record`` of
+``make signoff`` rewrote runs/signoff.csv unchanged. Every figure of the
+table above is therefore this run's as well.

@@ -41,7 +41,12 @@ release 1.1.1 with the same stage inputs (the Makefile's content stamps),
 so the run started at detailed routing. `make release` on that build
 folder, in a clone of b7483f7 (documents only since 0ba31c6), 15:15 to
 16:06 UTC on 29 December: SIGNOFF PASS on both levels with the release
-bars (29 and 30 passed), the same figures.
+bars (29 and 30 passed), the same figures. One command from an empty
+build folder in a fresh clone of ce939a3, `make gds NUM_CORES=14 && make
+signoff && make release`, 15:31 to 19:52 UTC on 29 December, made the same
+block again: the routed databases and netlists of both levels are
+byte-identical to release 1.1.1's (the streams differ only in their date
+records), and it ended `PASS make signoff` and `PASS make release`.
 Release 1.1 is the layout of the RTL before the mend.
 
 ## Release 1.2, in progress
@@ -382,12 +387,8 @@ floorplan check's legality items on unlegalized cells.
 `signoff/pending` lists one open item, release 1.2's clock power target
 (clock_power). Known weaknesses and work not done:
 
-- Release 1.1.1's stages were each made once, at the commit named in
-  runs/release-1.1.1.rst (synthesis to placement at cd7c778, the tree stage
-  and global routing at 0fdbbeb, detailed routing on at 0ba31c6, all with
-  the same stage inputs by content as at 0ba31c6); no single invocation has
-  taken it from an empty folder through both sign-offs. The same holds for
-  release 1.1 (runs/release-1.1.rst).
+- Release 1.1 (runs/release-1.1.rst) has not been made again from an
+  empty folder through both sign-offs; release 1.1.1 has (above).
 - The kit ECO level's setup at SS is +9.8 ps, on the `dec_ready` path,
   which moves by about 15 ps between ECO routes of every net (+17.1 ps and
   +4.6 ps on the two earlier ECOs of release 1.1.1).
