@@ -251,10 +251,13 @@ signoff/leda_sic_eco.toml` under the updated kit, both with `--record`
 (`runs/signoff.csv`), and the project's checks from `make check-all` and
 `make eco-checks` in the same `make signoff`. Times in ps at the corner
 named; SS is 0.63 V and 100 C, with OCV. Release 1.1's figures are in
-runs/release-1.1.rst and release 1.0's in runs/release-1.0.rst. Every
-target in the table is met on both levels; the release bars (`make
-release`) were not run on release 1.1.1, and release 1.2's clock power
-target stays open (`signoff/pending`, Release 1.2 above).
+runs/release-1.1.rst and release 1.0's in runs/release-1.0.rst. The
+release bars are from `make release` on that run's build folder, judged at
+b7483f7. One command from an empty folder at ce939a3 repeated the run
+through `make release` with byte-identical databases and the same figures
+(runs/release-1.1.1.rst). Every target in the table is met on both levels;
+release 1.2's clock power target stays open (`signoff/pending`, Release 1.2
+above).
 
 | Target | Required | `leda_sic` (frozen, installed kit) | `leda_sic_eco` (updated kit) |
 |---|---|---|---|
@@ -392,12 +395,10 @@ floorplan check's legality items on unlegalized cells.
 - The kit ECO level's setup at SS is +9.8 ps, on the `dec_ready` path,
   which moves by about 15 ps between ECO routes of every net (+17.1 ps and
   +4.6 ps on the two earlier ECOs of release 1.1.1).
-- flow/clock_driver_move.tcl's two moves now share `leda::load_centroid`
-  and `leda::clock_driver` (flow/clock_procs.tcl). The change is a
-  detailed-routing input, so the stamps remake every stage from detailed
-  routing on. Run on release 1.1.1's global-route database (4 threads),
-  the changed hook made the same 10 moves with the same slews, and left all
-  191 tree cells where release 1.1.1's routed block has them.
+- The interface guide's figure of 4 `clk` cycles from an event to the
+  flags, the counters and `STATUS` is read from the RTL
+  (rtl/alloc_sequencer.sv, rtl/grid_store.sv, rtl/reg_file.sv); no test
+  asserts it.
 - The tree-buffer move's trigger (70 ps on the global route's estimate)
   rests on one block, where the estimate read 74.7 ps at the pin that the
   updated rules took to 63.3 ps routed, and 68.1 ps or less at every other
