@@ -386,6 +386,8 @@ release:
 	echo "PASS make release"
 
 # Continuous integration: model, function, then synthesis through placement.
+# The function side also runs the bench at LANES = 3, and the same with a
+# fault of that width that the bench must fail.
 # The early sign-off reads the global placement; the flow and floorplan checks
 # read the legalized placement, since legality and rail connection are judged
 # only once the cells sit on rows. The function groups run beside the flow,
@@ -399,6 +401,8 @@ ci:
 
 ci-function:
 	$(MAKE) --no-print-directory -j1 signoff-function
+	$(MAKE) --no-print-directory -j1 bench-lanes3
+	$(MAKE) --no-print-directory -j1 bench-lanes3-fails
 
 ci-flow:
 	$(MAKE) --no-print-directory -j1 place

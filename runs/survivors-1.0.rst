@@ -171,8 +171,9 @@ mapped to flops, so that the bounded search finds the trace in seconds and
 its witness can be converted.
 
 Verdict: unreachable at LANES = 2, the release's value. At LANES = 3 two
-beats are written in one cycle, so these mutants would be live there, and
-the bench has no LANES = 3 run.
+beats are written in one cycle, so these mutants would be live there.
+Sign-off's bench has no LANES = 3 run; ``make bench-lanes3`` runs the bench
+on a LANES = 3 copy of the RTL in CI, and these mutants were not run there.
 
 What the proofs rely on
 -----------------------

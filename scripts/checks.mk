@@ -43,7 +43,7 @@ CHECKS_SCAN_EN_LABEL ?= leda_sic
 .PHONY: check-all-fails check-xprop-fails check-scan-shift-fails check-clock-fails check-clock-offsets-fails
 .PHONY: check-slvt-fails check-gate-idle-fails check-clones-fails check-scan-shift-gated-fails check-dont-use-fails
 .PHONY: check-scan-en check-scan-en-fails
-.PHONY: readout-rate
+.PHONY: readout-rate bench-lanes3 bench-lanes3-fails
 
 # Run every check, and fail at the end if any failed
 check-all:
@@ -140,6 +140,19 @@ check-gate-idle:
 # A measurement rather than a check, so check-all does not run it
 readout-rate:
 	$(CHECKS_PYTHON) scripts/readout_rate.py --build build/readout_rate
+
+# The bench's runs at LANES = 3, on a copy of the RTL with that default
+# Sign-off's bench may not override a parameter, so it runs leda_sic at
+# LANES = 2 only; CI runs this check beside it.
+bench-lanes3:
+	$(CHECKS_PYTHON) scripts/bench_lanes.py --lanes 3 --build $(CHECKS_DIR)/bench_lanes3
+
+# The same with the reset condition of the count and offset of grid_store's
+# two-word buffer (LANES = 3 only) inverted, so that they clear in every cycle
+# out of reset, which the bench must fail. The RTL's assertions are off, as in
+# sign-off's mutants. The script exits 0 only when a run failed.
+bench-lanes3-fails:
+	$(CHECKS_PYTHON) scripts/bench_lanes.py --lanes 3 --mutate --build $(CHECKS_DIR)/bench_lanes3_fails
 
 # Show each check failing on a broken input
 check-all-fails:

@@ -95,8 +95,8 @@ def held_open_copy(rtl, folder):
     return copies
 
 
-def build(settings, rtl, folder, jobs, timeout):
-    """Build the bench with the watchers and the cell and macro models; return the binary."""
+def build(settings, rtl, folder, jobs, timeout, watch=True):
+    """Build the bench with the cell and macro models, and the watchers unless watch is off; return the binary."""
     for tool in ["verilator", "make"]:
         if shutil.which(tool) is None:
             raise CheckError(f"{tool} not found")
@@ -109,11 +109,13 @@ def build(settings, rtl, folder, jobs, timeout):
     obj = folder / "obj"
     binary = obj / "bench"
     binary.unlink(missing_ok=True)
-    print(f"gate_idle: building {settings['top']} with {len(rtl)} RTL files and {WATCHER.relative_to(ROOT)}")
+    watchers = [WATCHER] if watch else []
+    print(f"{folder.name}: building {settings['top']} with {len(rtl)} RTL files"
+          + (f" and {WATCHER.relative_to(ROOT)}" if watch else ""))
     run(["verilator", "--cc", "--main", "--exe", "--timing", "--timescale", settings["timescale"],
          "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign", "unique",
          "--output-groups", str(jobs), "--Mdir", obj, "--prefix", "Vbench", "--top-module", settings["top"],
-         "-o", "bench", *[f"-I{path}" for path in includes], icg, *models, *rtl, *bench, WATCHER],
+         "-o", "bench", *[f"-I{path}" for path in includes], icg, *models, *rtl, *bench, *watchers],
         folder / "build.log", timeout)
     run(["make", "-s", "-C", obj, "-f", "Vbench.mk", f"-j{jobs}", "OPT_FAST=-O1", "OPT_GLOBAL=-O1", "OBJCACHE="],
         folder / "compile.log", timeout)
@@ -138,17 +140,38 @@ def simulate(command, log, timeout):
     return result.stdout, error, time.monotonic() - start
 
 
-def judge(output):
-    """The failures of a run that should pass, with its watched gates and idle windows."""
+def run_bench(settings, binary, extra, folder, jobs, timeout):
+    """Run every entry of the bench, jobs at a time; return each run's name, output, error and time."""
+    print(f"{folder.name}: {len(settings['plusargs'])} runs, {jobs} at a time, time-out {timeout} s")
+    names = []
+    commands = []
+    for plusargs in settings["plusargs"]:
+        name = plusargs.replace("+", "").replace(" ", ",")
+        command = [binary, "+verilator+seed+1", *extra, *plusargs.split(), f"+period_ns={settings['period']}"]
+        print("running:", " ".join(str(word) for word in command), flush=True)
+        names.append(name)
+        commands.append((command, folder / f"run.{name}.log", timeout))
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        return [(name, *result) for name, result in zip(names, pool.map(lambda job: simulate(*job), commands))]
+
+
+def bench_failures(output):
+    """The failures of a run that should pass: BENCH FAIL and error lines, and a last line other than BENCH PASS."""
     failures = []
     lines = [line for line in output.splitlines() if line.strip() and not SIMULATOR_REPORT.match(line)]
-    watched = WATCHED.findall(output)
-    gates, windows = (int(watched[0][0]), int(watched[0][1])) if len(watched) == 1 else (None, None)
     for line in lines:
         if line.startswith("BENCH FAIL") or "%Error" in line:
             failures.append(line)
     if not lines or lines[-1] != "BENCH PASS":
         failures.append(f"the last line is not BENCH PASS: {lines[-1] if lines else '(no output)'}")
+    return failures
+
+
+def judge(output):
+    """The failures of a run that should pass, with its watched gates and idle windows."""
+    failures = bench_failures(output)
+    watched = WATCHED.findall(output)
+    gates, windows = (int(watched[0][0]), int(watched[0][1])) if len(watched) == 1 else (None, None)
     if gates is None:
         failures.append(f"{len(watched)} lines of watched clock gates, expected one")
     elif gates != GATES:
@@ -182,17 +205,7 @@ def main():
             rtl = [ROOT / name for name in settings["rtl"]]
         extra = ["+verilator+noassert"] if args.mutate or args.no_assert else []
         binary = build(settings, rtl, folder, args.jobs, args.build_timeout)
-        print(f"gate_idle: {len(settings['plusargs'])} runs, {args.jobs} at a time, time-out {args.timeout} s")
-        names = []
-        jobs = []
-        for plusargs in settings["plusargs"]:
-            name = plusargs.replace("+", "").replace(" ", ",")
-            command = [binary, "+verilator+seed+1", *extra, *plusargs.split(), f"+period_ns={settings['period']}"]
-            print("running:", " ".join(str(word) for word in command), flush=True)
-            names.append(name)
-            jobs.append((command, folder / f"run.{name}.log", args.timeout))
-        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-            results = [(name, *result) for name, result in zip(names, pool.map(lambda job: simulate(*job), jobs))]
+        results = run_bench(settings, binary, extra, folder, args.jobs, args.timeout)
     except CheckError as error:
         print(f"FAIL {label}: {error}")
         return 1

@@ -313,9 +313,10 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, the sign-off function groups beside synthesis through placement, the early sign-off, the flow checks and the floorplan check (34.1 minutes on a clean clone at 8 threads; CI time below) |
+| `make ci` | the test command: model checks, the sign-off function groups and the bench at LANES = 3 (`make bench-lanes3`, `make bench-lanes3-fails`) beside synthesis through placement, the early sign-off, the flow checks and the floorplan check (34.1 minutes on a clean clone at 8 threads; CI time below) |
 | `make model-check` | the reference model's own checks and a regeneration of the test cases |
 | `make signoff-function` | `signoff run --only lock,design,bench,coverage,mutants` |
+| `make bench-lanes3`, `make bench-lanes3-fails` | the bench's 12 runs on a copy of the RTL whose LANES default is 3, judged as sign-off judges a run (sign-off's bench may not override a parameter, so it runs LANES = 2 only), and the same failing on a copy with a fault that only LANES = 3 has: the reset condition of `grid_store`'s two-word buffer count and offset inverted, run without the RTL's assertions (`scripts/bench_lanes.py`; in CI; 51 s and 46 s at 4 jobs at the commit that added them) |
 | `make place` | synthesis, floorplan, scan flops, placement and chain stitching |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees with repair, global routing with repair, detailed routing and fill followed by the ECO on the routed database (`flow/eco.tcl`: hold and setup with the extracted wires, incremental routing), the final netlist and reports |
 | `make gds` | the stream, and the copies under `build/leda_sic` that sign-off reads |
@@ -395,6 +396,10 @@ floorplan check's legality items on unlegalized cells.
 - The kit ECO level's setup at SS is +9.8 ps, on the `dec_ready` path,
   which moves by about 15 ps between ECO routes of every net (+17.1 ps and
   +4.6 ps on the two earlier ECOs of release 1.1.1).
+- Sign-off's coverage and mutants read the RTL at LANES = 2 only; at
+  LANES = 3 the project has the bench's 12 runs (`make bench-lanes3`) and
+  one fault shown caught (`make bench-lanes3-fails`), with no coverage or
+  mutant figure.
 - The interface guide's figure of 4 `clk` cycles from an event to the
   flags, the counters and `STATUS` is read from the RTL
   (rtl/alloc_sequencer.sv, rtl/grid_store.sv, rtl/reg_file.sv); no test
@@ -474,7 +479,12 @@ floorplan check's legality items on unlegalized cells.
   in one cycle at LANES = 2, with the sequencer and datapath and nothing
   assumed. Only Yices decided that proof (z3 was stopped after 33 minutes),
   the proofs read the RTL as synthesis does with `scan_en` at 0, and at
-  LANES = 3 the two-beat write happens (the bench has no LANES = 3 run).
+  LANES = 3 the two-beat write happens. Sign-off's bench has no LANES = 3
+  run; `make bench-lanes3` runs the bench at LANES = 3 in CI, and a count
+  bound into the packer (a diagnostic outside the repository, on the RTL of
+  6da590b) found two-beat writes in 10 of its 12 runs (1,705 cycles in the
+  workload). Mutants 94 and 108 were
+  not run at LANES = 3.
   The sequencer's length check relies on its clock gates opening during
   reset (runs/survivors-1.0.rst). The release run at 95b5e44 predates the windows and the check,
   so its sign-offs read 26 of 30 and 18 of 20, and its `make check-all`
