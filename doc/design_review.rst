@@ -40,7 +40,9 @@ it, and says where that test has not run yet.
      - serious
      - LANES is 2 or 3.
      - ``workload`` passes at LANES = 2. The first placed run has 114,771 cells
-       (runs/trial-placement.rst), so the nearest legal LANES is 2.
+       (runs/trial-placement.rst), so the nearest legal LANES is 2. At
+       LANES = 3, ``make bench-lanes3`` runs the bench's 12 runs, ``workload``
+       among them, on a copy of the RTL in CI; all pass (CI run of 714fe31).
    * - R4
      - The core applied a register write before ``reg_ack`` rose, and a set
        spread over several registers could be taken half old and half new.

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-# The bench at another legal LANES
+# The bench at a given legal LANES
 #
 # Sign-off's bench may not override a parameter, so it runs leda_sic at the
 # default LANES only. This check copies the RTL with the default of leda_sic's
-# LANES set to another legal value (3 unless given) and runs every entry of the
+# LANES set to a given legal value (3 unless given) and runs every entry of the
 # bench on the copy, judged as sign-off judges a run: the LLR stream, the
 # registers, the flags and the handshakes are checked by the bench at the
 # ports of leda_sic. With --mutate the copy also holds a fault that only the
@@ -22,8 +22,8 @@ TOP_FILE = "rtl/leda_sic.sv"
 LANES_LINE = re.compile(r"^(\s*parameter\s+int\s+LANES\s*=\s*)(\d+)\b", re.M)
 LEGAL_LANES = [2, 3]
 
-# The fault of --mutate: the two-word buffer's count and offset are cleared in
-# every cycle without reset and load only in reset
+# The fault of --mutate: the two-word buffer's count and offset clear in every
+# cycle without reset or read clear, and load only in them
 FAULT_FILE = "rtl/grid_store.sv"
 FAULT_BRANCH = "end else begin : two_words"
 FAULT_OLD = "if (rst || read_clear) begin"
@@ -45,11 +45,12 @@ def lanes_copy(rtl, folder, lanes, mutate):
             text = LANES_LINE.sub(lambda match: f"{match.group(1)}{lanes}", text)
             set_lanes += 1
         if mutate and name == FAULT_FILE:
-            head, marker, tail = text.partition(FAULT_BRANCH)
-            if not marker or tail.count(FAULT_OLD) != 1:
+            branch = text.find(FAULT_BRANCH)
+            if branch < 0 or text.count(FAULT_OLD, branch) != 1:
                 raise CheckError(f"'{FAULT_OLD}' is not found once after '{FAULT_BRANCH}' in {FAULT_FILE}")
-            text = head + marker + tail.replace(FAULT_OLD, FAULT_NEW)
-            line = (head + marker + tail.partition(FAULT_OLD)[0]).count("\n") + 1
+            at = text.find(FAULT_OLD, branch)
+            text = text[:at] + FAULT_NEW + text[at + len(FAULT_OLD):]
+            line = text.count("\n", 0, at) + 1
             print(f"{FAULT_FILE}, line {line}: '{FAULT_OLD}' made '{FAULT_NEW}' in the copy")
             faults += 1
         copy = folder / "rtl" / name
@@ -82,6 +83,8 @@ def main():
     try:
         if args.lanes not in LEGAL_LANES:
             raise CheckError(f"LANES {args.lanes} is not legal, the legal values are {LEGAL_LANES}")
+        if args.mutate and args.lanes != 3:
+            raise CheckError("the fault of --mutate is in the two-word buffer, which only LANES = 3 has")
         settings = read_design()
         rtl = lanes_copy(settings["rtl"], folder, args.lanes, args.mutate)
         binary = build(settings, rtl, folder, args.jobs, args.build_timeout, watch=False)

@@ -316,7 +316,7 @@ and Python 3 with NumPy. Make `build/` a link to a scratch folder if you like.
 | `make ci` | the test command: model checks, the sign-off function groups and the bench at LANES = 3 (`make bench-lanes3`, `make bench-lanes3-fails`) beside synthesis through placement, the early sign-off, the flow checks and the floorplan check (34.1 minutes on a clean clone at 8 threads; CI time below) |
 | `make model-check` | the reference model's own checks and a regeneration of the test cases |
 | `make signoff-function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make bench-lanes3`, `make bench-lanes3-fails` | the bench's 12 runs on a copy of the RTL whose LANES default is 3, judged as sign-off judges a run (sign-off's bench may not override a parameter, so it runs LANES = 2 only), and the same failing on a copy with a fault that only LANES = 3 has: the reset condition of `grid_store`'s two-word buffer count and offset inverted, run without the RTL's assertions (`scripts/bench_lanes.py`; in CI; 51 s and 46 s at 4 jobs at the commit that added them) |
+| `make bench-lanes3`, `make bench-lanes3-fails` | the bench's 12 runs on a copy of the RTL whose LANES default is 3, judged as sign-off judges a run (sign-off's bench may not override a parameter, so it runs LANES = 2 only), and the same failing on a copy with a fault that only LANES = 3 has: the reset condition of `grid_store`'s two-word buffer count and offset inverted, run without the RTL's assertions (`scripts/bench_lanes.py`; in CI, 61 s and 62 s at 4 jobs in the CI run of 714fe31) |
 | `make place` | synthesis, floorplan, scan flops, placement and chain stitching |
 | `make cts`, `make grt`, `make route`, `make final` | clock trees with repair, global routing with repair, detailed routing and fill followed by the ECO on the routed database (`flow/eco.tcl`: hold and setup with the extracted wires, incremental routing), the final netlist and reports |
 | `make gds` | the stream, and the copies under `build/leda_sic` that sign-off reads |
